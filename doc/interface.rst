@@ -204,8 +204,10 @@ set returns each bin and leaves it at zero, as one indivisible step per bin.
 Tone registers
 --------------
 
-Each tone of each channel has these registers. They reset to zero. A read of
-an unlisted register returns zero, and a write to one has no effect.
+Each tone of each channel has these registers. They reset to zero with the
+core reset and keep their value through a lane reset. A register holds only
+the bits listed, and a read returns them with zeros above. A read of an
+unlisted register returns zero, and a write to one has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +301,8 @@ tone's 8-bit state, which resets to 0x01 and advances after every update of
 that tone (every decision whose update is not skipped) as
 r' = ``{r[6:0], r[7] ^ r[5] ^ r[4] ^ r[3]}``. It runs through all 255 non-zero
 values with a mean of 128, so the step carries no bias, and a centroid still
-follows a drift smaller than 128 / alpha.
+follows a drift smaller than 128 / alpha. Only the core reset returns r to
+0x01.
 
 Every window decides with the centroids as left by all earlier windows of its
 tone and context and by every command write that took effect before its
@@ -444,7 +447,10 @@ Ordering rules
      - See Resets.
 
 Each tone has a queue of four shots in the top, besides one armed and one
-active shot in the channel.
+active shot in the channel. A shot becomes active as soon as the tone has no
+active shot, and then waits for its first frame bit, so six shots of a tone
+are held while its lane is idle and a seventh is refused. A ``SHOT`` with bad
+parameters is refused with reason 2 even when the queue is also full.
 
 Channel partition ports
 -----------------------
