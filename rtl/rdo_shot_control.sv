@@ -1,0 +1,242 @@
+// Armed and active shot of one tone, and the window position of each sample.
+module rdo_shot_control (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  // shot port
+  input  logic        shot_load,          // the descriptor at the port arms this tone
+  input  logic [4:0]  shot_context,
+  input  logic [12:0] shot_window,
+  input  logic [12:0] shot_early,
+  input  logic [15:0] shot_repeat,
+  input  logic        hold_shots,
+  output logic        shot_ready,
+  // samples
+  input  logic        lane_in_reset,
+  input  logic        pop,
+  input  logic        frame,
+  input  logic        pop_possible,
+  input  logic        table_pending,
+  output logic        read_needed,        // the next sample may need the table
+  output logic        phase_clear,
+  output logic        sample_taken,
+  output logic        sample_first,
+  output logic        sample_early,
+  output logic        sample_part_end,
+  output logic        sample_flag,
+  output logic        window_end,
+  output logic [4:0]  window_context,
+  // aborted shots
+  output logic        abort_start,
+  output logic        abort_valid,
+  output logic [4:0]  abort_context,
+  output logic [15:0] abort_count,
+  input  logic        abort_taken
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAITING,                              // loaded, waiting for a frame bit
+    RUNNING,
+    ABORTING                              // aborted word not yet taken
+  } active_state_t;
+
+  typedef enum logic [1:0] {
+    EMPTY,
+    ARMED,
+    ARMED_ABORTING
+  } armed_state_t;
+
+  active_state_t active_state;
+  armed_state_t  armed_state;
+
+  // ARMED SLOT
+  logic [4:0]  armed_context;
+  logic [12:0] armed_window;
+  logic [12:0] armed_early;
+  logic [15:0] armed_repeat;
+  logic        armed_clock;
+
+  rdo_clock_gate u_armed_gate (
+    .clk         (clk),
+    .enable      (shot_load),
+    .test_enable (test_enable),
+    .gated_clk   (armed_clock)
+  );
+
+  always_ff @(posedge armed_clock) begin
+    armed_context <= shot_context;
+    armed_window <= shot_window;
+    armed_early <= shot_early;
+    armed_repeat <= shot_repeat;
+  end
+
+  // SHOT EVENTS
+  logic        running;
+  logic        waiting;
+  logic        start;
+  logic        part_end;
+  logic        shot_end;
+  logic        abort_active;
+  logic        abort_armed;
+  logic        promote;
+  logic        active_taken;
+  logic        armed_taken;
+  logic        early_part;
+  logic        first;
+  logic [12:0] count;
+  logic [15:0] remaining;
+
+  assign running = active_state == RUNNING;
+  assign waiting = active_state == WAITING;
+  assign start = waiting && pop && frame;
+  assign sample_taken = pop && (running || start);
+  assign part_end = count == '0;
+  assign window_end = sample_taken && !early_part && part_end;
+  assign shot_end = window_end && remaining == 16'd1;
+  assign abort_active = lane_in_reset && (running || waiting);
+  assign abort_armed = lane_in_reset && armed_state == ARMED;
+  assign promote = armed_state == ARMED && !lane_in_reset && (active_state == IDLE || shot_end);
+  assign active_taken = abort_taken && active_state == ABORTING;
+  assign armed_taken = abort_taken && active_state != ABORTING && armed_state == ARMED_ABORTING;
+
+  // SLOT STATES
+  logic armed_free_next;
+
+  assign armed_free_next = !shot_load && (armed_state == EMPTY || promote || armed_taken);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_state <= IDLE;
+      armed_state <= EMPTY;
+      shot_ready <= 1'b0;
+    end else begin
+      if (abort_active) begin
+        active_state <= ABORTING;
+      end else if (promote) begin
+        active_state <= WAITING;
+      end else if (shot_end || active_taken) begin
+        active_state <= IDLE;
+      end else if (start) begin
+        active_state <= RUNNING;
+      end
+
+      if (shot_load) begin
+        armed_state <= ARMED;
+      end else if (abort_armed) begin
+        armed_state <= ARMED_ABORTING;
+      end else if (promote || armed_taken) begin
+        armed_state <= EMPTY;
+      end
+
+      shot_ready <= armed_free_next && !lane_in_reset && !hold_shots;
+    end
+  end
+
+  // ACTIVE SHOT
+  logic [4:0]  active_context;
+  logic        has_early;
+  logic [12:0] first_reload;              // length of a window's first part, less one
+  logic [12:0] late_reload;               // length of the late part, less one
+  logic        armed_has_early;
+  logic [12:0] armed_first_reload;
+  logic        active_clock;
+
+  assign armed_has_early = armed_early != '0;
+  assign armed_first_reload = armed_has_early ? armed_early - 13'd1 : armed_window - 13'd1;
+
+  rdo_clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (promote),
+    .test_enable (test_enable),
+    .gated_clk   (active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
+    active_context <= armed_context;
+    has_early <= armed_has_early;
+    first_reload <= armed_first_reload;
+    late_reload <= armed_window - armed_early - 13'd1;
+  end
+
+  // WINDOW POSITION
+  logic position_clock;
+  logic remaining_clock;
+
+  rdo_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (promote || sample_taken),
+    .test_enable (test_enable),
+    .gated_clk   (position_clock)
+  );
+
+  always_ff @(posedge position_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      early_part <= 1'b0;
+      first <= 1'b0;
+    end else if (promote) begin
+      count <= armed_first_reload;
+      early_part <= armed_has_early;
+      first <= 1'b1;
+    end else if (!part_end) begin
+      count <= count - 13'd1;
+      first <= 1'b0;
+    end else if (early_part) begin
+      count <= late_reload;
+      early_part <= 1'b0;
+      first <= 1'b0;
+    end else begin
+      count <= first_reload;
+      early_part <= has_early;
+      first <= 1'b1;
+    end
+  end
+
+  rdo_clock_gate u_remaining_gate (
+    .clk         (clk),
+    .enable      (promote || window_end),
+    .test_enable (test_enable),
+    .gated_clk   (remaining_clock)
+  );
+
+  always_ff @(posedge remaining_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= '0;
+    end else if (promote) begin
+      remaining <= armed_repeat;
+    end else begin
+      remaining <= remaining - 16'd1;
+    end
+  end
+
+  // TABLE WRITE FLAG
+  logic flag_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_seen <= 1'b0;
+    end else if (sample_taken && first) begin
+      flag_seen <= table_pending;
+    end else begin
+      flag_seen <= flag_seen || table_pending;
+    end
+  end
+
+  // OUTPUTS
+  // The table is also read after the last sample of a shot and for an armed
+  // shot behind a running one. These reads only delay a table write, and they
+  // keep the shot end and promotion out of the table address path.
+  assign read_needed = pop_possible && (running || waiting || armed_state == ARMED);
+  assign phase_clear = shot_end || abort_active;
+  assign sample_first = first;
+  assign sample_early = early_part;
+  assign sample_part_end = part_end;
+  assign sample_flag = flag_seen || table_pending;
+  assign window_context = active_context;
+  assign abort_start = abort_active || abort_armed;
+  assign abort_valid = active_state == ABORTING || armed_state == ARMED_ABORTING;
+  assign abort_context = active_state == ABORTING ? active_context : armed_context;
+  assign abort_count = active_state == ABORTING ? remaining : armed_repeat;
+
+endmodule
