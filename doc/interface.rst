@@ -118,8 +118,9 @@ A lane carries one 12-bit signed sample per lane clock cycle, with a frame
 bit. Each channel writes every sample into a 16-entry dual-clock FIFO and its
 core side takes one sample per ``clk_core`` cycle whenever the FIFO is not
 empty. A sample that arrives while the FIFO is full is lost. This cannot
-happen while the lane clock is no faster than ``clk_core``, except in cycles
-that the channel holds for table writes (see Ordering rules).
+happen while the lane clock is no faster than ``clk_core``, because a held
+cycle for a table write is only taken while the FIFO is less than half full
+(see Ordering rules).
 
 Command packets
 ---------------
@@ -414,8 +415,11 @@ Ordering rules
      - outcome
    * - table write and table reads of a running window
      - The channel buffers table writes and applies each in a cycle in which
-       the tone's table is not read. With its buffer full, it holds the FIFO
-       for one cycle to apply one. Every window of that tone that is open
+       the tone's table is not read. With its four-entry buffer full, it
+       holds the FIFO for one cycle to apply one, unless the FIFO is half
+       full; the write then waits for a free table cycle, so no sample is
+       lost. While a lane clock is no faster than ``clk_core``, a table write
+       waits at most a few cycles. Every window of that tone that is open
        while a write is buffered or applied has bit 50 set in its decision
        word. The command stream never waits for a window or a lane clock.
    * - centroid write and a window of the same tone and context

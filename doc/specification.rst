@@ -251,11 +251,12 @@ forwarded to a later read of the same bin.
 ``rdo_channel_config`` holds the five tone registers and the table write
 buffer. A buffered write is applied in a cycle in which the tone's table is
 not read. With the buffer full, the channel holds the FIFO for one cycle to
-apply one write. Each window of the tone that is open while a write is
-buffered or applied carries the table flag (bit 50). Note that a long
-``TABLE_WRITE`` at the full command rate holds the FIFO in nearly every cycle,
-which fills it from empty in about 18 cycles. Samples are then lost for both
-tones of the channel.
+apply one write, but only while the FIFO is less than half full. Each window
+of the tone that is open while a write is buffered or applied carries the
+table flag (bit 50). A long ``TABLE_WRITE`` at the full command rate therefore
+runs at full rate until the FIFO holds eight samples, and then at the rate of
+the free table cycles (one in nine at 125 MS/s). No sample is lost, and the
+command stream waits a few cycles per word at most.
 
 The result queue holds eight words. A lane reset ends at most four shots at
 once (one active and one armed per tone), and each aborted word waits until

@@ -69,6 +69,7 @@ module rdo_channel
   logic [SAMPLE_BITS-1:0] captured_sample;
   logic                   captured_frame;
   logic                   table_hold;
+  logic                   fifo_half_full;
   logic                   lane_in_reset;
   logic                   pop;
   logic                   pop_possible;
@@ -89,10 +90,11 @@ module rdo_channel
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .test_enable   (scan_en),
-    .hold          (table_hold),
+    .hold          (table_hold && !fifo_half_full),
     .lane_in_reset (lane_in_reset),
     .pop           (pop),
     .pop_possible  (pop_possible),
+    .half_full     (fifo_half_full),
     .read_data     (fifo_data)
   );
 
@@ -184,7 +186,8 @@ module rdo_channel
 
   // TABLE WRITE BUFFER
   // A full buffer holds the FIFO for one cycle, which frees every table for
-  // the head write.
+  // the head write. It does not hold a FIFO that is half full, so a burst of
+  // table writes waits for free table cycles instead of losing samples.
   logic             buffer_head_valid;
   logic             buffer_head_tone;
   logic [7:0]       buffer_head_address;

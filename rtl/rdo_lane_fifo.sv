@@ -12,6 +12,7 @@ module rdo_lane_fifo
   output logic                 lane_in_reset,
   output logic                 pop,             // the head entry leaves in this cycle
   output logic                 pop_possible,    // an entry may leave in the next cycle
+  output logic                 half_full,       // eight or more entries, as the core sees them
   output logic [SAMPLE_BITS:0] read_data
 );
 
@@ -117,6 +118,18 @@ module rdo_lane_fifo
       end
     end
   end
+
+  // CORE-SIDE OCCUPANCY
+  logic [4:0] write_binary_core;
+
+  always_comb begin
+    write_binary_core[4] = write_gray_core[4];
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      write_binary_core[bit_index] = write_binary_core[bit_index + 1] ^ write_gray_core[bit_index];
+    end
+  end
+
+  assign half_full = 5'(write_binary_core - read_binary) >= 5'd8;
 
   // HEAD REGISTER
   // The next head is read a cycle early. An entry that pop_possible reports
