@@ -424,12 +424,15 @@ Ordering rules
        word. The command stream never waits for a window or a lane clock.
    * - centroid write and a window of the same tone and context
      - The write replaces the window's copy of the centroids and starts a new
-       boundary. It waits only while an update of that context is between
-       decision and memory write, so the write lands after that update. A
-       window decides with the boundary that was complete when its projection
-       started. If that boundary was taken from a copy that the write has
-       since replaced, the decision stands and is counted in the histogram,
-       but the update is skipped and bit 49 is set.
+       boundary. It waits while an update of that context is between
+       decision and memory write, so the write lands after that update, and
+       otherwise only for single cycles in which the memory is busy. A window
+       decides with the boundary that was complete when its sums became final.
+       If that boundary was taken from a copy that the write has since
+       replaced, the decision stands and is counted in the histogram, but the
+       update is skipped and bit 49 is set. For a write that arrives within a
+       few cycles of the window's end both outcomes are legal, and bit 49
+       says which one happened.
    * - centroid read and an update of the same context
      - The read returns the centroids either before or after the update; both
        words of one read come from the same state.
