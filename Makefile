@@ -1,0 +1,99 @@
+NUM_THREADS ?= 4
+export NUM_THREADS
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+YOSYS := yosys -c
+PYTHON ?= python3
+
+.PHONY: all ci ci-flow clean-rdo_channel
+.DELETE_ON_ERROR:
+
+all: rdo_channel-place
+
+# STAGE RUNNER
+# $(call run_stage,block,stage,command) logs to build/BLOCK/logs and keeps the
+# stage's wall time in build/BLOCK/reports/runtime.txt.
+define run_stage
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	BLOCK=$(1) $(3) > build/$(1)/logs/$(2).log 2>&1; status=$$?; \
+	touch build/$(1)/reports/runtime.txt; \
+	sed -i '/^$(2) /d' build/$(1)/reports/runtime.txt; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtime.txt; \
+	if [ $$status -ne 0 ]; then tail -n 40 build/$(1)/logs/$(2).log; echo "$(1): $(2) failed"; fi; \
+	exit $$status
+endef
+
+# RTL of a level, from its design file once that exists.
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+
+COMMON_TCL := flow/common/platform.tcl flow/common/stage.tcl
+
+# CHANNEL PARTITION
+CHANNEL := build/rdo_channel
+rdo_channel_RTL ?= $(or $(call design_files,rdo_channel),$(wildcard rtl/*.sv))
+rdo_channel_SDC := constraints/rdo_channel.func.sdc constraints/rdo_channel.shift.sdc
+
+$(CHANNEL)/1_synth.v: $(rdo_channel_RTL) flow/stages/synth.tcl flow/rdo_channel/setup.tcl flow/common/platform.tcl
+	$(call run_stage,rdo_channel,1_synth,RTL_FILES="$(rdo_channel_RTL)" $(YOSYS) flow/stages/synth.tcl)
+
+$(CHANNEL)/2_floorplan.odb: $(CHANNEL)/1_synth.v flow/stages/floorplan.tcl flow/rdo_channel/floorplan.tcl \
+    flow/rdo_channel/setup.tcl flow/common/scan.tcl $(COMMON_TCL) $(rdo_channel_SDC)
+	$(call run_stage,rdo_channel,2_floorplan,$(OPENROAD) flow/stages/floorplan.tcl)
+
+$(CHANNEL)/3_1_place_gp.odb: $(CHANNEL)/2_floorplan.odb flow/stages/place.tcl
+	$(call run_stage,rdo_channel,3_1_place_gp,PLACE_STEP=global $(OPENROAD) flow/stages/place.tcl)
+
+$(CHANNEL)/3_place.odb: $(CHANNEL)/3_1_place_gp.odb
+	$(call run_stage,rdo_channel,3_place,PLACE_STEP=detail $(OPENROAD) flow/stages/place.tcl)
+
+$(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/stages/cts.tcl flow/rdo_channel/clock.tcl
+	$(call run_stage,rdo_channel,4_cts,$(OPENROAD) flow/stages/cts.tcl)
+
+$(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/stages/route.tcl
+	$(call run_stage,rdo_channel,5_route,$(OPENROAD) flow/stages/route.tcl)
+
+$(CHANNEL)/6_final.odb: $(CHANNEL)/5_route.odb flow/stages/finish.tcl flow/rdo_channel/eco.tcl
+	$(call run_stage,rdo_channel,6_final,$(OPENROAD) flow/stages/finish.tcl)
+
+# Timing views of the placed channel, one corner to a session.
+$(CHANNEL)/rdo_channel_%.lib: $(CHANNEL)/3_place.odb flow/stages/views.tcl
+	$(call run_stage,rdo_channel,view_$*,VIEW_CORNER=$* VIEW_STAGE=3_place $(OPENROAD) flow/stages/views.tcl)
+
+$(CHANNEL)/3_place.png: $(CHANNEL)/3_place.odb flow/stages/picture.tcl
+	$(call run_stage,rdo_channel,picture,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=3_place $(OPENROAD) flow/stages/picture.tcl)
+
+.PHONY: rdo_channel-synth rdo_channel-floorplan rdo_channel-gp rdo_channel-place rdo_channel-views \
+  rdo_channel-cts rdo_channel-route rdo_channel-final
+rdo_channel-synth: $(CHANNEL)/1_synth.v
+rdo_channel-floorplan: $(CHANNEL)/2_floorplan.odb
+rdo_channel-gp: $(CHANNEL)/3_1_place_gp.odb
+rdo_channel-place: $(CHANNEL)/3_place.odb $(CHANNEL)/3_place.png rdo_channel-views
+rdo_channel-views: $(CHANNEL)/rdo_channel_slow.lib $(CHANNEL)/rdo_channel_fast.lib $(CHANNEL)/rdo_channel_typ.lib
+rdo_channel-cts: $(CHANNEL)/4_cts.odb
+rdo_channel-route: $(CHANNEL)/5_route.odb
+rdo_channel-final: $(CHANNEL)/6_final.odb
+
+# Restart at one stage from the database that is already there, whatever
+# make thinks of its inputs, for example make rdo_channel-redo-3_place.
+rdo_channel-redo-%:
+	touch -c $(CHANNEL)/*.odb $(CHANNEL)/1_synth.v
+	rm -f $(CHANNEL)/$*.odb $(CHANNEL)/$*.v
+	$(MAKE) $(CHANNEL)/$*.$(if $(filter 1_synth,$*),v,odb)
+
+clean-rdo_channel:
+	rm -rf $(CHANNEL)
+
+# CI
+# The channel through global placement. Each stage stops on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply pin.
+ci-flow: $(CHANNEL)/3_1_place_gp.odb
+
+ci:
+	scripts/ci.sh
+
+# TOP
+-include flow/rdo_top/rdo_top.mk

@@ -1,0 +1,179 @@
+set design [ord::get_db_block]
+set dbu [$design getDbUnitsPerMicron]
+
+# DIE
+# The width holds the two south SRAMs on the outer 850 um and the pins on the
+# 700 um next to the spine. The height follows from the cell area, grown for
+# the tree and repairs, and the SRAMs at the target utilization.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$design getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set row_height 3.78
+set core_margin_x 4.80
+set core_margin_y [expr {$row_height}]
+set needed [expr {($cell_area * (1 + $growth_after_synthesis) + $macro_area) / $target_utilization}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+# Rows go in steps of five so that small RTL changes leave the outline alone.
+set rows [expr {5 * int(ceil($needed / $core_width / $row_height / 5))}]
+set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
+utl::info FLW 20 [format "cells %.0f um2, SRAMs %.0f um2, core %.0f um2 at %.0f%%, die %.2f x %.2f um" \
+  $cell_area $macro_area $needed [expr {100 * $target_utilization}] $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] \
+    [expr {$die_height - $core_margin_y}]]
+make_signal_tracks
+set_routing_layers -signal [join $signal_layers -]
+
+# MACROS
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc macros_like {master_pattern name_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]] &&
+        [string match $name_pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+set nco_tables [macros_like *_256x32_* *nco_table*]
+set histogram [macros_like *_256x32_* *histogram*]
+set centroids [macros_like *_64x64_* *centroid*]
+if {[llength $nco_tables] != 2 || [llength $histogram] != 1 || [llength $centroids] != 1} {
+  utl::error FLW 21 "expected two NCO tables, one histogram and one centroid SRAM"
+}
+
+set core [$design getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# The NCO tables stand on the south edge, mirrored so that their pins face the
+# mixers, tone 0 at the west corner.
+set x $core_left
+foreach table $nco_tables {
+  lassign [macro_size $table] width height
+  place_macro -macro_name [$table getName] -location [list $x $core_bottom] -orientation MX
+  set x [expr {$x + $width + 2 * $macro_side_halo}]
+}
+if {$x - 2 * $macro_side_halo > $core_left + 850.0} {
+  utl::error FLW 22 "NCO tables reach past the outer 850 um of the south edge"
+}
+
+# The histogram and centroid SRAMs share the north edge, centred, with the
+# centroids on the east side nearer the result pins.
+lassign [macro_size $histogram] histogram_width histogram_height
+lassign [macro_size $centroids] centroid_width centroid_height
+set pair_width [expr {$histogram_width + 2 * $macro_side_halo + $centroid_width}]
+set x [expr {($core_left + $core_right - $pair_width) / 2}]
+place_macro -macro_name [$histogram getName] -location [list $x [expr {$core_top - $histogram_height}]] \
+  -orientation R0
+set x [expr {$x + $histogram_width + 2 * $macro_side_halo}]
+place_macro -macro_name [$centroids getName] -location [list $x [expr {$core_top - $centroid_height}]] \
+  -orientation R0
+
+# HALOS
+# Rows are cut around every SRAM, and the edge with the pins keeps a wider
+# strip clear for their escape routes and the hold buffers beside them.
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_side_halo
+foreach inst [concat $nco_tables $histogram $centroids] {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] / double($dbu) - $macro_side_halo}]
+  set right [expr {[$box xMax] / double($dbu) + $macro_side_halo}]
+  if {[$inst getOrient] eq "MX"} {
+    set low [expr {[$box yMax] / double($dbu)}]
+  } else {
+    set low [expr {[$box yMin] / double($dbu) - $macro_pin_halo}]
+  }
+  create_blockage -region [list $left $low $right [expr {$low + $macro_pin_halo}]]
+}
+
+# PINS
+# All ports sit on the south edge within the stretch next to the spine, the
+# lane first from the east end, then the result, configuration, shot and
+# timebase buses, and the clock, reset and scan pins nearest the middle.
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits $name\[$bit\]
+  }
+  return $bits
+}
+set lane_data [bus lane_data 12]
+set lane [concat [lrange $lane_data 0 5] lane_clk [lrange $lane_data 6 11] lane_frame lane_rst_n]
+set groups [list \
+  $lane \
+  [concat res_valid res_ready [bus res_data 64]] \
+  [concat cfg_rvalid [bus cfg_rdata 32] cfg_valid cfg_ready cfg_write [bus cfg_space 2] cfg_tone \
+    [bus cfg_addr 8] cfg_clear [bus cfg_wdata 64]] \
+  [concat shot_valid [bus shot_ready 2] shot_tone [bus shot_context 5] [bus shot_window 13] \
+    [bus shot_early 13] [bus shot_repeat 16]] \
+  [concat timebase_load [bus timebase_value 32] [bus channel_id 2]] \
+  [concat rst_core_n test_mode scan_en [bus scan_in 4] [bus scan_out 4] clk_core]]
+
+set placed 0
+foreach group $groups {
+  incr placed [llength $group]
+}
+if {$placed != [llength [$design getBTerms]]} {
+  utl::error FLW 23 "$placed pins in the plan, [llength [$design getBTerms]] ports in the netlist"
+}
+set track 0.48
+set group_gap [expr {17 * $track}]
+set pin_pitch [expr {floor(($pin_stretch - 20.0 - $group_gap * [llength $groups]) / $placed / $track) * $track}]
+set x [expr {floor(($die_width - 10.0) / $track) * $track}]
+set layer_index 0
+foreach group $groups {
+  foreach pin $group {
+    place_pin -pin_name $pin -layer [lindex {Metal2 Metal4} $layer_index] -location [list $x 0] \
+      -pin_size {0.26 1.0} -force_to_die_boundary
+    set layer_index [expr {1 - $layer_index}]
+    set x [expr {$x - $pin_pitch}]
+  }
+  set x [expr {$x - $group_gap}]
+}
+
+# POWER GRID
+# Metal1 rails are fed by TopMetal1 straps, which are the supply pins that the
+# top reaches from TopMetal2. Each SRAM's upright Metal4 supply pins are
+# crossed by Metal5 straps of a macro grid that joins TopMetal1.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name Core -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.0 -offset 10.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+define_pdn_grid -name sram -macro -cells $macros -orient {R0 MX} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 10.0 -offset 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
