@@ -1,0 +1,1 @@
+# No change on the routed top yet.

@@ -1,0 +1,58 @@
+# TOP LEVEL
+TOP := build/rdo_top
+rdo_top_RTL ?= $(or $(call design_files,rdo_top),$(wildcard rtl/*.sv))
+rdo_top_SDC := constraints/rdo_top.func.sdc constraints/rdo_top.shift.sdc
+rdo_top_TCL := flow/rdo_top/setup.tcl flow/rdo_top/open.tcl $(COMMON_TCL)
+
+# The channel's abstract and timing views; PARTITION_DIR can point elsewhere
+# while the channel is not yet placed.
+PARTITION_DIR ?= $(CHANNEL)
+export PARTITION_DIR
+rdo_top_VIEWS := $(wildcard $(PARTITION_DIR)/rdo_channel.lef) \
+  $(PARTITION_DIR)/rdo_channel_slow.lib $(PARTITION_DIR)/rdo_channel_fast.lib
+
+$(TOP)/1_synth.v: $(rdo_top_RTL) flow/rdo_top/synth.tcl flow/rdo_top/setup.tcl flow/common/platform.tcl
+	$(call run_stage,rdo_top,1_synth,RTL_FILES="$(rdo_top_RTL)" $(YOSYS) flow/rdo_top/synth.tcl)
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(rdo_top_VIEWS) $(rdo_top_SDC) $(rdo_top_TCL) \
+    flow/rdo_top/run_floorplan.tcl flow/rdo_top/floorplan.tcl flow/common/scan.tcl
+	$(call run_stage,rdo_top,2_floorplan,$(OPENROAD) flow/rdo_top/run_floorplan.tcl)
+
+$(TOP)/3_1_place_gp.odb: $(TOP)/2_floorplan.odb flow/rdo_top/run_place.tcl
+	$(call run_stage,rdo_top,3_1_place_gp,PLACE_STEP=global $(OPENROAD) flow/rdo_top/run_place.tcl)
+
+$(TOP)/3_place.odb: $(TOP)/3_1_place_gp.odb
+	$(call run_stage,rdo_top,3_place,PLACE_STEP=detail $(OPENROAD) flow/rdo_top/run_place.tcl)
+	sed -n '/Final congestion report/,/^Total/p' $(TOP)/logs/3_place.log > $(TOP)/reports/3_place_congestion_table.rpt
+
+$(TOP)/3_place.png: $(TOP)/3_place.odb flow/stages/picture.tcl
+	$(call run_stage,rdo_top,picture,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=3_place $(OPENROAD) flow/stages/picture.tcl)
+
+.PHONY: rdo_top-synth rdo_top-floorplan rdo_top-gp rdo_top-place clean-rdo_top
+rdo_top-synth: $(TOP)/1_synth.v
+rdo_top-floorplan: $(TOP)/2_floorplan.odb
+rdo_top-gp: $(TOP)/3_1_place_gp.odb
+rdo_top-place: $(TOP)/3_place.odb $(TOP)/3_place.png
+
+rdo_top-redo-%:
+	touch -c $(TOP)/*.odb $(TOP)/1_synth.v
+	rm -f $(TOP)/$*.odb $(TOP)/$*.v
+	$(MAKE) $(TOP)/$*.$(if $(filter 1_synth,$*),v,odb)
+
+clean-rdo_top:
+	rm -rf $(TOP)/*.odb $(TOP)/*.v $(TOP)/*.png $(TOP)/logs $(TOP)/reports
+
+# FLOORPLAN AND SCAN RULES
+# One line per rule; any failure, or a database that can't be read, fails the target.
+CHECK_FLOORPLAN = FLOORPLAN_DB=$(1) FLOORPLAN_RULES=flow/$(2)/floorplan_rules.tcl \
+  $(OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-channel check-floorplan-top check-floorplan-bad
+check-floorplan-channel: $(CHANNEL)/3_1_place_gp.odb
+	$(call CHECK_FLOORPLAN,$<,rdo_channel)
+
+check-floorplan-top: $(TOP)/3_place.odb
+	$(call CHECK_FLOORPLAN,$<,rdo_top)
+
+check-floorplan-bad: $(CHANNEL)/3_1_place_gp.odb
+	tests/check_floorplan_bad.sh $<

@@ -1,0 +1,64 @@
+# DESIGN
+set modes {func shift}
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set partition rdo_channel
+
+# Ports with no input or output delay in some mode: the resets, the scan
+# controls under case analysis, the channels' lane chains, and the lane inputs,
+# which shift bounds by set_max_delay alone.
+set unclocked_inputs {rst_core_n lane_rst0_n lane_rst1_n lane_rst2_n lane_rst3_n test_mode scan_en}
+set unclocked_outputs {}
+foreach lane {0 1 2 3} {
+  lappend unclocked_inputs lane_frame$lane scan_in\[[expr {4 * $lane}]\]
+  lappend unclocked_outputs scan_out\[[expr {4 * $lane}]\]
+  for {set bit 0} {$bit < 12} {incr bit} {
+    lappend unclocked_inputs lane_data$lane\[$bit\]
+  }
+}
+
+# Channel pins that the resets and lane chains reach under set_max_delay
+# alone. check_setup counts such a check without a clocked arrival as
+# unconstrained.
+set bounded_endpoints [list {u_channel?/rst_core_n} {u_channel?/lane_rst_n} {u_channel?/scan_in\[0\]}]
+
+# The channel's abstract and timing views; PARTITION_DIR names another folder.
+set partition_dir [expr {[info exists ::env(PARTITION_DIR)] ? $::env(PARTITION_DIR) : "$repo_root/build/rdo_channel"}]
+
+# SYNTHESIS
+set synth_period_ns 7.1428
+
+# FLOORPLAN
+set start_utilization 0.55       ;# cells and banks over band and spine
+set growth_after_synthesis 0.19  ;# ties, repair buffers and sizing, as placed
+set band_height 200.0            ;# between the channels' halos
+set spine_width_min 152.0        ;# north pins at their pitch
+set partition_halo 10.0
+set south_gap 20.0               ;# between the two southern channels
+set bank_halo 10.0
+set north_pin_pitch 0.96         ;# two Metal4 tracks
+set west_pin_pitch 1.26          ;# three Metal3 tracks
+
+# POWER GRID
+set strap_width 4.0              ;# TopMetal2, kept at 5 um or less so TM2.bR never applies
+set strap_pitch 40.0
+set rail_strap_pitch 75.6        ;# TopMetal1 over the top's rows
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0.0
+
+# SCAN
+set top_chains 4
+set first_top_chain 16           ;# scan_in[19:16] and scan_out[19:16]
+set scan_column_width 40.0
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_root_buffer sg13g2_buf_16
+set clock_sink_cluster 8         ;# Liberty fanout limit
+set clock_cluster_diameter 60.0
+set clock_buffer_distance 150.0
+
+# ROUTING
+set signal_layers {Metal2 TopMetal1}
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
