@@ -97,3 +97,14 @@ ci:
 
 # TOP
 -include flow/rdo_top/rdo_top.mk
+
+# FOUR-STATE RESET CHECK
+.PHONY: xcheck xcheck-bad xcheck-netlist
+xcheck:
+	scripts/xcheck.sh rtl
+
+xcheck-bad:
+	tests/xcheck/xcheck_bad.sh
+
+xcheck-netlist: build/rdo_top/1_synth.v build/rdo_channel/1_synth.v
+	scripts/xcheck.sh netlist $^
