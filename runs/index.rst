@@ -1,0 +1,69 @@
+Runs
+====
+
+One row per run that reached a stage we judged. Slack is at the slow corner
+(1.08 V, 125 C) in the functional mode with 5% derates, hold at the fast
+corner; before the clock tree both use ideal clocks, so hold is not yet
+repaired there. The commit is the one whose scripts and RTL made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - channel-synth-1
+     - rdo_channel
+     - 929dc96
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 36,904 cells (by unit), 477,000 um2 flat
+     - `channel placement`_
+   * - channel-place-1
+     - rdo_channel
+     - 929dc96
+     - detailed placement
+     - -0.729
+     - -65.6
+     - -0.615
+     - not routed
+     -
+     - die 1,560 x 1,066 um, 52%
+     - `channel placement`_
+   * - channel-place-2
+     - rdo_channel
+     - 929dc96
+     - detailed placement
+     - -0.115
+     - -0.49
+     - -0.574
+     - not routed
+     -
+     - die 1,560 x 1,066 um, 51.3%
+     - `channel placement`_
+   * - top-place-1
+     - rdo_top
+     - 5b7425c
+     - detailed placement, global route
+     - +0.356
+     - 0
+     - -0.438
+     - 0
+     -
+     - die 3,416.64 x 2,317.14 um (1.47:1), top region 54.0%
+     - `top placement and the die outline`_
+
+.. _channel placement: rdo_channel_placement.rst
+.. _top placement and the die outline: rdo_top_outline.rst
