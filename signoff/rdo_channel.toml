@@ -23,6 +23,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The top's result banks, for the bench that tests the channel in place
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # PORT BUDGETS
 # Every port but the lane inputs is registered on both sides on clk_core. The
 # top's flop and its wire across the band take 4.0 ns of the period. The lane
