@@ -1,0 +1,59 @@
+#!/bin/bash
+# Landing checks; each step runs even when an earlier one fails.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+signoff_ok() {
+  local name=$1
+  local log=build/ci/$name.log
+  shift
+  mkdir -p build/ci
+  signoff "$@" --out "build/ci/$name" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+}
+
+# MODEL
+step model python3 -m pytest -q model
+
+# FUNCTION
+step top-bench signoff_ok top-bench run signoff/rdo_top.toml --only lock,design,bench,mutants
+step channel-bench signoff_ok channel-bench run signoff/rdo_channel.toml --only lock,design,bench
+
+# FOUR-STATE RESET CHECK
+step xcheck make xcheck
+step xcheck-bad-input make xcheck-bad
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step channel-flow make ci-flow
+step channel-floorplan-rules make check-floorplan-channel
+step floorplan-rules-bad-input make check-floorplan-bad
+
+# CONSTRAINTS BEFORE ROUTING
+step channel-early signoff_ok channel-early run signoff/rdo_channel.toml --early build/rdo_channel/3_1_place_gp.odb
+step top-synth make rdo_top-synth
+step top-early signoff_ok top-early run signoff/rdo_top.toml --early build/rdo_top/1_synth.v
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
