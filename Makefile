@@ -2,7 +2,7 @@ NUM_THREADS ?= 4
 export NUM_THREADS
 export TMPDIR := /tmp
 
-OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+OPENROAD := stdbuf -oL openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 YOSYS := yosys -c
 PYTHON ?= python3
 
@@ -49,32 +49,60 @@ $(CHANNEL)/3_1_place_gp.odb: $(CHANNEL)/2_floorplan.odb flow/stages/place.tcl
 $(CHANNEL)/3_place.odb: $(CHANNEL)/3_1_place_gp.odb
 	$(call run_stage,rdo_channel,3_place,PLACE_STEP=detail $(OPENROAD) flow/stages/place.tcl)
 
-$(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/stages/cts.tcl flow/rdo_channel/clock.tcl
-	$(call run_stage,rdo_channel,4_cts,$(OPENROAD) flow/stages/cts.tcl)
+$(CHANNEL)/4_1_cts.odb: $(CHANNEL)/3_place.odb flow/stages/cts.tcl flow/rdo_channel/clock.tcl
+	$(call run_stage,rdo_channel,4_1_cts,CTS_STEP=tree $(OPENROAD) flow/stages/cts.tcl)
 
-$(CHANNEL)/5_route.odb: $(CHANNEL)/4_cts.odb flow/stages/route.tcl
-	$(call run_stage,rdo_channel,5_route,$(OPENROAD) flow/stages/route.tcl)
+$(CHANNEL)/4_cts.odb: $(CHANNEL)/4_1_cts.odb
+	$(call run_stage,rdo_channel,4_cts,CTS_STEP=repair $(OPENROAD) flow/stages/cts.tcl)
+
+$(CHANNEL)/5_1_grt.odb: $(CHANNEL)/4_cts.odb flow/stages/route.tcl
+	$(call run_stage,rdo_channel,5_1_grt,ROUTE_STEP=global $(OPENROAD) flow/stages/route.tcl)
+
+$(CHANNEL)/5_route.odb: $(CHANNEL)/5_1_grt.odb
+	$(call run_stage,rdo_channel,5_route,ROUTE_STEP=detail $(OPENROAD) flow/stages/route.tcl)
 
 $(CHANNEL)/6_final.odb: $(CHANNEL)/5_route.odb flow/stages/finish.tcl flow/rdo_channel/eco.tcl
 	$(call run_stage,rdo_channel,6_final,$(OPENROAD) flow/stages/finish.tcl)
 
-# Timing views of the placed channel, one corner to a session.
-$(CHANNEL)/rdo_channel_%.lib: $(CHANNEL)/3_place.odb flow/stages/views.tcl
-	$(call run_stage,rdo_channel,view_$*,VIEW_CORNER=$* VIEW_STAGE=3_place $(OPENROAD) flow/stages/views.tcl)
+# GDS
+# Streamed by KLayout from the DEF, with the kit's cell and SRAM layouts. The
+# SRAM layouts hold empty bit-cell placeholders, which are allowed.
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+rdo_channel_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+rdo_channel_GDS_IN := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(rdo_channel_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+rdo_channel_LEF_IN := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(rdo_channel_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 
-$(CHANNEL)/3_place.png: $(CHANNEL)/3_place.odb flow/stages/picture.tcl
-	$(call run_stage,rdo_channel,picture,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=3_place $(OPENROAD) flow/stages/picture.tcl)
+$(CHANNEL)/6_final.gds: $(CHANNEL)/6_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
+	  --output $(CHANNEL)/klayout.lyt --lef-files $(rdo_channel_LEF_IN) --reference-dir $(CHANNEL) \
+	  --map-files $(KIT_PLATFORM)/sg13g2.map
+	$(call run_stage,rdo_channel,6_gds,GDS_ALLOW_EMPTY="RM_IHPSG13_1P_BITKIT_.*" klayout -zz -rd design_name=rdo_channel -rd in_def=$(CHANNEL)/6_final.def \
+	  -rd in_files="$(rdo_channel_GDS_IN)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(CHANNEL)/klayout.lyt \
+	  -rd layer_map=$(KIT_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py)
+
+# Timing views, one corner to a session, of the routed channel once it
+# exists and of the placed one before.
+channel_view_stage = $(if $(wildcard $(CHANNEL)/6_final.odb),6_final,3_place)
+$(CHANNEL)/rdo_channel_%.lib: $(CHANNEL)/$(channel_view_stage).odb flow/stages/views.tcl
+	$(call run_stage,rdo_channel,view_$*,VIEW_CORNER=$* VIEW_STAGE=$(channel_view_stage) $(OPENROAD) flow/stages/views.tcl)
+
+$(CHANNEL)/%.png: $(CHANNEL)/%.odb flow/stages/picture.tcl
+	$(call run_stage,rdo_channel,picture_$*,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* $(OPENROAD) flow/stages/picture.tcl)
 
 .PHONY: rdo_channel-synth rdo_channel-floorplan rdo_channel-gp rdo_channel-place rdo_channel-views \
-  rdo_channel-cts rdo_channel-route rdo_channel-final
+  rdo_channel-cts rdo_channel-grt rdo_channel-route rdo_channel-final
 rdo_channel-synth: $(CHANNEL)/1_synth.v
 rdo_channel-floorplan: $(CHANNEL)/2_floorplan.odb
 rdo_channel-gp: $(CHANNEL)/3_1_place_gp.odb
 rdo_channel-place: $(CHANNEL)/3_place.odb $(CHANNEL)/3_place.png rdo_channel-views
 rdo_channel-views: $(CHANNEL)/rdo_channel_slow.lib $(CHANNEL)/rdo_channel_fast.lib $(CHANNEL)/rdo_channel_typ.lib
 rdo_channel-cts: $(CHANNEL)/4_cts.odb
+rdo_channel-grt: $(CHANNEL)/5_1_grt.odb
 rdo_channel-route: $(CHANNEL)/5_route.odb
-rdo_channel-final: $(CHANNEL)/6_final.odb
+rdo_channel-final: $(CHANNEL)/6_final.odb $(CHANNEL)/6_final.gds $(CHANNEL)/6_final.png rdo_channel-views
 
 # Restart at one stage from the database that is already there, whatever
 # make thinks of its inputs, for example make rdo_channel-redo-3_place.
@@ -97,6 +125,9 @@ ci:
 
 # TOP
 -include flow/rdo_top/rdo_top.mk
+
+# PROJECT CHECKS ON THE LAYOUTS
+include flow/checks.mk
 
 # FOUR-STATE RESET CHECK
 .PHONY: xcheck xcheck-bad xcheck-netlist

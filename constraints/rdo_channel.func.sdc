@@ -50,13 +50,22 @@ set shot_outputs [get_ports {shot_ready[*]}]
 set result_inputs [get_ports res_ready]
 set result_outputs [get_ports {res_valid res_data[*]}]
 set timebase_inputs [get_ports {timebase_load timebase_value[*]}]
-set scan_inputs [get_ports {scan_in[*]}]
+set lane_scan_input [get_ports {scan_in[0]}]
+set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-foreach ports [list $configuration_inputs $shot_inputs $result_inputs $timebase_inputs $scan_inputs] {
+foreach ports [list $configuration_inputs $shot_inputs $result_inputs $timebase_inputs $core_scan_inputs] {
   set_input_delay {*}$outside -max 4.0 $ports
   set_input_delay {*}$outside -min 0.0 $ports
 }
+
+# scan_in[0] starts the lane domain's chain and reaches lane registers only,
+# so its budget counts from the lane clock. Against clk_core it would be a
+# crossing whose bound the budget alone uses up.
+set lane_outside [at_mean_arrival lane_clk]
+set_input_delay {*}$lane_outside -max 4.0 $lane_scan_input
+set_input_delay {*}$lane_outside -min 0.0 $lane_scan_input
+
 foreach ports [list $configuration_outputs $shot_outputs $result_outputs $scan_outputs] {
   set_output_delay {*}$outside -max 4.0 $ports
   set_output_delay {*}$outside -min 0.0 $ports

@@ -3,6 +3,12 @@ create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.2 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
+# The front-end keeps the lane clock running during shift, and the lane clock
+# mux holds it off every register.
+create_clock -name lane_clk -period 8.0 [get_ports lane_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks lane_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks lane_clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

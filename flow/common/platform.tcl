@@ -21,6 +21,7 @@ set site CoreSite
 set signal_layers {Metal2 Metal5}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+set fill_cells {sg13g2_fill_*}
 
 # Kit cells kept out of synthesis and repair. The clock gate and the mux are
 # instantiated by their wrappers only.

@@ -20,11 +20,17 @@ proc open_netlist {netlist} {
   load_modes
 }
 
+# After the tree the constraints are read twice, since the port budgets take
+# the mean clock arrival, which needs a timed design.
 proc open_stage {name} {
   global build_dir macros
   read_db $build_dir/$name.odb
   read_kit_liberty $macros {slow fast}
   load_modes
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+    reload_modes
+  }
 }
 
 # CONSTRAINTS
@@ -34,7 +40,21 @@ proc open_stage {name} {
 proc read_mode_sdc {mode} {
   global repo_root block
   set sdc $repo_root/constraints/$block.$mode.sdc
-  tee -variable messages [list read_sdc -mode $mode $sdc]
+  # The port budget helper refuses a second input delay with a reference pin
+  # on a port, counting every mode together. Each mode keeps its own delays,
+  # so its record starts empty for every mode.
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+
+  # Queries inside the SDC, such as all_clocks and the mean clock arrival,
+  # answer for the command scene, whatever mode read_sdc is given.
+  if {[llength [sta::find_scenes_matching ${mode}_slow]]} {
+    sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+    tee -variable messages [list read_sdc $sdc]
+  } else {
+    tee -variable messages [list read_sdc -mode $mode $sdc]
+  }
   set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR).*$} $messages]
   if {[llength $warnings]} {
     puts [join $warnings "\n"]
@@ -61,7 +81,6 @@ proc load_modes {} {
   }
 }
 
-# Reread after the tree so that port budgets take the mean clock arrival.
 proc reload_modes {} {
   global modes
   set ::clock_tree_built 1
@@ -124,6 +143,23 @@ proc report_stage {stage} {
   close $file
   tee -file ${prefix}_summary.rpt -append -quiet {report_design_area}
   tee -file ${prefix}_summary.rpt -append -quiet {report_cell_usage}
+}
+
+# Insertion and skew of every clock, in each mode and corner.
+proc report_clock_tree {stage} {
+  global report_dir modes
+  set file $report_dir/${stage}_clock.rpt
+  file delete $file
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      set scene ${mode}_$corner
+      set_mode $mode
+      sta::set_cmd_scene [sta::find_scene $scene]
+      tee -file $file -append -quiet [list puts "$scene"]
+      tee -file $file -append -quiet [list report_clock_latency -scenes $scene -include_internal_latency -digits 3]
+      tee -file $file -append -quiet [list report_clock_skew -setup -scenes $scene -include_internal_latency -digits 3]
+    }
+  }
 }
 
 proc save_stage {name} {

@@ -2,9 +2,11 @@ set design [ord::get_db_block]
 set dbu [$design getDbUnitsPerMicron]
 
 # DIE
-# The width holds the two south SRAMs on the outer 850 um and the pins on the
-# 700 um next to the spine. The height follows from the cell area, grown for
-# the tree and repairs, and the SRAMs at the target utilization.
+# The channel's outline follows from the die, which is two channels and the
+# spine wide and two channels and the band high. W = 2 Wc + spine and
+# H = 2 Hc + band at W = 2.2 H give Wc = 2.2 Hc + (2.2 band - spine) / 2, and
+# the core at the target utilization fixes Wc x Hc. At 1.615 mm2 of core that
+# is about 1,990 x 824 um. The rows are rounded up and the width follows them.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$design getInsts] {
@@ -20,12 +22,20 @@ set row_height 3.78
 set core_margin_x 4.80
 set core_margin_y [expr {$row_height}]
 set needed [expr {($cell_area * (1 + $growth_after_synthesis) + $macro_area) / $target_utilization}]
-set core_width [expr {$die_width - 2 * $core_margin_x}]
-# Rows go in steps of five so that small RTL changes leave the outline alone.
-set rows [expr {5 * int(ceil($needed / $core_width / $row_height / 5))}]
+
+set width_offset [expr {($die_ratio * $band_height - $spine_width) / 2}]
+set a $die_ratio
+set b [expr {$width_offset - 2 * $core_margin_x - 2 * $core_margin_y * $die_ratio}]
+set c [expr {-($width_offset - 2 * $core_margin_x) * 2 * $core_margin_y - $needed}]
+set height_estimate [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set rows [expr {int(ceil(($height_estimate - 2 * $core_margin_y) / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
-utl::info FLW 20 [format "cells %.0f um2, SRAMs %.0f um2, core %.0f um2 at %.0f%%, die %.2f x %.2f um" \
-  $cell_area $macro_area $needed [expr {100 * $target_utilization}] $die_width $die_height]
+set track 0.48
+set die_width [expr {ceil(($die_ratio * $die_height + $width_offset) / $track) * $track}]
+set die_width [format %.2f $die_width]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+utl::info FLW 20 [format "cells %.0f um2, SRAMs %.0f um2, core %.0f um2 at %.0f%%, die %.2f x %.2f um, %d rows" \
+  $cell_area $macro_area $needed [expr {100 * $target_utilization}] $die_width $die_height $rows]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -139,7 +149,6 @@ foreach group $groups {
 if {$placed != [llength [$design getBTerms]]} {
   utl::error FLW 23 "$placed pins in the plan, [llength [$design getBTerms]] ports in the netlist"
 }
-set track 0.48
 set group_gap [expr {17 * $track}]
 set pin_pitch [expr {floor(($pin_stretch - 20.0 - $group_gap * [llength $groups]) / $placed / $track) * $track}]
 set x [expr {floor(($die_width - 10.0) / $track) * $track}]

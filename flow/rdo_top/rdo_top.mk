@@ -25,14 +25,50 @@ $(TOP)/3_place.odb: $(TOP)/3_1_place_gp.odb
 	$(call run_stage,rdo_top,3_place,PLACE_STEP=detail $(OPENROAD) flow/rdo_top/run_place.tcl)
 	sed -n '/Final congestion report/,/^Total/p' $(TOP)/logs/3_place.log > $(TOP)/reports/3_place_congestion_table.rpt
 
-$(TOP)/3_place.png: $(TOP)/3_place.odb flow/stages/picture.tcl
-	$(call run_stage,rdo_top,picture,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=3_place $(OPENROAD) flow/stages/picture.tcl)
+$(TOP)/4_1_cts_tree.odb: $(TOP)/3_place.odb flow/rdo_top/run_cts.tcl flow/rdo_top/clock.tcl
+	$(call run_stage,rdo_top,4_1_cts_tree,CTS_STEP=tree $(OPENROAD) flow/rdo_top/run_cts.tcl)
 
-.PHONY: rdo_top-synth rdo_top-floorplan rdo_top-gp rdo_top-place clean-rdo_top
+$(TOP)/4_cts.odb: $(TOP)/4_1_cts_tree.odb
+	$(call run_stage,rdo_top,4_cts,CTS_STEP=repair $(OPENROAD) flow/rdo_top/run_cts.tcl)
+
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/rdo_top/run_route.tcl
+	$(call run_stage,rdo_top,5_route,$(OPENROAD) flow/rdo_top/run_route.tcl)
+
+# The GDS needs the channel's own; without it the stage stops after the
+# database, DEF and reports.
+$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/rdo_top/run_finish.tcl flow/rdo_top/eco.tcl
+	$(call run_stage,rdo_top,6_final,$(OPENROAD) flow/rdo_top/run_finish.tcl)
+
+# STREAM OUT
+# KLayout reads the LEFs named in its technology file, so a copy names them by
+# absolute path.
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+rdo_top_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(abspath $(PARTITION_DIR)/rdo_channel.lef)
+rdo_top_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(abspath $(PARTITION_DIR)/6_final.gds)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(wildcard $(PARTITION_DIR)/6_final.gds)
+	sed -e 's,<lef-files>.*</lef-files>,$(foreach file,$(rdo_top_LEFS),<lef-files>$(file)</lef-files>),' \
+	  -e 's,<map-file>sg13g2.map,<map-file>$(IHP_PLATFORM)/sg13g2.map,' $(IHP_PLATFORM)/sg13g2.lyt > $(TOP)/klayout.lyt
+	$(call run_stage,rdo_top,gds,klayout -zz -rd design_name=rdo_top -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(rdo_top_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(TOP)/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
+
+$(TOP)/%.png: $(TOP)/%.odb flow/stages/picture.tcl
+	$(call run_stage,rdo_top,picture_$*,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* $(OPENROAD) flow/stages/picture.tcl)
+
+.PHONY: rdo_top-synth rdo_top-floorplan rdo_top-gp rdo_top-place rdo_top-cts rdo_top-route rdo_top-final \
+  rdo_top-gds clean-rdo_top
 rdo_top-synth: $(TOP)/1_synth.v
 rdo_top-floorplan: $(TOP)/2_floorplan.odb
 rdo_top-gp: $(TOP)/3_1_place_gp.odb
 rdo_top-place: $(TOP)/3_place.odb $(TOP)/3_place.png
+rdo_top-cts: $(TOP)/4_cts.odb
+rdo_top-route: $(TOP)/5_route.odb $(TOP)/5_route.png
+rdo_top-final: $(TOP)/6_final.odb
+rdo_top-gds: $(TOP)/6_final.gds $(TOP)/6_final.png
 
 rdo_top-redo-%:
 	touch -c $(TOP)/*.odb $(TOP)/1_synth.v

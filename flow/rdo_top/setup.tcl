@@ -58,7 +58,23 @@ set clock_root_buffer sg13g2_buf_16
 set clock_sink_cluster 8         ;# Liberty fanout limit
 set clock_cluster_diameter 60.0
 set clock_buffer_distance 150.0
+set trunk_buffer sg13g2_buf_16
+set trunk_step 300.0
+set branch_step 300.0
+set branch_end_clearance 20.0    ;# last repeater inside the band, clear of the channel's halo
+set clock_zones 5                ;# along the band, each with its own tree
+set delay_buffer sg13g2_buf_4
+set delay_step 0.13              ;# one delay_buffer with a short load at the slow corner
+set lane_buffer sg13g2_buf_4     ;# the same cell on the lane clock and its data
+set lane_step 250.0
+set lane_window {1.6 4.4}        ;# input delay of the lane pins, min and max
+set hold_margin 0.05
+set channel_clock_report reports/4_cts_clock.rpt  ;# under the channel's views, for a view without its tree
 
 # ROUTING
 set signal_layers {Metal2 TopMetal1}
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal3 keeps 70% of its tracks, as the band's height was sized on; at 0.5
+# the band's centre overflowed by 548 at global route.
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -3,6 +3,10 @@ source [file dirname [info script]]/../common/stage.tcl
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 set mode [lindex $modes 0]
+set routed [file exists $build_dir/$stage.spef]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_db $build_dir/$stage.odb
 read_kit_liberty $macros [list $corner]
 
@@ -42,5 +46,9 @@ define_scene view -mode view -liberty [library_names $macros $corner]
 set_scene_rc view $corner
 
 # MODEL
-estimate_parasitics -placement
+if {$routed} {
+  read_spef -corner view $build_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -scene view -library_name ${block}_$corner -cell_name $block $build_dir/${block}_$corner.lib

@@ -1,0 +1,30 @@
+source [file dirname [info script]]/../common/stage.tcl
+source $flow_root/rdo_top/open.tcl
+
+set ::clock_tree_built 1
+open_top_stage 5_route
+source $flow_root/rdo_top/eco.tcl
+
+# OUTPUT
+# Written before extraction, which drops the router's patches.
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# PARASITICS
+# One extraction at nominal RC for both corners; sign-off extracts its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach mode $modes {
+  foreach corner {slow fast} {
+    read_spef -corner ${mode}_$corner $build_dir/6_final.spef
+  }
+}
+
+# REPORTS
+report_stage 6_final
+report_utilization 6_final
+report_clock_balance 6_final
+report_lane_bundles 6_final
+check_antennas -report_file $report_dir/6_final_antennas.rpt

@@ -1,0 +1,71 @@
+source [file dirname [info script]]/../common/stage.tcl
+source $flow_root/rdo_top/open.tcl
+
+set ::clock_tree_built 1
+open_top_stage 4_cts
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# CHANNEL ANTENNAS
+# The channel's abstract has no antenna values, so a net across its edge can
+# break the rule in the GDS while check_antennas passes. A diode goes beside
+# every channel input and beside every gate that a channel output drives.
+set diode [[ord::get_db] findMaster $antenna_cell]
+set protected {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$iterm isInputSignal]} {
+      lappend protected $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [$load isInputSignal] && [[$load getInst] getMaster] ne [$inst getMaster]} {
+          lappend protected $load
+        }
+      }
+    }
+  }
+}
+set count 0
+foreach iterm $protected {
+  set box [$iterm getBBox]
+  set cell [odb::dbInst_create $block $diode channel_antenna_$count]
+  # The lane bundles are dont_touch against repair, not against a diode.
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$cell findITerm A] connect $net
+  $net setDoNotTouch $held
+  [$cell findITerm VDD] connect [$block findNet VDD]
+  [$cell findITerm VSS] connect [$block findNet VSS]
+  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $cell setPlacementStatus PLACED
+  incr count
+}
+utl::info FLW 80 "$count antenna diodes at channel pins and the gates that they drive"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+save_stage 5_1_grt
+
+# ANTENNA REPAIR
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+check_antennas
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_supplies
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/5_route_drc.rpt -bottom_routing_layer Metal1 \
+  -top_routing_layer [lindex $signal_layers end] -verbose 1
+check_antennas -report_file $report_dir/5_route_antennas.rpt
+save_stage 5_route
