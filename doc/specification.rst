@@ -606,19 +606,25 @@ freeze.
 Sizes from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below follow from the synthesis run recorded under runs/, with
-the rules above.
+The figures below follow from the first synthesis of each level and the
+placements recorded under runs/ (channel-synth-1, channel-place-3,
+top-place-1, top-place-2), with the rules above. The channel came out at
+twice the estimate, so its outline was recomputed: the die's 2.2:1 ratio with
+two channels side by side plus the spine, and two rows plus the band, fixes
+the channel at about 2.4:1.
 
-==================================  ======
-quantity                            figure
-==================================  ======
-channel cells
-channel outline
-top cells
-nets across the band cut, per side
-band and spine
-die
-==================================  ======
+========================================  ======================================
+quantity                                  figure
+========================================  ======================================
+channel cells                             36,904 by unit, 33,278 flat, 4,211 flops
+channel cell area after scan              538,352 um2, grown 22% for ties, tree and repairs
+channel outline                           1,989.60 x 824.04 um (1,616,630 um2 core, 53%)
+top cells                                 8,839 logic, 3,770 flops
+top cell area after scan                  294,214 um2, grown 19%
+nets across the band cut, per side        550 (west) and 557 (east), counted after placement
+band and spine                            203.0 um and 170.1 um
+die                                       4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1)
+========================================  ======================================
 
 Clock trees
 -----------

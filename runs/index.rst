@@ -65,5 +65,74 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - die 3,416.64 x 2,317.14 um (1.47:1), top region 54.0%
      - `top placement and the die outline`_
 
+   * - channel-place-3
+     - rdo_channel
+     - a313058 (RTL 384f676)
+     - detailed placement
+     - -0.011
+     - -0.02
+     - -0.659
+     - not routed
+     -
+     - die 1,989.60 x 824.04 um, 51.7%
+     - `channel route`_
+   * - channel-cts-1
+     - rdo_channel
+     - a313058 (RTL 384f676)
+     - clock tree and repair
+     - -0.184
+     - -1.28
+     - +0.060
+     -
+     -
+     - 712,027 um2 cells, 56.4%
+     - `channel route`_
+   * - channel-grt-1
+     - rdo_channel
+     - a313058 (RTL 384f676)
+     - global route
+     - -1.721
+     - -213.4
+     - -0.034
+     - 0
+     -
+     - 56%
+     - `channel route`_
+   * - channel-route-1
+     - rdo_channel
+     - a313058 (RTL 384f676)
+     - detailed route, finish, GDS
+     - -0.869 (sign-off)
+     - -38.4
+     - +0.050 (sign-off)
+     - 0
+     - 0 router violations
+     - 712,690 um2 cells
+     - `channel route`_
+   * - top-place-2
+     - rdo_top
+     - a313058
+     - detailed placement, global route
+     - +0.101
+     - 0
+     - -0.091
+     - 0
+     -
+     - die 4,169.28 x 1,871.10 um (2.23:1), top region 54.0%
+     - `top clock tree`_
+   * - top-cts-9
+     - rdo_top
+     - a313058
+     - clock tree and repair
+     - -1.425
+     - -9.37
+     - +0.050
+     - not run
+     -
+     - 422,044 um2 cells
+     - `top clock tree`_
+
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst
+.. _channel route: rdo_channel_route.rst
+.. _top clock tree: rdo_top_clock_tree.rst
