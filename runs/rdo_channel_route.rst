@@ -51,8 +51,10 @@ fill cells. A trial sign-off of timing and layout on the final database gave:
      - pass with the scan, crossing and constant-output entries now in the configuration
    * - equiv, rtl
      - fail: the layout predates the timebase change
-   * - drc, lvs, power, ir
-     - not finished in this session
+   * - drc, lvs
+     - pass: no DRC marker (21 minutes, density not checked) and LVS clean
+   * - power, ir
+     - fail: the bench did not build without the result bank's macro entry, which the configuration now has
 
 The next round takes the new RTL through the flow, repairs timing at global
 route with a wire-length limit, repairs antennas after detailed route, and

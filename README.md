@@ -28,9 +28,10 @@ failing on a planted fault; CI.
 
 Open: the mutant score (25 of 30 against a bar of 26, listed in
 signoff/pending); timing closure after routing at both levels (the channel
-is routed and streamed to GDS but misses setup by 0.869 ns, and the top has
+is routed and streamed to GDS, DRC and LVS clean, but misses setup by
+0.869 ns, and the top has
 its clock tree but is not routed); clock insertion over both levels (4.70 to
-5.69 ns at slow against 5.1 ns); antenna repair, DRC, LVS, power and IR drop;
+5.69 ns at slow against 5.1 ns); antenna repair, power and IR drop; DRC and LVS of the top;
 a full sign-off run of either level. RTL is not frozen. The design is not
 signed off.
 
