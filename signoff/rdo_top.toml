@@ -31,3 +31,49 @@ name = "rdo_channel"
 lef = "build/rdo_channel/rdo_channel.lef"
 gds = "build/rdo_channel/6_final.gds"
 lib = { slow = "build/rdo_channel/rdo_channel_slow.lib", typical = "build/rdo_channel/rdo_channel_typ.lib", fast = "build/rdo_channel/rdo_channel_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the top's chains 16 to 19 stitched after global placement; the RTL ties scan_out low until then"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous reset pin, released through the top's two-flop core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers and the tester sequences the reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_channel*.rst_core_n"]
+reason = "the pin passes straight to each channel, which releases it through its own core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst*_n"]
+to = ["u_channel*.lane_rst_n"]
+reason = "each lane reset passes straight to its channel, which releases it through its own lane reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+reason = "the lane scan chains pass straight to each channel; in shift mode the channel clocks them on clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_data*", "lane_frame*"]
+to = ["u_channel*.lane_data", "u_channel*.lane_frame"]
+modes = ["shift"]
+reason = "in shift mode scan_en selects the scan input of the lane capture flops, so the lane inputs are not captured"
