@@ -9,7 +9,7 @@ PYTHON ?= python3
 .PHONY: all ci ci-flow clean-rdo_channel
 .DELETE_ON_ERROR:
 
-all: rdo_channel-place
+all: rdo_channel-final rdo_top-gds
 
 # STAGE RUNNER
 # $(call run_stage,block,stage,command) logs to build/BLOCK/logs and keeps the
@@ -83,9 +83,10 @@ $(CHANNEL)/6_final.gds: $(CHANNEL)/6_final.odb
 	  -rd in_files="$(rdo_channel_GDS_IN)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(CHANNEL)/klayout.lyt \
 	  -rd layer_map=$(KIT_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py)
 
-# Timing views, one corner to a session, of the routed channel once it
-# exists and of the placed one before.
-channel_view_stage = $(if $(wildcard $(CHANNEL)/6_final.odb),6_final,3_place)
+# Timing views, one corner to a session, of the routed channel. The top can
+# start early on views of the placed one (CHANNEL_VIEW_STAGE=3_place).
+CHANNEL_VIEW_STAGE ?= 6_final
+channel_view_stage = $(CHANNEL_VIEW_STAGE)
 $(CHANNEL)/rdo_channel_%.lib: $(CHANNEL)/$(channel_view_stage).odb flow/stages/views.tcl
 	$(call run_stage,rdo_channel,view_$*,VIEW_CORNER=$* VIEW_STAGE=$(channel_view_stage) $(OPENROAD) flow/stages/views.tcl)
 
@@ -97,7 +98,7 @@ $(CHANNEL)/%.png: $(CHANNEL)/%.odb flow/stages/picture.tcl
 rdo_channel-synth: $(CHANNEL)/1_synth.v
 rdo_channel-floorplan: $(CHANNEL)/2_floorplan.odb
 rdo_channel-gp: $(CHANNEL)/3_1_place_gp.odb
-rdo_channel-place: $(CHANNEL)/3_place.odb $(CHANNEL)/3_place.png rdo_channel-views
+rdo_channel-place: $(CHANNEL)/3_place.odb $(CHANNEL)/3_place.png
 rdo_channel-views: $(CHANNEL)/rdo_channel_slow.lib $(CHANNEL)/rdo_channel_fast.lib $(CHANNEL)/rdo_channel_typ.lib
 rdo_channel-cts: $(CHANNEL)/4_cts.odb
 rdo_channel-grt: $(CHANNEL)/5_1_grt.odb
@@ -113,6 +114,20 @@ rdo_channel-redo-%:
 
 clean-rdo_channel:
 	rm -rf $(CHANNEL)
+
+# SIGN-OFF
+# Both levels from the committed sources to GDS, the routed channel's ECO
+# included, then the sign-off command on each level and the project's own
+# checks on the final databases. It takes hours and runs outside CI. Every
+# part runs, and the target fails if any of them fails.
+.PHONY: signoff
+signoff: rdo_channel-final rdo_top-gds
+	status=0; \
+	signoff run signoff/rdo_channel.toml --out build/signoff/rdo_channel || status=1; \
+	signoff run signoff/rdo_top.toml --out build/signoff/rdo_top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	echo "make signoff: $$( [ $$status -eq 0 ] && echo pass || echo fail)"; \
+	exit $$status
 
 # CI
 # The channel through global placement. Each stage stops on an unconstrained

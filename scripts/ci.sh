@@ -37,7 +37,7 @@ signoff_ok() {
 step model python3 -m pytest -q model
 
 # FUNCTION
-step top-bench signoff_ok top-bench run signoff/rdo_top.toml --only lock,design,bench,mutants
+step top-bench signoff_ok top-bench run signoff/rdo_top.toml --only lock,design,bench,coverage,mutants
 step channel-bench signoff_ok channel-bench run signoff/rdo_channel.toml --only lock,design,bench
 
 # FOUR-STATE RESET CHECK

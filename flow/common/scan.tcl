@@ -93,7 +93,24 @@ proc keep_synchronizer_off_end {chain} {
 
 proc link_chain {chain index} {
   set block [ord::get_db_block]
-  [[lindex $chain 0] findITerm SCD] connect [port_net scan_in\[$index\]]
+  # The chain starts behind an input buffer: the one that buffer_ports gave
+  # the port, or a new one where the port had no load before stitching.
+  set input [port_net scan_in\[$index\]]
+  set buffered NULL
+  foreach iterm [$input getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+      set buffered [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  if {$buffered eq "NULL"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_chain_input_$index]
+    $buffer setLocation {*}[[lindex $chain 0] getLocation]
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block scan_chain_start_$index]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $buffered
+  }
+  [[lindex $chain 0] findITerm SCD] connect $buffered
   for {set position 1} {$position < [llength $chain]} {incr position} {
     set previous [[lindex $chain [expr {$position - 1}]] findITerm Q]
     [[lindex $chain $position] findITerm SCD] connect [$previous getNet]

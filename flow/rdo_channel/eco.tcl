@@ -1,1 +1,98 @@
-# No change on the routed channel yet.
+# ECO ON THE ROUTED CHANNEL
+# Sourced by the finish stage on the routed database, with parasitics
+# extracted from its wires. Electrical, setup and hold repair run on those
+# parasitics; only new and resized cells may move, and the router rebuilds the
+# wires of every net whose pins changed or moved. Antennas that the detailed
+# router brought back are repaired on the way.
+set design [ord::get_db_block]
+
+# Pins and places of every net's connections, to find what the ECO touched.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+remove_fillers
+set before [net_signatures]
+set masters_before [cell_masters]
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -start_incremental
+
+# REPAIR
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+remove_buffer_chains 4
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -match_cell_footprint
+
+# LEGALIZATION
+# Cells that kept their master are locked, so that only new and resized
+# cells move and the rest of the routing stands.
+set locked {}
+dict for {name master} [cell_masters] {
+  set inst [$design findInst $name]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $master &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+
+# ANTENNAS
+# Repaired on the new guides, before the wires are taken up, so that the
+# diodes' nets are rerouted too.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
+# REROUTE
+# Wires of every net whose pins changed or moved are taken up, and the
+# router rebuilds them on the new guides.
+set after [net_signatures]
+set rerouted 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$design findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 70 "$rerouted nets rerouted by the ECO"
+
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+check_antennas -report_file $report_dir/6_eco_antennas.rpt

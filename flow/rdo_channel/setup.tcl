@@ -26,3 +26,13 @@ set setup_margin 0.0
 
 # CLOCK TREE AND REPAIR
 set hold_margin 0.06
+
+# REPAIR ON GLOBAL-ROUTE WIRES
+set route_slew_margin 20               ;# percent below the limit, for the detailed router's detours
+set route_cap_margin 20
+set max_wire_length 800                ;# um; longer nets get repeaters
+
+# ECO ON THE ROUTED DATABASE
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_hold_margin 0.03

@@ -27,6 +27,29 @@ switch $::env(ROUTE_STEP) {
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.1
     global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+    estimate_parasitics -global_routing
+    report_stage 5_1_grt_before_repair
+
+    # REPAIR ON THE ROUTED WIRES
+    # The first routed channel, repaired only on placement estimates, came out
+    # of extraction with 172 pins over the slow corner's 300 fF and 47 over
+    # its slew limit, and most of its 208 setup misses hung on those nets.
+    # Electrical repair here leaves a margin for the detailed router's detours
+    # and splits wires longer than the limit; timing repair follows on the
+    # same wires, and the moved cells' nets are routed again.
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin \
+      -max_wire_length $max_wire_length -match_cell_footprint
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+    remove_buffer_chains 4
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -match_cell_footprint
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_final.rpt
+    check_placement
 
     # ANTENNAS
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
