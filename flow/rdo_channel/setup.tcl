@@ -30,7 +30,7 @@ set hold_margin 0.06
 # REPAIR ON GLOBAL-ROUTE WIRES
 set route_slew_margin 20               ;# percent below the limit, for the detailed router's detours
 set route_cap_margin 20
-set max_wire_length 800                ;# um; longer nets get repeaters
+set max_wire_length 1400               ;# um; under 1,344 the repeaters add delay
 
 # ECO ON THE ROUTED DATABASE
 set eco_slew_margin 10

@@ -25,7 +25,9 @@ switch $::env(CTS_STEP) {
     estimate_parasitics -placement
 
     # TIMING REPAIR
-    repair_design
+    # The channel views set no limit on their pins, so the scan and stream
+    # nets that cross the die to a far channel are split by length.
+    repair_design -max_wire_length $max_wire_length
     detailed_placement
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100

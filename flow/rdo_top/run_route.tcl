@@ -49,8 +49,32 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# CLOCK NET RULES
+# The tree's wider spacing is taken off. With it the router dropped one
+# clock net's rule every 50 rounds and never settled.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt_before_repair
+
+# REPAIR ON THE ROUTED WIRES
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -max_wire_length $max_wire_length
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_final.rpt
+check_placement -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 save_stage 5_1_grt

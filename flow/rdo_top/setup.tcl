@@ -69,12 +69,16 @@ set lane_buffer sg13g2_buf_4     ;# the same cell on the lane clock and its data
 set lane_step 250.0
 set lane_window {1.6 4.4}        ;# input delay of the lane pins, min and max
 set hold_margin 0.05
+set max_wire_length 1400.0       ;# um, for nets that cross the die; under 1,344 the repeaters add delay
 set channel_clock_report reports/4_cts_clock.rpt  ;# under the channel's views, for a view without its tree
 
 # ROUTING
 set signal_layers {Metal2 TopMetal1}
-# Metal3 keeps 70% of its tracks, as the band's height was sized on; at 0.5
-# the band's centre overflowed by 548 at global route.
-set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal3 keeps 80% of its tracks. At 0.5 the band's centre overflowed by
+# 548 at global route, and at 0.3 the routed tree still left 42 overflows on
+# Metal3 and Metal5 where the spine meets the band (x 1,937 to 1,980 um).
+set layer_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+set route_slew_margin 20         ;# percent, for the detailed router's detours
+set route_cap_margin 20
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
