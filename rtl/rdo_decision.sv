@@ -247,23 +247,65 @@ module rdo_decision
     end
   end
 
+  // OPERAND SELECTS
+  // Decoded a cycle early from the same terms as the grant, so that the
+  // operand multiplexer is a flat AND-OR and grant_tone does not fan out to
+  // every operand bit. Exactly one select is set in every cycle.
+  logic [TONES-1:0] operand_projection;
+  logic [TONES-1:0] operand_update;
+  logic [TONES-1:0] operand_copy;
+  logic [TONES-1:0] operand_projection_next;
+  logic [TONES-1:0] operand_update_next;
+  logic [TONES-1:0] operand_copy_next;
+
   always_comb begin
-    if (|projection_grant) begin
-      left_i = $signed(update_n_i[grant_tone]);
-      right_i = $signed({x_i[grant_tone], 1'b0});
-      left_q = $signed(update_n_q[grant_tone]);
-      right_q = $signed({x_q[grant_tone], 1'b0});
-    end else if (|update_grant) begin
-      left_i = $signed(update_delta_i[grant_tone]);
-      right_i = $signed({9'd0, alpha[grant_tone]});
-      left_q = $signed(update_delta_q[grant_tone]);
-      right_q = $signed({9'd0, alpha[grant_tone]});
-    end else begin
-      left_i = $signed(copy_n_i[grant_tone]);
-      right_i = $signed(copy_s_i[grant_tone]);
-      left_q = $signed(copy_n_q[grant_tone]);
-      right_q = $signed(copy_s_q[grant_tone]);
+    for (int t = 0; t < TONES; t++) begin
+      operand_projection_next[t] = (|projection_grant_next) && grant_tone_next == 1'(t);
+      operand_update_next[t] = !(|projection_grant_next) && (|update_grant_next) && grant_tone_next == 1'(t);
+      operand_copy_next[t] = !(|projection_grant_next) && !(|update_grant_next) && grant_tone_next == 1'(t);
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_projection <= '0;
+      operand_update <= '0;
+      operand_copy <= TONES'(1);
+    end else begin
+      operand_projection <= operand_projection_next;
+      operand_update <= operand_update_next;
+      operand_copy <= operand_copy_next;
+    end
+  end
+
+  logic [16:0] selected_left_i;
+  logic [16:0] selected_right_i;
+  logic [16:0] selected_left_q;
+  logic [16:0] selected_right_q;
+
+  always_comb begin
+    selected_left_i = '0;
+    selected_right_i = '0;
+    selected_left_q = '0;
+    selected_right_q = '0;
+    for (int t = 0; t < TONES; t++) begin
+      selected_left_i |= ({17{operand_projection[t]}} & update_n_i[t])
+                       | ({17{operand_update[t]}} & update_delta_i[t])
+                       | ({17{operand_copy[t]}} & copy_n_i[t]);
+      selected_right_i |= ({17{operand_projection[t]}} & {x_i[t], 1'b0})
+                        | ({17{operand_update[t]}} & {9'd0, alpha[t]})
+                        | ({17{operand_copy[t]}} & copy_s_i[t]);
+      selected_left_q |= ({17{operand_projection[t]}} & update_n_q[t])
+                       | ({17{operand_update[t]}} & update_delta_q[t])
+                       | ({17{operand_copy[t]}} & copy_n_q[t]);
+      selected_right_q |= ({17{operand_projection[t]}} & {x_q[t], 1'b0})
+                        | ({17{operand_update[t]}} & {9'd0, alpha[t]})
+                        | ({17{operand_copy[t]}} & copy_s_q[t]);
+    end
+    left_i = $signed(selected_left_i);
+    right_i = $signed(selected_right_i);
+    left_q = $signed(selected_left_q);
+    right_q = $signed(selected_right_q);
   end
 
   // A boundary whose copy changes in its first stage is dropped, since the

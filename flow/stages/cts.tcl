@@ -36,6 +36,8 @@ switch $::env(CTS_STEP) {
     detailed_placement
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+    remove_buffer_chains 4
+    repair_design -match_cell_footprint
     detailed_placement
     check_placement
 

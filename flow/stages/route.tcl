@@ -46,6 +46,12 @@ switch $::env(ROUTE_STEP) {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
     remove_buffer_chains 4
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -match_cell_footprint
+
+    # Timing repair and the rerouted nets left drivers over their limits
+    # again (an o21ai_1 on 170 fF with a 2.5 ns slew), so electrical repair
+    # has the last word.
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin \
+      -max_wire_length $max_wire_length -match_cell_footprint
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_final.rpt
