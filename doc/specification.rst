@@ -746,10 +746,13 @@ reset_lane         each lane reset alone at its minimum length in mid-shot and
                    a frame bit
 reset_all          all resets together at their minimum length, then traffic
 r2_centroid_load   centroid loads in the cycles around prefetch, decision and
-                   update write of a repeated shot, bit 49, read-back of the
-                   loaded values
+                   update write of a repeated shot on both tones of every
+                   channel, bit 49, read-back of the loaded values
 r5_bank_collision  ``res_ready`` patterns that give even and odd occupancy,
-                   with bursts of eight decisions, order and content
+                   with bursts of eight decisions, order and content, then
+                   windows of 16 and 17 samples on the two tones so that
+                   every channel's words meet at the merge at every spacing,
+                   with no word dropped or repeated
 r6_table_write     table writes during long shots while other channels decide,
                    the table flag, a lane clock stopped, a SHOT to a full queue
                    (reason 1)
