@@ -28,7 +28,8 @@ foreach file $liberty {
 plugin -i slang
 read_slang --top $block -D SYNTHESIS --ignore-assertions --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top $block
-synth -top $block -run :fine
+# Booth encoding for the mixers' and the decision unit's shared products.
+synth -top $block -booth -run :fine
 design -save coarse
 
 # ABC
@@ -45,6 +46,9 @@ close $file
 
 proc map_cells {} {
   global liberty_args dont_use_args abc_script abc_constraints synth_abc_delay_ps tie_high tie_low
+  # The stock carry map gave the timebase copy's 32-bit count a ripple of
+  # 30 gates (-1.11 ns at global route), which ABC did not rebalance.
+  techmap -map +/techmap.v -map +/choices/kogge-stone.v
   synth -noabc -run fine:check
   yosys rename -wire {t:$_*DFF*}
   dfflibmap {*}$liberty_args {*}$dont_use_args
