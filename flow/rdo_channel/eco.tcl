@@ -73,7 +73,9 @@ global_route -end_incremental -congestion_report_file $report_dir/6_eco_congesti
 # ANTENNAS
 # Repaired on the new guides, before the wires are taken up, so that the
 # diodes' nets are rerouted too.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Diodes only: a jumper on a routed net leaves wiring that the detailed
+# router refuses (DRT-0310).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
 
 # REROUTE
 # Wires of every net whose pins changed or moved are taken up, and the
@@ -95,4 +97,12 @@ filler_placement $fill_cells
 global_connect
 check_placement
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+
+# ANTENNAS AFTER THE ECO ROUTE
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+  repair_antennas sg13g2_antennanp -ratio_margin 30 -diode_only
+  detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+  incr rounds
+}
 check_antennas -report_file $report_dir/6_eco_antennas.rpt

@@ -31,8 +31,11 @@ $(TOP)/4_1_cts_tree.odb: $(TOP)/3_place.odb flow/rdo_top/run_cts.tcl flow/rdo_to
 $(TOP)/4_cts.odb: $(TOP)/4_1_cts_tree.odb
 	$(call run_stage,rdo_top,4_cts,CTS_STEP=repair $(OPENROAD) flow/rdo_top/run_cts.tcl)
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb flow/rdo_top/run_route.tcl
-	$(call run_stage,rdo_top,5_route,$(OPENROAD) flow/rdo_top/run_route.tcl)
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/rdo_top/run_route.tcl
+	$(call run_stage,rdo_top,5_1_grt,$(OPENROAD) flow/rdo_top/run_route.tcl)
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb flow/rdo_top/run_detail_route.tcl
+	$(call run_stage,rdo_top,5_route,$(OPENROAD) flow/rdo_top/run_detail_route.tcl)
 
 # The GDS needs the channel's own; without it the stage stops after the
 # database, DEF and reports.

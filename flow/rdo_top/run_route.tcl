@@ -72,25 +72,16 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -max_wire_length $max_wire_length
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_final.rpt
+
+# The incremental route after hold repair had not ended after 15 minutes on
+# a trial, where the first full route took five, so the last one is full.
+global_route -congestion_report_file $report_dir/5_1_grt_congestion_final.rpt
 check_placement -verbose
-estimate_parasitics -global_routing
-report_stage 5_1_grt
-save_stage 5_1_grt
 
 # ANTENNA REPAIR
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_antennas
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_supplies
-
-# DETAILED ROUTE
-detailed_route -output_drc $report_dir/5_route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer [lindex $signal_layers end] -verbose 1
-check_antennas -report_file $report_dir/5_route_antennas.rpt
-save_stage 5_route
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+save_stage 5_1_grt
