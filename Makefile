@@ -61,7 +61,10 @@ $(CHANNEL)/5_1_grt.odb: $(CHANNEL)/4_cts.odb flow/stages/route.tcl
 $(CHANNEL)/5_route.odb: $(CHANNEL)/5_1_grt.odb
 	$(call run_stage,rdo_channel,5_route,ROUTE_STEP=detail $(OPENROAD) flow/stages/route.tcl)
 
-$(CHANNEL)/6_final.odb: $(CHANNEL)/5_route.odb flow/stages/finish.tcl flow/rdo_channel/eco.tcl
+$(CHANNEL)/5_route.spef: $(CHANNEL)/5_route.odb flow/stages/extract.tcl
+	$(call run_stage,rdo_channel,5_extract,EXTRACT_STAGE=5_route $(OPENROAD) flow/stages/extract.tcl)
+
+$(CHANNEL)/6_final.odb: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/stages/finish.tcl flow/rdo_channel/eco.tcl
 	$(call run_stage,rdo_channel,6_final,$(OPENROAD) flow/stages/finish.tcl)
 
 # GDS

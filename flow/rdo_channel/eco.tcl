@@ -69,12 +69,17 @@ foreach inst $locked {
 check_placement
 
 global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+set unwired {}
+foreach net [$design getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    lappend unwired $net
+  }
+}
 
 # ANTENNAS
 # Repaired on the new guides, before the wires are taken up, so that the
-# diodes' nets are rerouted too.
-# Diodes only: a jumper on a routed net leaves wiring that the detailed
-# router refuses (DRT-0310).
+# diodes' nets are rerouted too. Diodes only, since a jumper on a routed net
+# leaves wiring that the detailed router refuses (DRT-0310).
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -diode_only
 
 # REROUTE
@@ -93,6 +98,18 @@ dict for {name pins} $after {
 }
 utl::info FLW 70 "$rerouted nets rerouted by the ECO"
 
+# The antenna check builds wires from the global routes of the nets that
+# the incremental route left without one, and leaves them behind with a
+# wire type that the detailed router refuses (DRT-0310). They go again.
+set temporary 0
+foreach net $unwired {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr temporary
+  }
+}
+utl::info FLW 71 "$temporary temporary wires taken up"
+
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -101,7 +118,10 @@ detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
 # ANTENNAS AFTER THE ECO ROUTE
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
+  remove_fillers
   repair_antennas sg13g2_antennanp -ratio_margin 30 -diode_only
+  filler_placement $fill_cells
+  global_connect
   detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
   incr rounds
 }

@@ -1,18 +1,17 @@
 source [file dirname [info script]]/../common/stage.tcl
 
 # ROUTED DATABASE WITH ITS PARASITICS
-# No estimate is made first: the timer refuses extracted parasitics over
-# estimated ones (EST-0104). The modes are read again once the wires are
-# loaded, since the port budgets count from the mean clock arrival.
+# The parasitics come from the extraction stage. No estimate is made first,
+# since the timer refuses extracted parasitics over estimated ones
+# (EST-0104). The modes are read again once the wires are loaded, since the
+# port budgets count from the mean clock arrival.
 set ::clock_tree_built 1
 read_db $build_dir/5_route.odb
 read_kit_liberty $macros {slow fast}
 load_modes
 set_dont_use $dont_use_cells
 proc read_extracted {name} {
-  global build_dir platform_dir modes
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
+  global build_dir modes
   foreach mode $modes {
     foreach corner {slow fast} {
       read_spef -corner ${mode}_$corner $build_dir/$name.spef
@@ -39,6 +38,8 @@ write_abstract_lef -bloat_occupied_layers $build_dir/$block.lef
 
 # PARASITICS
 # One extraction with the platform's rules serves both corners' reports.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
 read_extracted 6_final
 reload_modes
 
