@@ -44,7 +44,8 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb flow/rdo_top/run_finish.tcl flow/rdo_top/
 
 # STREAM OUT
 # KLayout reads the LEFs named in its technology file, so a copy names them by
-# absolute path.
+# absolute path. The SRAM layouts hold empty bit-cell placeholders, which are
+# allowed.
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 rdo_top_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -55,7 +56,7 @@ rdo_top_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(wildcard $(PARTITION_DIR)/6_final.gds)
 	sed -e 's,<lef-files>.*</lef-files>,$(foreach file,$(rdo_top_LEFS),<lef-files>$(file)</lef-files>),' \
 	  -e 's,<map-file>sg13g2.map,<map-file>$(IHP_PLATFORM)/sg13g2.map,' $(IHP_PLATFORM)/sg13g2.lyt > $(TOP)/klayout.lyt
-	$(call run_stage,rdo_top,gds,klayout -zz -rd design_name=rdo_top -rd in_def=$(TOP)/6_final.def \
+	$(call run_stage,rdo_top,gds,GDS_ALLOW_EMPTY="RM_IHPSG13_1P_BITKIT_.*" klayout -zz -rd design_name=rdo_top -rd in_def=$(TOP)/6_final.def \
 	  -rd in_files="$(rdo_top_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(TOP)/klayout.lyt \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
 
