@@ -29,6 +29,9 @@ set b [expr {$width_offset - 2 * $core_margin_x - 2 * $core_margin_y * $die_rati
 set c [expr {-($width_offset - 2 * $core_margin_x) * 2 * $core_margin_y - $needed}]
 set height_estimate [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set rows [expr {int(ceil(($height_estimate - 2 * $core_margin_y) / $row_height))}]
+if {[info exists die_rows]} {
+  set rows $die_rows
+}
 set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
 set track 0.48
 set die_width [expr {ceil(($die_ratio * $die_height + $width_offset) / $track) * $track}]

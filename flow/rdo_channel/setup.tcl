@@ -11,6 +11,7 @@ set synth_abc_delay_ps 4500            ;# well below the period, since ABC sees 
 set target_utilization 0.53
 set growth_after_synthesis 0.22        ;# ties, clock tree, hold and timing repair
 set die_ratio 2.2                      ;# the whole die, two channels wide and two high
+set die_rows 216                       ;# outline held at 1,989.60 x 824.04 um, which the top is built around
 set spine_width 120.0
 set band_height 215.0
 set pin_stretch 700.0
