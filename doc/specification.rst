@@ -626,6 +626,11 @@ band and spine                            203.0 um and 170.1 um
 die                                       4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1)
 ========================================  ======================================
 
+At RTL freeze the channel's outline is held at 216 rows, 1,989.60 x
+824.04 um. The frozen RTL and the Booth and Kogge-Stone maps give 548,332 um2
+of cells (35,406 flat), so the channel starts at 53.7% instead of 53%, and
+the top keeps the die above.
+
 Clock trees
 -----------
 

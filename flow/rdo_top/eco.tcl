@@ -1,1 +1,122 @@
-# No change on the routed top yet.
+# ECO ON THE ROUTED TOP
+# Sourced by the finish stage on the routed database, with parasitics
+# extracted from its wires. Electrical, setup and hold repair run on those
+# parasitics; only new and resized cells may move, and the router rebuilds the
+# wires of every net whose pins changed or moved. Antennas that the detailed
+# router brought back are repaired on the way.
+set design [ord::get_db_block]
+
+# Pins and places of every net's connections, to find what the ECO touched.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+remove_fillers
+set before [net_signatures]
+set masters_before [cell_masters]
+
+global_route -start_incremental
+
+# REPAIR
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+
+# LEGALIZATION
+# Cells that kept their master are locked, so that only new and resized
+# cells move and the rest of the routing stands.
+set locked {}
+dict for {name master} [cell_masters] {
+  set inst [$design findInst $name]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq $master &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+set unwired {}
+foreach net [$design getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    lappend unwired $net
+  }
+}
+
+# ANTENNAS
+# Repaired on the new guides, before the wires are taken up, so that the
+# diodes' nets are rerouted too. Diodes only, since a jumper on a routed net
+# leaves wiring that the detailed router refuses (DRT-0310).
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -diode_only
+
+# REROUTE
+# Wires of every net whose pins changed or moved are taken up, and the
+# router rebuilds them on the new guides.
+set after [net_signatures]
+set rerouted 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$design findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 70 "$rerouted nets rerouted by the ECO"
+
+# The antenna check builds wires from the global routes of the nets that
+# the incremental route left without one, and leaves them behind with a
+# wire type that the detailed router refuses (DRT-0310). They go again.
+set temporary 0
+foreach net $unwired {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr temporary
+  }
+}
+utl::info FLW 71 "$temporary temporary wires taken up"
+
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+
+# ANTENNAS AFTER THE ECO ROUTE
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+  remove_fillers
+  repair_antennas $antenna_cell -ratio_margin 30 -diode_only
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+  incr rounds
+}
+check_antennas -report_file $report_dir/6_eco_antennas.rpt

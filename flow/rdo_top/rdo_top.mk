@@ -39,7 +39,10 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb flow/rdo_top/run_detail_route.tcl
 
 # The GDS needs the channel's own; without it the stage stops after the
 # database, DEF and reports.
-$(TOP)/6_final.odb: $(TOP)/5_route.odb flow/rdo_top/run_finish.tcl flow/rdo_top/eco.tcl
+$(TOP)/5_route.spef: $(TOP)/5_route.odb flow/stages/extract.tcl
+	$(call run_stage,rdo_top,5_extract,EXTRACT_STAGE=5_route $(OPENROAD) flow/stages/extract.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb $(TOP)/5_route.spef flow/rdo_top/run_finish.tcl flow/rdo_top/eco.tcl
 	$(call run_stage,rdo_top,6_final,$(OPENROAD) flow/rdo_top/run_finish.tcl)
 
 # STREAM OUT

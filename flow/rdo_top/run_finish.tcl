@@ -1,8 +1,20 @@
 source [file dirname [info script]]/../common/stage.tcl
 source $flow_root/rdo_top/open.tcl
 
+# ROUTED DATABASE WITH ITS PARASITICS
+# The parasitics come from the extraction stage, since the extractor drops
+# the router's patches from the wires that the ECO's route reads.
 set ::clock_tree_built 1
 open_top_stage 5_route
+foreach mode $modes {
+  foreach corner {slow fast} {
+    read_spef -corner ${mode}_$corner $build_dir/5_route.spef
+  }
+}
+reload_top_modes
+report_stage 5_route
+
+# ECO
 source $flow_root/rdo_top/eco.tcl
 
 # OUTPUT
