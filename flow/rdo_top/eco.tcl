@@ -40,8 +40,10 @@ set masters_before [cell_masters]
 global_route -start_incremental
 
 # REPAIR
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Sizing only for setup. A first ECO let repair_design put a buf_1 on a
+# 0.25 pF net, which the extracted parasitics of the other nets did not
+# show until routing (-0.820 ns against -0.423 ns before the ECO).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 
 # LEGALIZATION

@@ -84,6 +84,4 @@ set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO ON THE ROUTED DATABASE
-set eco_slew_margin 10
-set eco_cap_margin 10
 set eco_hold_margin 0.03
