@@ -131,8 +131,65 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      -
      - 422,044 um2 cells
      - `top clock tree`_
+   * - channel-route-2
+     - rdo_channel
+     - e6110d6 (RTL 1d9e787)
+     - global route with repair; stopped after detailed route
+     - -2.587 (global route)
+     - -504.5
+     - +0.051
+     - 0
+     -
+     - die 1,989.60 x 824.04 um
+     - `channel closure`_
+   * - channel-route-3
+     - rdo_channel
+     - a409a2b
+     - detailed route, extraction, ECO (its route stopped)
+     - -0.594 (extracted)
+     - -37.8
+     - +0.023
+     - 0
+     - 0 router violations
+     - die 1,997.76 x 827.82 um
+     - `channel closure`_
+   * - channel-route-4
+     - rdo_channel
+     - bcb55ab, ECO from c0c6281
+     - GDS, full sign-off
+     - -0.383 (sign-off)
+     - -8.44
+     - +0.055 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - die 2,006.40 x 831.60 um, 57.0%; not used by the top
+     - `channel closure`_
+   * - channel-route-5
+     - rdo_channel
+     - db3cd3a
+     - GDS, full sign-off
+     - ⟨CH5_SETUP⟩ (sign-off)
+     - ⟨CH5_TNS⟩
+     - ⟨CH5_HOLD⟩ (sign-off)
+     - 0
+     - ⟨CH5_DRC⟩
+     - die 1,989.60 x 824.04 um, ⟨CH5_UTIL⟩
+     - `channel closure`_
+   * - top-route-1
+     - rdo_top
+     - 6f79d7f (channel views of channel-route-3 to the tree, of channel-route-5 at sign-off)
+     - clock tree, global and detailed route, ECO, GDS, full sign-off
+     - ⟨TOP_SETUP⟩ (sign-off)
+     - ⟨TOP_TNS⟩
+     - ⟨TOP_HOLD⟩ (sign-off)
+     - 0
+     - ⟨TOP_DRC⟩
+     - 422,409 um2 cells, top region 54%
+     - `top route`_
 
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst
 .. _channel route: rdo_channel_route.rst
 .. _top clock tree: rdo_top_clock_tree.rst
+.. _channel closure: rdo_channel_closure.rst
+.. _top route: rdo_top_route.rst

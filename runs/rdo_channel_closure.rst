@@ -1,0 +1,84 @@
+Channel closure: repair on routed wires, operand selects and adder maps
+=====================================================================
+
+The first routed channel (channel-route-1) missed setup by 0.869 ns at
+sign-off, with 172 pins over the slow corner's 300 fF and most of its 208
+failing endpoints on those nets, because it had been repaired only on
+placement estimates. Three runs followed, each taking the fixes that the one
+before called for.
+
+channel-route-2 (flow e6110d6, RTL 1d9e787)
+-------------------------------------------
+
+Global route is now followed by electrical and timing repair on its wires,
+and the finish stage repairs again on extracted wires with only new and
+resized cells moving. Placement met -0.213 ns and the tree -0.655 ns. At
+global route the worst path ran from ``grant_tone`` through five buf_16 and
+a three-level operand multiplexer into the shared products (-1.21 ns), and
+after repair a timing-repaired net was left on an o21ai_1 at 170 fF with a
+2.5 ns slew::
+
+    u_config.read_pointer  ->  u_decision.g_tone[0].copy_n_q_bank[11]   -2.587
+      _39026_/Y (sg13g2_o21ai_1)   fanout 6   0.170 pF   slew 2.530   delay 2.008
+
+Fixes (a409a2b): the decision unit's operand selects are registered one-hot
+from the same terms as the grant, so the multiplexer is a flat AND-OR with
+the same behaviour in every cycle (the bench passes); electrical repair now
+follows timing repair at the tree and at global route. The run stopped after
+detailed routing on a Tcl error in its stage script and was not repeated.
+
+channel-route-3 (a409a2b)
+-------------------------
+
+Placement -0.075 ns, tree -0.406 ns. At global route (-1.113 ns before
+repair) the two worst groups were logic depth:
+
+- the timebase copy's 32-bit count, which the stock carry map had made a
+  ripple of 30 gates (``timebase[2]`` to ``timebase[31]``, -1.113 ns), and
+- the shared 17 x 9 products, 40 gates deep (-1.07 ns).
+
+Repair took global route to -0.973 ns, and extraction after detailed
+routing read -0.594 ns. The ECO on the routed database then reached
+-0.249 ns by sizing alone (the resizer does not buffer on extracted wires),
+but its detailed route stopped twice: first on a jumper from the antenna
+repair, then on nets that the incremental global route had left typed as
+routed with no wire (DRT-0310). The ECO now inserts diodes only and marks
+such nets unrouted.
+
+Fix (bcb55ab): synthesis maps products with Booth encoding and carries with
+Kogge-Stone trees. The channel grows by 1.3% in area (35,406 cells flat
+against 33,126).
+
+channel-route-4 (bcb55ab)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - channel-route-3 setup WNS (ns)
+     - channel-route-4 setup WNS (ns)
+   * - detailed placement
+     - -0.075
+     - -0.022
+   * - clock tree and repair
+     - -0.406
+     - -0.279
+   * - global route, before repair
+     - -1.113
+     - -1.071
+   * - global route, after repair
+     - -0.973
+     - -1.860
+   * - extracted, before the ECO
+     - -0.594
+     - FILL
+   * - after the ECO
+     - -0.249 (estimate before rerouting)
+     - FILL
+
+After repair at global route the worst path of channel-route-4 starts at a
+flop (``u_decision.operand_update[1]``) that drives 0.198 pF with a 1.24 ns
+slew, under the capacitance limit but left by the last incremental route
+after timing repair had run; the ECO on extracted wires is where that is
+taken up.

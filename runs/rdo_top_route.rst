@@ -1,0 +1,74 @@
+Top clock tree, route, ECO and sign-off
+=======================================
+
+The top was rebuilt from synthesis with timing views of the channel written
+after the channel's clock tree (channel-route-3, one view per corner, each in
+a session of its own). With the tree inside the views, the zone tree's trims
+no longer stand in for the channel's latency, and clk_core insertion over
+both levels fell from 4.70 to 5.69 ns to the figures below (slow corner,
+from the top's clock balance report on its own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - earliest (ns)
+     - latest (ns)
+     - spread (ns)
+   * - top registers and banks (3,772)
+     - 2.822
+     - 3.720
+     - 0.898
+   * - channel registers, through the views
+     - 3.014
+     - 3.455
+     - 0.441
+
+A trial route of the earlier tree never ended its global route: with the
+tree's wider spacing the router dropped one clock net's rule every 50 rounds.
+Without the rule it left 42 overflows on Metal3 and Metal5 where the spine
+meets the band (x 1,937 to 1,980 um); with the adjustments at 0.2 and 0.1 it
+had none, and so did this run.
+
+Repair on global-route wires split nets longer than 1,400 um (420 of them
+across the die) and took setup from -0.465 ns to -0.607 ns while fixing
+hold (-0.301 to -0.091 ns). Two runs of the detailed route stopped after
+routing: first on the deprecated layer options, then because antenna
+diodes found no room in the fill. The stages now save apart, and the
+post-route antenna repair takes the fill out first. Detailed routing then
+finished with no violation in 16 minutes and no antenna net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ns)
+     - hold WNS (ns)
+   * - clock tree, before repair
+     - -1.002 / -24.4
+     - -1.073
+   * - clock tree, after repair
+     - -0.773 / -4.20
+     - +0.140 (fast +0.029)
+   * - global route, after repair
+     - -0.607 / -3.16
+     - -0.091
+   * - routed, own extraction
+     - -0.423 / -0.86
+     - -0.045 (fast)
+   * - first ECO
+     - -0.820 / -24.1
+     - +0.030
+   * - second ECO (sizing only for setup)
+     - -0.245 / -0.34
+     - +0.031
+
+The first ECO met hold but let repair_design put a buf_1 on a 0.25 pF net
+from ``u_command_decoder.first_word[16]`` to the shot schedulers' clock-gate
+enables, which the extracted parasitics of the other nets did not show until
+the route. The second repairs hold and resizes for setup only.
+
+Sign-off of the top
+-------------------
+
+⟨TOP_SIGNOFF⟩

@@ -13,69 +13,97 @@ The block has two levels: the channel partition `rdo_channel`, hardened once
 and placed four times, and the top `rdo_top` with the command decoder, shot
 schedulers, result merge and a 512-word result buffer. It holds 18 SRAMs.
 
-![channel partition, routed](runs/rdo_channel_routed.png)
+![top, routed](runs/rdo_top_routed.png)
 
-The picture is the routed channel partition (1,989.60 x 824.04 um).
+The picture is the routed top (4,169.28 x 1,871.10 um) with its four channel
+copies, the spine at the top centre and the band with the two result banks.
 
 ## Status
 
-Closed: the specification, interface specification and design review; the
-reference model; the full-size RTL (TONES = 2, all 18 SRAMs); the
-self-checking testbench (twelve runs, all passing, coverage above 90%);
-constraints for both levels in both modes; the flow through placement at
-both levels within 5% of the period; the project's own checks, each shown
-failing on a planted fault; CI.
+The design is not signed off. Both levels are routed and streamed to GDS,
+and both have had a full sign-off run in both modes; what failed is listed
+in signoff/pending with its figure. Figures below come from commit
+⟨COMMIT⟩ unless a row names another run.
 
-Open: the mutant score (25 of 30 against a bar of 26, listed in
-signoff/pending); timing closure after routing at both levels (the channel
-is routed and streamed to GDS, DRC and LVS clean, but misses setup by
-0.869 ns, and the top has
-its clock tree but is not routed); clock insertion over both levels (4.70 to
-5.69 ns at slow against 5.1 ns); antenna repair, power and IR drop; DRC and LVS of the top;
-a full sign-off run of either level. RTL is not frozen. The design is not
-signed off.
+RTL freeze: the RTL is frozen at commit `a409a2b`, from which both layouts
+are built. The die outline is 4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1), with
+each channel held at 1,989.60 x 824.04 um (216 rows, a core of 1,616,630 um2
+that the frozen RTL fills to 53.7% at the start) and the top region at 54% of
+its band and spine.
+
+Closed:
+
+- the specification, interface specification and design review, with every
+  review finding's test or run in place;
+- the reference model and the full-size RTL (TONES = 2, all 18 SRAMs);
+- the self-checking testbench: twelve runs, all passing; coverage 100% of
+  lines and 99.4% of branches; mutants 27 of 30 (bar 26) and 15 of 20 in
+  control logic (bar 14), both in CI;
+- constraints for both levels in both modes, every exception with its reason;
+- the flow from RTL to GDS at both levels, with scan chains stitched by
+  location, clock trees, repair at global route, antenna repair, fill and a
+  scripted ECO stage on each routed database; `make all` builds both levels
+  and `make signoff` rebuilds them and runs every check;
+- sign-off items that pass at both levels include ⟨PASSLIST⟩;
+- the project's own checks on the final databases (scan shift through every
+  chain, clock insertion and skew, lane capture, flat timing, TopMetal2
+  spacing, four-state reset), each shown failing on a planted fault.
+
+Open (each in signoff/pending with its figure):
+
+⟨OPENLIST⟩
+
+Known weaknesses:
+
+- Three mutants and five control mutants survive. We read each as equivalent
+  or within a freedom that the interface specification allows (an idle
+  bank read enable, two registers without reset that every reset reloads,
+  the order of two boundary recomputes, one read-busy flag, an early-sum
+  pass at a window start, the timebase copy's load), but none is proved.
+- The lane-reset race in the lane FIFO cannot be shown in RTL simulation;
+  the fix is argued structurally in the specification.
+- After a lane reset the first queued shot waits for the first frame bit, so
+  the first sample after a lane reset is never checked by a decision.
+- The build follows file dates, so a stage is redone when its inputs are
+  newer, not when their content changes.
+- The top's clock tree was balanced, and its timing repaired, on views of
+  the channel written after the channel's clock tree (a run one step
+  before the final channel); the final channel views are used from the
+  finish stage on and by sign-off.
 
 ## Targets against results
-
-Figures come from the runs named, whose commits runs/index.rst gives; the
-bench figures come from commit `1d9e787`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | decisions per 16 core cycles | at least 8 | 8 | bench `throughput` |
 | decision latency without contention | at most 17 cycles | 15 | bench `latency` |
 | centroids and boundary updated before the next 16-sample window | every window | every window of both tones, checked word for word | bench `update_order`, `throughput` |
-| channel placed, setup at slow | WNS no worse than -0.36 ns | -0.011 ns | channel-place-3 |
-| top placed, setup at slow | WNS no worse than -0.36 ns | +0.101 ns | top-place-2 |
-| outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 | top-place-2 |
-| channel utilization at start | 53% | 53% of a 1,616,630 um2 core, 51.7% placed | channel-place-3 |
+| outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 | top-route-1 |
+| channel utilization at start | 53% | 53.7% of a 1,616,630 um2 core (outline held at freeze) | channel-route-5 |
 | top region utilization at start | 55% | 54.0% | top-place-2 |
-| setup and hold, both modes, every corner | no violation | channel routed: setup -0.869 ns, hold +0.050 ns at sign-off; top open | channel-route-1 |
-| lane capture spread | at most 0.6 ns | 0.209 ns (placed top, estimated parasitics) | own check, placed |
-| lane clock insertion | at most 4.6 ns | 2.33 to 2.58 ns at slow (top tree) | top-cts-9 |
-| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | 4.70 to 5.69 ns, 0.99 ns spread at slow (open) | top-cts-9 |
-| static IR drop | at most 3% (2.0% channel, 1.0% top) | not measured | |
-| channel cells | estimate 18,000 | 36,904 by unit, 33,278 flat | channel-synth-1 |
+⟨TARGETROWS⟩
+| channel cells | estimate 18,000 | 35,406 flat after synthesis | channel-route-5 |
 | top cells | estimate 11,000 | 8,839 logic | top-place-1 |
 
 The channel is twice the estimate, mostly in the decision unit and the
 mixers (runs/rdo_channel_placement.rst); the function was not cut to reach
-the estimate.
+the estimate. The locked cell bounds (36,000 and 22,000) are twice the
+estimates.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the testbench through
-`signoff run --only lock,design,bench,mutants`, the four-state reset check,
-the channel's flow through global placement with the floorplan and scan rule
-check (and its failing-input test), and `signoff run --early` at both levels.
+`signoff run --only lock,design,bench,coverage,mutants`, the four-state
+reset check and its failing-input test, the channel's flow through global
+placement with the floorplan and scan rule check (and its failing-input
+test), and `signoff run --early` at both levels. It takes about 15 minutes.
 
-`make rdo_channel-final` builds the channel to GDS and `make rdo_top-place`
-the top through placement; each stage saves a database under `build/`.
-`make own-checks` runs the project's own checks on the final databases (scan
-shift through every chain, clock insertion and skew, lane capture spread,
-flat timing, TopMetal2 spacing), and `make xcheck` the four-state reset
-check. `make signoff`, the whole rebuild with every sign-off run, is not
-written yet.
+`make all` builds both levels to GDS; each stage saves a database under
+`build/`. `make signoff` does the same, then runs `signoff run` on each level
+(into build/signoff/LEVEL) and the project's own checks on the final
+databases. It takes several hours. `make own-checks` runs the own checks
+alone, once sign-off has extracted the parasitics, and `make own-checks-bad`
+shows each failing on a planted fault.
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
@@ -91,7 +119,7 @@ pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | tests/ | generated bench cases and the project's own check tests |
 | constraints/ | SDC by level and mode |
 | flow/ | the Tcl flow: common library, stage scripts, per-level files |
-| signoff/ | sign-off configuration and locked limits |
+| signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface specification, design review |
-| runs/ | run table, run records, pictures |
+| runs/ | run table, run records, pictures, sign-off record |
 | scripts/ | the project's own checks and CI |
