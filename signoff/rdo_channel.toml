@@ -84,12 +84,13 @@ from = ["u_lane_reset_sync.second_stage"]
 modes = ["func"]
 reason = "lane reset status, synchronized to clk_core before it blocks a pop"
 
-# The lane chain ends on a FIFO entry, which drives scan_out[0]. It is read
-# only in shift, where the lane registers run on clk_core. This entry must
-# stand before the qualified one.
+# The lane chain ends on the output stage of a read-pointer synchronizer,
+# which drives scan_out[0]. The chain is stitched by location, so this flop
+# follows the layout. It is read only in shift, where the lane registers run
+# on clk_core.
 [[crossing]]
 scheme = "other"
-from = ["u_lane_fifo.storage"]
+from = ["u_lane_fifo.g_pointer_sync[3].u_read_sync.data_out"]
 to = ["scan_out*"]
 reason = "scan chain end, read only in shift mode"
 
