@@ -49,36 +49,67 @@ Fix (bcb55ab): synthesis maps products with Booth encoding and carries with
 Kogge-Stone trees. The channel grows by 1.3% in area (35,406 cells flat
 against 33,126).
 
-channel-route-4 (bcb55ab)
+channel-route-4 (bcb55ab, ECO from c0c6281)
+-------------------------------------------
+
+With Booth products and Kogge-Stone carries the channel placed at
+-0.022 ns. The ECO on the routed database took extracted setup from -0.577
+to -0.253 ns and met hold, and it routed with no violation and no antenna
+net. A full sign-off gave setup -0.383 ns (91 endpoints, on the shot inputs'
+port budget), hold +0.055 ns, 57 pins over the capacitance limit, and DRC,
+LVS, equivalence, RTL match, crossings, clocks and IR drop clean. But its
+outline had grown to 2,006.40 x 831.60 um with the new cell area, while the
+top is floorplanned around 1,989.60 x 824.04 um, so it was not used.
+
+channel-route-5 (db3cd3a)
 -------------------------
+
+The outline is now held at 216 rows (1,989.60 x 824.04 um), which starts the
+channel at 53.7% and ends it at 58.0% of its core. Every signal pin sits
+where the top expects it.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - channel-route-3 setup WNS (ns)
-     - channel-route-4 setup WNS (ns)
+     - channel-route-4
+     - channel-route-5
    * - detailed placement
      - -0.075
      - -0.022
+     - -0.238
    * - clock tree and repair
      - -0.406
      - -0.279
+     - -0.563
    * - global route, before repair
      - -1.113
      - -1.071
+     - -1.453
    * - global route, after repair
      - -0.973
      - -1.860
+     - -1.122
    * - extracted, before the ECO
      - -0.594
-     - FILL
-   * - after the ECO
-     - -0.249 (estimate before rerouting)
-     - FILL
+     - -0.577
+     - -0.491 (hold -0.086)
+   * - after the ECO, own extraction
+     - not routed
+     - -0.253
+     - -0.474 (hold +0.033)
+   * - sign-off, slow corner
+     - 
+     - -0.383 (91 endpoints)
+     - -0.455 (137 endpoints, TNS -17.6)
 
-After repair at global route the worst path of channel-route-4 starts at a
-flop (``u_decision.operand_update[1]``) that drives 0.198 pF with a 1.24 ns
-slew, under the capacitance limit but left by the last incremental route
-after timing repair had run; the ECO on extracted wires is where that is
-taken up.
+The held outline costs about 0.2 ns at placement against channel-route-4.
+In channel-route-4 and channel-route-5 the last repair at global route
+leaves drivers such as ``u_decision.operand_update[1]`` on 0.2 pF with a
+1.2 ns slew, under the capacitance limit but slow, and the ECO's resizer
+does not buffer on extracted wires, so it sizes them up but cannot split
+them. The worst sign-off path of channel-route-5 runs from
+``g_tone[0].u_integrator.first_stage[4]`` into the tail weight's
+``partial_low``. The clock report of the final channel gives clk_core
+insertion of 1.73 to 2.11 ns at slow (0.38 ns skew) and lane_clk LANECLK ns.

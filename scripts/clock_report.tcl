@@ -124,7 +124,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 # CLOCK SINKS
 # Every pin that a clock port reaches through buffers, inverters, delay
 # cells, clock gates and the lane clock mux. Clock gates are sinks of their
-# own and pass the clock on.
+# own and pass the clock on. Antenna diodes on a clock net are no sinks.
 proc tree_cell {master} {
   return [regexp {^sg13g2_(buf|inv|dlygate|mux2|slgcp|lgcp)} $master]
 }
@@ -153,6 +153,8 @@ proc collect_sinks {net} {
       }
     } elseif {[[$inst getMaster] isBlock]} {
       lappend sinks [list [expr {$master eq "rdo_channel" ? "partition" : "macro"}] $inst $pin]
+    } elseif {[string match sg13g2_antenna* $master]} {
+      continue
     } elseif {[string match sg13g2_* $master]} {
       lappend sinks [list register $inst $pin]
     }

@@ -138,7 +138,17 @@ foreach lane $lanes {
   }
   lappend ports lane_frame$lane
   foreach port $ports {
-    set endpoints [get_fanout -from [get_ports $port] -flat -endpoints_only]
+    # Antenna diodes on the way count as endpoints of the fanout, so only
+    # pins of clocked cells are kept.
+    set endpoints {}
+    foreach pin [get_fanout -from [get_ports $port] -flat -endpoints_only] {
+      foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $cell_pin name] eq "CLK"} {
+          lappend endpoints $pin
+          break
+        }
+      }
+    }
     if {[llength $endpoints] != 1} {
       result 0 "capture lane$lane $corner" "$port reaches [llength $endpoints] registers"
       continue

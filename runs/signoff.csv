@@ -1,0 +1,16 @@
+name,figure,value
+rdo_channel,bench_decision_latency_cycles,15
+rdo_channel,bench_decisions_per_16_cycles,8
+rdo_channel,cell_area_um2,737964
+rdo_channel,core_area_um2,1.61663e+06
+rdo_channel,die_area_um2,1.63951e+06
+rdo_channel,excepted_endpoints,1068
+rdo_channel,exceptions,11
+rdo_channel,hold_slack_ns,0.017322
+rdo_channel,max_delays_ns,6
+rdo_channel,period_ns,7.1428
+rdo_channel,power_mw,21.0095
+rdo_channel,setup_slack_ns,-0.454864
+rdo_channel,synth_cells,35402
+rdo_channel,timed_endpoints,23081
+rdo_channel,wire_length_um,3.49297e+06
