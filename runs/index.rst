@@ -168,22 +168,22 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - rdo_channel
      - db3cd3a
      - GDS, full sign-off
-     - ⟨CH5_SETUP⟩ (sign-off)
-     - ⟨CH5_TNS⟩
-     - ⟨CH5_HOLD⟩ (sign-off)
+     - -0.455 (sign-off)
+     - -17.6
+     - +0.017 (sign-off)
      - 0
-     - ⟨CH5_DRC⟩
-     - die 1,989.60 x 824.04 um, ⟨CH5_UTIL⟩
+     - 0 (sign-off DRC)
+     - die 1,989.60 x 824.04 um, 58.0%
      - `channel closure`_
    * - top-route-1
      - rdo_top
      - 6f79d7f (channel views of channel-route-3 to the tree, of channel-route-5 at sign-off)
      - clock tree, global and detailed route, ECO, GDS, full sign-off
-     - ⟨TOP_SETUP⟩ (sign-off)
-     - ⟨TOP_TNS⟩
-     - ⟨TOP_HOLD⟩ (sign-off)
+     - -0.267 (sign-off)
+     - -1.18
+     - +0.024 (sign-off)
      - 0
-     - ⟨TOP_DRC⟩
+     - 0 router violations; sign-off DRC not finished
      - 422,409 um2 cells, top region 54%
      - `top route`_
 

@@ -112,4 +112,13 @@ does not buffer on extracted wires, so it sizes them up but cannot split
 them. The worst sign-off path of channel-route-5 runs from
 ``g_tone[0].u_integrator.first_stage[4]`` into the tail weight's
 ``partial_low``. The clock report of the final channel gives clk_core
-insertion of 1.73 to 2.11 ns at slow (0.38 ns skew) and lane_clk LANECLK ns.
+insertion of 1.73 to 2.11 ns at slow (0.38 ns skew) and lane_clk 1.70 ns.
+
+Sign-off of channel-route-5 passes 25 checks, DRC (no marker in 21
+minutes, density not checked), LVS, equivalence, RTL match, crossings,
+clocks, IR drop (0.064%) and power (21.0 mW on the workload at typical)
+among them. It fails slack (above), electrical (67 flop outputs over
+300 fF at slow) and gate-level simulation from random starts, which the RTL
+bench shares from the same seeds. The own checks pass on it: scan shift
+through all four chains, clock insertion and skew, and lane capture
+(0.133 ns spread at slow).

@@ -71,4 +71,33 @@ the route. The second repairs hold and resizes for setup only.
 Sign-off of the top
 -------------------
 
-⟨TOP_SIGNOFF⟩
+The full sign-off of the top (both modes, three corners, the channel timed
+by its final Liberty views) passes lock, design, bench, coverage, mutants,
+size, structure, equiv, rtl, crossings, placement, macros, grid, routing,
+antenna, power, corners, parasitics, clocks, sdc, constrained and
+exceptions. It fails:
+
+- slack: setup -0.267 ns at slow (11 of 8,480 endpoints) at the result
+  merge's clock-gate enables, and output setup -0.617 ns at scan_out[13]
+  from u_channel3 in func; hold is met (+0.024 ns at fast);
+- electrical: 33 pins over their capacitance limit (worst 752.9 fF at
+  place10778/X against 600), 7 channel antenna diodes over slew and 5 clock
+  buffers with fanout 16 on the result buffer's entry clocks;
+- ir: 1.994% on VDD against the top's 1.0%;
+- gatesim: every run fails from at least one random start, as at the
+  channel, and the RTL bench fails from those seeds too;
+- lvs: an error, since the channel counts as clean only once its own
+  sign-off passes.
+
+The top's DRC had not finished when this record was written.
+
+Our own checks on the final databases: scan shift passes through all 20
+chains (46 items); lane capture spreads 0.397 to 0.420 ns at slow, within
+0.6 ns; lane clock insertion is 2.71 to 2.97 ns; clk_core insertion is
+3.70 ns over both levels, but its skew is 0.954 ns at slow against 0.8 ns
+(0.655 ns at typical, 0.475 ns at fast), from the top's command decoder to
+channel 3. Flat timing of both levels finds setup -0.639 ns at slow inside
+channel 3 and hold -0.017 ns at fast at the res_data[1] output, and
+TopMetal2 spacing has no wide line. Two of the checks first counted antenna
+diodes as registers and clock sinks; they now skip them, and still fail on
+their planted faults.

@@ -22,8 +22,9 @@ copies, the spine at the top centre and the band with the two result banks.
 
 The design is not signed off. Both levels are routed and streamed to GDS,
 and both have had a full sign-off run in both modes; what failed is listed
-in signoff/pending with its figure. Figures below come from commit
-⟨COMMIT⟩ unless a row names another run.
+in signoff/pending with its figure. Figures below come from the sign-off
+runs recorded in runs/signoff.csv, made on the channel of commit `db3cd3a`
+and the top of commit `6f79d7f`, unless a row names another run.
 
 RTL freeze: the RTL is frozen at commit `a409a2b`, from which both layouts
 are built. The die outline is 4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1), with
@@ -44,14 +45,36 @@ Closed:
   location, clock trees, repair at global route, antenna repair, fill and a
   scripted ECO stage on each routed database; `make all` builds both levels
   and `make signoff` rebuilds them and runs every check;
-- sign-off items that pass at both levels include ⟨PASSLIST⟩;
-- the project's own checks on the final databases (scan shift through every
-  chain, clock insertion and skew, lane capture, flat timing, TopMetal2
-  spacing, four-state reset), each shown failing on a planted fault.
+- sign-off at both levels passes lock, design, bench, coverage, mutants,
+  size, structure, equiv, rtl, crossings, placement, macros, grid, routing,
+  antenna, power, corners, parasitics, clocks, sdc, constrained and
+  exceptions; the channel also passes DRC (no marker), LVS and IR drop;
+- the project's own checks, run on the final databases (scan shift through
+  every chain, clock insertion and skew, lane capture, flat timing,
+  TopMetal2 spacing, four-state reset), each shown failing on a planted
+  fault; their results are in the targets table.
 
 Open (each in signoff/pending with its figure):
 
-⟨OPENLIST⟩
+- setup at the slow corner: the channel misses by 0.455 ns (137 endpoints,
+  in the integrator-to-tail-weight and decision arithmetic), the top by
+  0.267 ns at the result merge's clock-gate enables and by 0.617 ns at two
+  scan outputs in the functional mode; flat across both levels the worst is
+  -0.639 ns inside a channel. Hold is met at both levels alone, but flat
+  timing finds -0.017 ns at the fast corner on the top's res_data[1]
+  output;
+- electrical: 67 channel flop outputs over 300 fF at slow; 33 top pins over
+  their capacitance limit, 7 antenna diodes over slew and 5 clock buffers
+  with fanout 16 at the top;
+- gate-level simulation from random start states fails at both levels, and
+  the RTL bench fails the same way from those seeds, so the cause lies in
+  design or bench state that a random start changes, not in the netlists;
+  it is not yet found;
+- the top's static IR drop (1.994% against 1.0%);
+- the top's LVS, which takes the channel as clean only once the channel
+  signs off; the top's DRC, which had not finished when this was written;
+- clk_core skew over both levels (0.954 ns at slow against 0.8 ns);
+- the design is not signed off, and no ECO patch or release exists.
 
 Known weaknesses:
 
@@ -81,7 +104,15 @@ Known weaknesses:
 | outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 | top-route-1 |
 | channel utilization at start | 53% | 53.7% of a 1,616,630 um2 core (outline held at freeze) | channel-route-5 |
 | top region utilization at start | 55% | 54.0% | top-place-2 |
-⟨TARGETROWS⟩
+| setup and hold, both modes, every corner | no violation | channel: setup -0.455 ns at slow (137 endpoints), hold +0.017 ns at fast; top: setup -0.267 ns (11 endpoints) and -0.617 ns at two scan outputs in func, hold +0.024 ns at fast | sign-off, channel-route-5 and top-route-1 |
+| lane capture spread | at most 0.6 ns | 0.397 to 0.420 ns at slow over the four lanes (flat at the top), 0.133 ns in the channel alone | own check lane-capture |
+| lane clock insertion | at most 4.6 ns | 2.71 to 2.97 ns at slow, top pin to the channel's capture flops | own check clock-report |
+| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 3.70 ns at slow; skew 0.954 ns at slow (open), 0.655 ns at typical and 0.475 ns at fast, over every sink of both levels | own check clock-report |
+| static IR drop | at most 2.0% (channel), 1.0% (top) | channel 0.064%; top 1.994% (open) | sign-off ir |
+| DRC and LVS | clean | channel: no DRC marker, LVS clean; top: DRC not finished when this was written, LVS open (above) | sign-off drc, lvs |
+| TopMetal2 spacing | 5 um between wide lines over 50 um | no wide line on TopMetal2 (93 shapes, none wider than 5 um) | own check tm2-spacing |
+| flat timing across both levels | no violation | func: setup -0.639 ns at slow, hold -0.017 ns at fast; shift: setup -0.114 ns at slow, hold -0.023 ns at fast (open) | own check flat-timing |
+| power, workload | | channel 21.0 mW at typical (sign-off power, workload run) | sign-off power |
 | channel cells | estimate 18,000 | 35,406 flat after synthesis | channel-route-5 |
 | top cells | estimate 11,000 | 8,839 logic | top-place-1 |
 
@@ -96,7 +127,7 @@ The test command is `make ci`. It runs the model tests, the testbench through
 `signoff run --only lock,design,bench,coverage,mutants`, the four-state
 reset check and its failing-input test, the channel's flow through global
 placement with the floorplan and scan rule check (and its failing-input
-test), and `signoff run --early` at both levels. It takes about 15 minutes.
+test), and `signoff run --early` at both levels. It takes 15 to 20 minutes.
 
 `make all` builds both levels to GDS; each stage saves a database under
 `build/`. `make signoff` does the same, then runs `signoff run` on each level
