@@ -69,7 +69,8 @@ Open (each in signoff/pending with its figure):
 - gate-level simulation from random start states fails at both levels, and
   the RTL bench fails the same way from those seeds, so the cause lies in
   design or bench state that a random start changes, not in the netlists;
-  it is not yet found;
+  it is not yet found (the SRAM models also start random, so a run that
+  reads a memory before writing it is one candidate);
 - the top's static IR drop (1.994% against 1.0%);
 - the top's LVS, which takes the channel as clean only once the channel
   signs off; the top's DRC, which had not finished when this was written;
@@ -89,10 +90,13 @@ Known weaknesses:
   the first sample after a lane reset is never checked by a decision.
 - The build follows file dates, so a stage is redone when its inputs are
   newer, not when their content changes.
-- The top's clock tree was balanced, and its timing repaired, on views of
-  the channel written after the channel's clock tree (a run one step
-  before the final channel); the final channel views are used from the
-  finish stage on and by sign-off.
+- The top was built, repaired and given its ECO on views of the channel
+  written after the channel's clock tree in channel-route-3, a run before
+  the final channel; only sign-off and the own checks use the final
+  channel's views.
+- The lane-capture and clock-report checks were changed after their first
+  run on the final databases to skip antenna diodes, which they had counted
+  as registers and clock sinks; both still fail on their planted faults.
 
 ## Targets against results
 
@@ -112,7 +116,7 @@ Known weaknesses:
 | DRC and LVS | clean | channel: no DRC marker, LVS clean; top: DRC not finished when this was written, LVS open (above) | sign-off drc, lvs |
 | TopMetal2 spacing | 5 um between wide lines over 50 um | no wide line on TopMetal2 (93 shapes, none wider than 5 um) | own check tm2-spacing |
 | flat timing across both levels | no violation | func: setup -0.639 ns at slow, hold -0.017 ns at fast; shift: setup -0.114 ns at slow, hold -0.023 ns at fast (open) | own check flat-timing |
-| power, workload | | channel 21.0 mW at typical (sign-off power, workload run) | sign-off power |
+| power on the workload | no limit set | channel 21.0 mW at typical (sign-off power, workload run) | sign-off power |
 | channel cells | estimate 18,000 | 35,406 flat after synthesis | channel-route-5 |
 | top cells | estimate 11,000 | 8,839 logic | top-place-1 |
 
