@@ -1,5 +1,5 @@
 Channel closure: repair on routed wires, operand selects and adder maps
-=====================================================================
+=======================================================================
 
 The first routed channel (channel-route-1) missed setup by 0.869 ns at
 sign-off, with 172 pins over the slow corner's 300 fF and most of its 208
