@@ -89,7 +89,10 @@ exceptions. It fails:
 - lvs: an error, since the channel counts as clean only once its own
   sign-off passes.
 
-The top's DRC had not finished when this record was written.
+The top's DRC gave no result: after 100 minutes KLayout's first extra deck
+ended with exit -9 and no output, while four decks ran at once on a loaded
+machine. The GDS and the database agree. The levels check fails too,
+because no passing run of the channel vouches for its GDS.
 
 Our own checks on the final databases: scan shift passes through all 20
 chains (46 items); lane capture spreads 0.397 to 0.420 ns at slow, within

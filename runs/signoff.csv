@@ -14,3 +14,18 @@ rdo_channel,setup_slack_ns,-0.454864
 rdo_channel,synth_cells,35402
 rdo_channel,timed_endpoints,23081
 rdo_channel,wire_length_um,3.49297e+06
+rdo_top,bench_decision_latency_cycles,15
+rdo_top,bench_decisions_per_16_cycles,8
+rdo_top,cell_area_um2,422409
+rdo_top,core_area_um2,7.80114e+06
+rdo_top,die_area_um2,7.80114e+06
+rdo_top,excepted_endpoints,1064
+rdo_top,exceptions,19
+rdo_top,hold_slack_ns,0.023839
+rdo_top,max_delays_ns,6
+rdo_top,period_ns,7.1428
+rdo_top,power_mw,12.4495
+rdo_top,setup_slack_ns,-0.616613
+rdo_top,synth_cells,9468
+rdo_top,timed_endpoints,21750
+rdo_top,wire_length_um,2.0289e+06
