@@ -89,9 +89,9 @@ exceptions. It fails:
 - lvs: an error, since the channel counts as clean only once its own
   sign-off passes.
 
-The top's DRC gave no result: after 100 minutes KLayout's first extra deck
-ended with exit -9 and no output, while four decks ran at once on a loaded
-machine. The GDS and the database agree. The levels check fails too,
+The top's DRC gave no result: after 100 minutes the kernel killed KLayout's
+first extra deck for memory (18.5 GB resident), while four decks and other
+runs shared the machine's 47 GB. The GDS and the database agree. The levels check fails too,
 because no passing run of the channel vouches for its GDS.
 
 Our own checks on the final databases: scan shift passes through all 20

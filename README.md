@@ -73,7 +73,7 @@ Open (each in signoff/pending with its figure):
   reads a memory before writing it is one candidate);
 - the top's static IR drop (1.994% against 1.0%);
 - the top's LVS, which takes the channel as clean only once the channel
-  signs off, and the top's DRC, whose first extra deck was killed (exit -9) after 100 minutes without output, so the top has no DRC result;
+  signs off, and the top's DRC, whose first extra deck the kernel killed for memory (18.5 GB) after 100 minutes, so the top has no DRC result;
 - clk_core skew over both levels (0.954 ns at slow against 0.8 ns);
 - the design is not signed off, and no ECO patch or release exists.
 
