@@ -183,7 +183,7 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - -1.18
      - +0.024 (sign-off)
      - 0
-     - 0 router violations; sign-off DRC killed without a result
+     - 0 (sign-off DRC run of its own)
      - 422,409 um2 cells, top region 54%
      - `top route`_
 

@@ -89,9 +89,11 @@ exceptions. It fails:
 - lvs: an error, since the channel counts as clean only once its own
   sign-off passes.
 
-The top's DRC gave no result: after 100 minutes the kernel killed KLayout's
-first extra deck for memory (18.5 GB resident), while four decks and other
-runs shared the machine's 47 GB. The GDS and the database agree. The levels check fails too,
+In the full run the top's DRC gave no result: the channel's own run was being
+repeated at that moment, so the deck checked inside the four channels, and
+after 100 minutes the kernel killed KLayout's first extra deck for memory
+(18.5 GB resident). A DRC run of its own afterwards, with the channel taken
+from its own clean DRC, found no marker in 18 minutes (density not checked). The GDS and the database agree. The levels check fails too,
 because no passing run of the channel vouches for its GDS.
 
 Our own checks on the final databases: scan shift passes through all 20

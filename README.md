@@ -48,7 +48,8 @@ Closed:
 - sign-off at both levels passes lock, design, bench, coverage, mutants,
   size, structure, equiv, rtl, crossings, placement, macros, grid, routing,
   antenna, power, corners, parasitics, clocks, sdc, constrained and
-  exceptions; the channel also passes DRC (no marker), LVS and IR drop;
+  exceptions; the channel also passes LVS and IR drop, and both levels
+  show no DRC marker;
 - the project's own checks, run on the final databases (scan shift through
   every chain, clock insertion and skew, lane capture, flat timing,
   TopMetal2 spacing, four-state reset), each shown failing on a planted
@@ -73,7 +74,7 @@ Open (each in signoff/pending with its figure):
   reads a memory before writing it is one candidate);
 - the top's static IR drop (1.994% against 1.0%);
 - the top's LVS, which takes the channel as clean only once the channel
-  signs off, and the top's DRC, whose first extra deck the kernel killed for memory (18.5 GB) after 100 minutes, so the top has no DRC result;
+  signs off;
 - clk_core skew over both levels (0.954 ns at slow against 0.8 ns);
 - the design is not signed off, and no ECO patch or release exists.
 
@@ -113,7 +114,7 @@ Known weaknesses:
 | lane clock insertion | at most 4.6 ns | 2.71 to 2.97 ns at slow, top pin to the channel's capture flops | own check clock-report |
 | clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 3.70 ns at slow; skew 0.954 ns at slow (open), 0.655 ns at typical and 0.475 ns at fast, over every sink of both levels | own check clock-report |
 | static IR drop | at most 2.0% (channel), 1.0% (top) | channel 0.064%; top 1.994% (open) | sign-off ir |
-| DRC and LVS | clean | channel: no DRC marker, LVS clean; top: the DRC run did not finish (deck killed, no result), LVS open (above) | sign-off drc, lvs |
+| DRC and LVS | clean | channel: no DRC marker, LVS clean; top: no DRC marker (a DRC run of its own, the channel taken from its own clean DRC; in the full run the deck was killed for memory), LVS open (above) | sign-off drc, lvs |
 | TopMetal2 spacing | 5 um between wide lines over 50 um | no wide line on TopMetal2 (93 shapes, none wider than 5 um) | own check tm2-spacing |
 | flat timing across both levels | no violation | func: setup -0.639 ns at slow, hold -0.017 ns at fast; shift: setup -0.114 ns at slow, hold -0.023 ns at fast (open) | own check flat-timing |
 | power on the workload | no limit set | channel 21.0 mW at typical (sign-off power, workload run) | sign-off power |
