@@ -14,8 +14,25 @@ set corner_macros [dict create \
   fast fast_1p32V_m55C \
   typ  typ_1p20V_25C]
 
-# Wire RC against the platform's nominal values, near the extraction rules' spread
-set corner_rc_scale [dict create slow 1.10 fast 0.90 typ 1.00]
+# WIRE RC FOR ESTIMATES
+# Fitted to the kit's extraction rules on the routed channel (channel-route-5,
+# 41,470 nets): per layer, the extracted capacitance and resistance against
+# the routed length, and 20 ohm a via. The platform's table gives Metal5 a
+# third of its extracted capacitance and Metal2 five times its resistance,
+# so repair at global route left long Metal5 nets at twice the capacitance
+# that it saw. The placement values count the routed channel's 0.09 vias a
+# micron. Units are kohm and pF a micron, kohm a cut.
+set layer_rc [dict create \
+  Metal1 {0.84e-3 0.16e-3} \
+  Metal2 {0.44e-3 0.159e-3} \
+  Metal3 {0.44e-3 0.187e-3} \
+  Metal4 {0.44e-3 0.168e-3} \
+  Metal5 {0.44e-3 0.221e-3}]
+set via_resistance 20e-3
+set placement_wire_rc {2.23e-3 0.194e-3}
+
+# Sign-off's pin loads at slow and fast read 12% above and below typical.
+set corner_rc_scale [dict create slow 1.12 fast 0.88 typ 1.00]
 
 set site CoreSite
 set signal_layers {Metal2 Metal5}
@@ -74,30 +91,23 @@ proc library_names {macros corner} {
   return $names
 }
 
-# Applies the platform's layer and via RC to one scene, scaled for its corner.
-# The platform file is read as data so that every scene gets its own values.
+# Applies the fitted layer, via and placement RC to one scene, scaled for its
+# corner.
 proc set_scene_rc {scene corner} {
-  global platform_dir corner_rc_scale
+  global layer_rc via_resistance placement_wire_rc corner_rc_scale
   set scale [dict get $corner_rc_scale $corner]
-  set file [open $platform_dir/setRC.tcl]
-  set lines [split [read $file] "\n"]
-  close $file
-  foreach line $lines {
-    set words [regexp -inline -all {\S+} $line]
-    set command [lindex $words 0]
-    if {$command ni {set_layer_rc set_wire_rc}} {
-      continue
-    }
-    set arguments {}
-    set scaled 0
-    foreach word [lrange $words 1 end] {
-      if {$scaled} {
-        set word [expr {$word * $scale}]
-      }
-      set scaled [expr {$word in {-resistance -capacitance}}]
-      lappend arguments $word
-    }
-    $command {*}$arguments -corner $scene
+  dict for {layer rc} $layer_rc {
+    lassign $rc resistance capacitance
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] \
+      -capacitance [expr {$capacitance * $scale}] -corner $scene
+  }
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -resistance [expr {$via_resistance * $scale}] -corner $scene
+  }
+  lassign $placement_wire_rc resistance capacitance
+  foreach kind {-signal -clock} {
+    set_wire_rc $kind -resistance [expr {$resistance * $scale}] \
+      -capacitance [expr {$capacitance * $scale}] -corner $scene
   }
 }
 

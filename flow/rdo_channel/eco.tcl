@@ -50,6 +50,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_foo
 remove_buffer_chains 4
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -match_cell_footprint
 
+# Setup repair sizes cells up, and their larger inputs put drivers over
+# their capacitance limit again, so electrical repair has the last word.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+
 # LEGALIZATION
 # Cells that kept their master are locked, so that only new and resized
 # cells move and the rest of the routing stands.
