@@ -395,7 +395,60 @@ Resets
 
 Each reset asserts at once and is released on the second rising edge of each
 clock that it reaches. The FIFO restarts empty on both sides after either
-reset. Registers reset to zero, and memory contents are kept.
+reset. The state that each reset leaves is given in the table below. A
+lane reset of a channel that is already under the core reset adds nothing, so
+all resets together leave the same state as the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - after ``rst_core_n``
+     - after ``lane_rstN_n`` alone
+   * - tone registers (``PHASE_INC`` to ``PROJ_SHIFT``)
+     - zero
+     - kept
+   * - k-means dither r of each tone
+     - 0x01
+     - kept
+   * - NCO phase of each tone of the channel
+     - zero
+     - zero
+   * - lane FIFO
+     - empty
+     - empty
+   * - active and armed shots of the channel
+     - lost, no result word
+     - ended, one aborted word each
+   * - shot queues in the top
+     - empty
+     - kept, start at a frame bit
+   * - buffered table writes
+     - lost
+     - kept
+   * - result words not yet at ``res_data``, dropped-word counts
+     - lost, counts zero
+     - kept
+   * - timebase
+     - 0 in the first cycle after release
+     - runs on
+   * - NCO tables, centroids, histograms
+     - kept, unknown at power-up
+     - kept
+
+No reset clears a memory. The tables and centroids of a tone must be written,
+and the histogram bins that will be read must be cleared, before a window or a
+read uses them. The testbench obeys this rule and its model fails any window
+that decides on centroids it has not written. While it is obeyed, no result
+word depends on the power-up state.
+
+Every register with a reset is cleared while its reset is low and
+``clk_core`` (or the lane clock) runs, whatever its clock gate's enable.
+Outputs are defined from the first clock edge inside the reset. A simulation
+from a random start must make each reset pin fall after time zero and before
+that edge, because the assertions in the RTL are qualified by the
+synchronized reset, which keeps its power-up value until the pin falls or the
+clock ticks.
 
 A lane reset is seen by the channel's core side when its status arrives
 through the core-side synchronizer. From then on the FIFO is not read until

@@ -169,37 +169,39 @@ module rdo_channel_config
 
     assign tone_write = register_write && head.tone == 1'(tone);
 
+    // Each gate also opens in reset. A reset that is low from power-up has no
+    // falling edge, so in simulation only a clock edge clears these registers.
     rdo_clock_gate u_phase_gate (
       .clk         (clk),
-      .enable      (tone_write && head.address == REG_PHASE_INC),
+      .enable      (tone_write && head.address == REG_PHASE_INC || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (phase_clock)
     );
 
     rdo_clock_gate u_weight_gate (
       .clk         (clk),
-      .enable      (tone_write && head.address == REG_TAIL_WEIGHT),
+      .enable      (tone_write && head.address == REG_TAIL_WEIGHT || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (weight_clock)
     );
 
     rdo_clock_gate u_alpha_gate (
       .clk         (clk),
-      .enable      (tone_write && head.address == REG_ALPHA),
+      .enable      (tone_write && head.address == REG_ALPHA || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (alpha_clock)
     );
 
     rdo_clock_gate u_sum_shift_gate (
       .clk         (clk),
-      .enable      (tone_write && head.address == REG_SUM_SHIFT),
+      .enable      (tone_write && head.address == REG_SUM_SHIFT || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (sum_shift_clock)
     );
 
     rdo_clock_gate u_proj_shift_gate (
       .clk         (clk),
-      .enable      (tone_write && head.address == REG_PROJ_SHIFT),
+      .enable      (tone_write && head.address == REG_PROJ_SHIFT || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (proj_shift_clock)
     );

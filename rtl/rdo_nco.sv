@@ -22,9 +22,11 @@ module rdo_nco (
 
   assign phase_next = phase_clear ? '0 : (sample_taken ? phase + phase_increment : phase);
 
+  // The gate also opens in reset. A reset that is low from power-up has no
+  // falling edge, so in simulation only a clock edge clears the phase.
   rdo_clock_gate u_phase_gate (
     .clk         (clk),
-    .enable      (sample_taken || phase_clear),
+    .enable      (sample_taken || phase_clear || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (phase_clock)
   );

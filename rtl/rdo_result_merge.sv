@@ -64,9 +64,11 @@ module rdo_result_merge
                                   ? {RES_DROPPED, 2'(channel), 26'd0, dropped[channel]}
                                   : head_data[channel];
 
+    // The gate also opens in reset. A reset that is low from power-up has no
+    // falling edge, so in simulation only a clock edge clears the count.
     rdo_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      ((full & head_valid[channel]) | (grant[channel] & status_due[channel])),
+      .enable      ((full & head_valid[channel]) | (grant[channel] & status_due[channel]) | ~rst_n),
       .test_enable (test_enable),
       .gated_clk   (count_clk)
     );

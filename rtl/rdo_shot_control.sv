@@ -163,9 +163,11 @@ module rdo_shot_control (
   logic position_clock;
   logic remaining_clock;
 
+  // Both gates below also open in reset. A reset that is low from power-up has
+  // no falling edge, so in simulation only a clock edge clears these registers.
   rdo_clock_gate u_position_gate (
     .clk         (clk),
-    .enable      (promote || sample_taken),
+    .enable      (promote || sample_taken || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (position_clock)
   );
@@ -195,7 +197,7 @@ module rdo_shot_control (
 
   rdo_clock_gate u_remaining_gate (
     .clk         (clk),
-    .enable      (promote || window_end),
+    .enable      (promote || window_end || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (remaining_clock)
   );
