@@ -24,77 +24,143 @@ define run_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/reports/runtime.txt; \
 	if [ $$status -ne 0 ]; then tail -n 40 build/$(1)/logs/$(2).log; echo "$(1): $(2) failed"; fi; \
 	exit $$status
+	@mv build/$(1)/$(2).inputs.new build/$(1)/$(2).inputs
 endef
+
+# STAGE RECORDS
+# Each stage keeps build/BLOCK/STAGE.inputs, the sha256 of every input file
+# and setting of its last good run, and its output depends on that record
+# alone. The record's own rule runs on every make, in dry runs too: it deletes
+# a record that no longer matches the inputs, so that the stage is redone, and
+# dates a matching one 1970, so that dates never redo it.
+STAGE_HASH ?= $(PYTHON) scripts/stage_hash.py
+ADOPT_RECORDS ?=
+.PHONY: FORCE
+
+# Asked once per make, by the first stage that needs the version.
+openroad_version = $(eval openroad_version := $$(shell openroad -version 2>&1))$(openroad_version)
+yosys_version = $(eval yosys_version := $$(shell yosys -V 2>&1))$(yosys_version)
+klayout_version = $(eval klayout_version := $$(shell klayout -v 2>&1))$(klayout_version)
+
+# $(call check_inputs,tool,files) is the recipe of a record. The files are
+# hashed with the prerequisites but are not made, for views that may appear
+# only during the run. A missing input stops the check, except in a dry run,
+# where an earlier stage would have made it.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+check_inputs = +@$(STAGE_HASH) $@ $(filter-out FORCE,$^) $(2) --setting "NUM_THREADS=$(NUM_THREADS)" \
+  --setting "$(1)=$($(1)_version)" $(if $(ADOPT_RECORDS),--adopt) $(if $(dry_run),--dry-run)
 
 # RTL of a level, from its design file once that exists.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
 COMMON_TCL := flow/common/platform.tcl flow/common/stage.tcl
 
+# Kit files read by every stage of a level, for its list of SRAMs
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+kit_files = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C,$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
+  $(foreach macro,$(1),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef \
+    $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(corner).lib)) \
+  $(KIT_PLATFORM)/rcx_patterns.rules
+
 # CHANNEL PARTITION
 CHANNEL := build/rdo_channel
 rdo_channel_RTL ?= $(or $(call design_files,rdo_channel),$(wildcard rtl/*.sv))
 rdo_channel_SDC := constraints/rdo_channel.func.sdc constraints/rdo_channel.shift.sdc
+rdo_channel_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+rdo_channel_FLOW := $(COMMON_TCL) flow/rdo_channel/setup.tcl $(rdo_channel_SDC) $(call kit_files,$(rdo_channel_MACROS))
 
-$(CHANNEL)/1_synth.v: $(rdo_channel_RTL) flow/stages/synth.tcl flow/rdo_channel/setup.tcl flow/common/platform.tcl
+$(CHANNEL)/1_synth.v: $(CHANNEL)/1_synth.inputs
 	$(call run_stage,rdo_channel,1_synth,RTL_FILES="$(rdo_channel_RTL)" $(YOSYS) flow/stages/synth.tcl)
+$(CHANNEL)/1_synth.inputs: $(rdo_channel_RTL) flow/stages/synth.tcl flow/rdo_channel/setup.tcl flow/common/platform.tcl \
+    $(call kit_files,$(rdo_channel_MACROS)) FORCE
+	$(call check_inputs,yosys)
 
-$(CHANNEL)/2_floorplan.odb: $(CHANNEL)/1_synth.v flow/stages/floorplan.tcl flow/rdo_channel/floorplan.tcl \
-    flow/rdo_channel/setup.tcl flow/common/scan.tcl $(COMMON_TCL) $(rdo_channel_SDC)
+$(CHANNEL)/2_floorplan.odb: $(CHANNEL)/2_floorplan.inputs
 	$(call run_stage,rdo_channel,2_floorplan,$(OPENROAD) flow/stages/floorplan.tcl)
+$(CHANNEL)/2_floorplan.inputs: $(CHANNEL)/1_synth.v flow/stages/floorplan.tcl flow/rdo_channel/floorplan.tcl \
+    flow/common/scan.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad)
 
-$(CHANNEL)/3_1_place_gp.odb: $(CHANNEL)/2_floorplan.odb flow/stages/place.tcl
+$(CHANNEL)/3_1_place_gp.odb: $(CHANNEL)/3_1_place_gp.inputs
 	$(call run_stage,rdo_channel,3_1_place_gp,PLACE_STEP=global $(OPENROAD) flow/stages/place.tcl)
+$(CHANNEL)/3_1_place_gp.inputs: $(CHANNEL)/2_floorplan.odb flow/stages/place.tcl flow/common/scan.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad)
 
-$(CHANNEL)/3_place.odb: $(CHANNEL)/3_1_place_gp.odb
+$(CHANNEL)/3_place.odb: $(CHANNEL)/3_place.inputs
 	$(call run_stage,rdo_channel,3_place,PLACE_STEP=detail $(OPENROAD) flow/stages/place.tcl)
+$(CHANNEL)/3_place.inputs: $(CHANNEL)/3_1_place_gp.odb flow/stages/place.tcl flow/common/scan.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad)
 
-$(CHANNEL)/4_1_cts.odb: $(CHANNEL)/3_place.odb flow/stages/cts.tcl flow/rdo_channel/clock.tcl
+$(CHANNEL)/4_1_cts.odb: $(CHANNEL)/4_1_cts.inputs
 	$(call run_stage,rdo_channel,4_1_cts,CTS_STEP=tree $(OPENROAD) flow/stages/cts.tcl)
+$(CHANNEL)/4_1_cts.inputs: $(CHANNEL)/3_place.odb flow/stages/cts.tcl flow/rdo_channel/clock.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad)
 
-$(CHANNEL)/4_cts.odb: $(CHANNEL)/4_1_cts.odb
+$(CHANNEL)/4_cts.odb: $(CHANNEL)/4_cts.inputs
 	$(call run_stage,rdo_channel,4_cts,CTS_STEP=repair $(OPENROAD) flow/stages/cts.tcl)
+$(CHANNEL)/4_cts.inputs: $(CHANNEL)/4_1_cts.odb flow/stages/cts.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad)
 
-$(CHANNEL)/5_1_grt.odb: $(CHANNEL)/4_cts.odb flow/stages/route.tcl
+$(CHANNEL)/5_1_grt.odb: $(CHANNEL)/5_1_grt.inputs
 	$(call run_stage,rdo_channel,5_1_grt,ROUTE_STEP=global $(OPENROAD) flow/stages/route.tcl)
+$(CHANNEL)/5_1_grt.inputs: $(CHANNEL)/4_cts.odb flow/stages/route.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad)
 
-$(CHANNEL)/5_route.odb: $(CHANNEL)/5_1_grt.odb
+$(CHANNEL)/5_route.odb: $(CHANNEL)/5_route.inputs
 	$(call run_stage,rdo_channel,5_route,ROUTE_STEP=detail $(OPENROAD) flow/stages/route.tcl)
+$(CHANNEL)/5_route.inputs: $(CHANNEL)/5_1_grt.odb flow/stages/route.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad)
 
-$(CHANNEL)/5_route.spef: $(CHANNEL)/5_route.odb flow/stages/extract.tcl
+$(CHANNEL)/5_route.spef: $(CHANNEL)/5_extract.inputs
 	$(call run_stage,rdo_channel,5_extract,EXTRACT_STAGE=5_route $(OPENROAD) flow/stages/extract.tcl)
+$(CHANNEL)/5_extract.inputs: $(CHANNEL)/5_route.odb flow/stages/extract.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad)
 
-$(CHANNEL)/6_final.odb: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/stages/finish.tcl flow/rdo_channel/eco.tcl
+$(CHANNEL)/6_final.odb: $(CHANNEL)/6_final.inputs
 	$(call run_stage,rdo_channel,6_final,$(OPENROAD) flow/stages/finish.tcl)
+$(CHANNEL)/6_final.inputs: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/stages/finish.tcl flow/rdo_channel/eco.tcl \
+    $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad)
 
 # GDS
 # Streamed by KLayout from the DEF, with the kit's cell and SRAM layouts. The
-# SRAM layouts hold empty bit-cell placeholders, which are allowed.
-KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-rdo_channel_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+# SRAM layouts hold empty bit-cell placeholders, which are allowed. The DEF is
+# written with the final database, which stands for it among the inputs.
 rdo_channel_GDS_IN := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(rdo_channel_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 rdo_channel_LEF_IN := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(rdo_channel_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 
-$(CHANNEL)/6_final.gds: $(CHANNEL)/6_final.odb
+$(CHANNEL)/6_final.gds: $(CHANNEL)/6_gds.inputs
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
 	  --output $(CHANNEL)/klayout.lyt --lef-files $(rdo_channel_LEF_IN) --reference-dir $(CHANNEL) \
 	  --map-files $(KIT_PLATFORM)/sg13g2.map
 	$(call run_stage,rdo_channel,6_gds,GDS_ALLOW_EMPTY="RM_IHPSG13_1P_BITKIT_.*" klayout -zz -rd design_name=rdo_channel -rd in_def=$(CHANNEL)/6_final.def \
 	  -rd in_files="$(rdo_channel_GDS_IN)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(CHANNEL)/klayout.lyt \
 	  -rd layer_map=$(KIT_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py)
+$(CHANNEL)/6_gds.inputs: $(CHANNEL)/6_final.odb $(rdo_channel_GDS_IN) $(rdo_channel_LEF_IN) $(KIT_PLATFORM)/sg13g2.lyt \
+    $(KIT_PLATFORM)/sg13g2.map $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py FORCE
+	$(call check_inputs,klayout)
 
 # Timing views, one corner to a session, of the routed channel. The top can
 # start early on views of the placed one (CHANNEL_VIEW_STAGE=3_place).
 CHANNEL_VIEW_STAGE ?= 6_final
 channel_view_stage = $(CHANNEL_VIEW_STAGE)
-$(CHANNEL)/rdo_channel_%.lib: $(CHANNEL)/$(channel_view_stage).odb flow/stages/views.tcl
+$(CHANNEL)/rdo_channel_%.lib: $(CHANNEL)/view_%.inputs
 	$(call run_stage,rdo_channel,view_$*,VIEW_CORNER=$* VIEW_STAGE=$(channel_view_stage) $(OPENROAD) flow/stages/views.tcl)
+$(CHANNEL)/view_%.inputs: $(CHANNEL)/$(channel_view_stage).odb flow/stages/views.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad)
 
-$(CHANNEL)/%.png: $(CHANNEL)/%.odb flow/stages/picture.tcl
+# Records made by pattern rules must outlive the run, and make keeps them only
+# when named by their own pattern.
+.NOTINTERMEDIATE: $(CHANNEL)/view_%.inputs $(CHANNEL)/picture_%.inputs
+
+$(CHANNEL)/%.png: $(CHANNEL)/picture_%.inputs
 	$(call run_stage,rdo_channel,picture_$*,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$* $(OPENROAD) flow/stages/picture.tcl)
+$(CHANNEL)/picture_%.inputs: $(CHANNEL)/%.odb flow/stages/picture.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad)
 
 .PHONY: rdo_channel-synth rdo_channel-floorplan rdo_channel-gp rdo_channel-place rdo_channel-views \
   rdo_channel-cts rdo_channel-grt rdo_channel-route rdo_channel-final
@@ -108,12 +174,15 @@ rdo_channel-grt: $(CHANNEL)/5_1_grt.odb
 rdo_channel-route: $(CHANNEL)/5_route.odb
 rdo_channel-final: $(CHANNEL)/6_final.odb $(CHANNEL)/6_final.gds $(CHANNEL)/6_final.png rdo_channel-views
 
-# Restart at one stage from the database that is already there, whatever
-# make thinks of its inputs, for example make rdo_channel-redo-3_place.
+# Restart at one stage from the databases that are already there, whatever
+# the records of the other stages say, for example make rdo_channel-redo-3_place.
+# The stage's own record is dropped, and make takes every other output as
+# it stands (-o).
+redo_output = $(1)/$(2).$(if $(filter 1_synth,$(2)),v,odb)
+redo_keep = $(foreach file,$(filter-out $(call redo_output,$(1),$(2)),$(wildcard $(1)/*.odb $(1)/*.v $(1)/*.spef $(1)/*.lib)),-o $(file))
 rdo_channel-redo-%:
-	touch -c $(CHANNEL)/*.odb $(CHANNEL)/1_synth.v
-	rm -f $(CHANNEL)/$*.odb $(CHANNEL)/$*.v
-	$(MAKE) $(CHANNEL)/$*.$(if $(filter 1_synth,$*),v,odb)
+	rm -f $(CHANNEL)/$*.inputs
+	$(MAKE) $(call redo_keep,$(CHANNEL),$*) $(call redo_output,$(CHANNEL),$*)
 
 clean-rdo_channel:
 	rm -rf $(CHANNEL)

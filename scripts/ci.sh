@@ -44,6 +44,9 @@ step channel-bench signoff_ok channel-bench run signoff/rdo_channel.toml --only 
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-bad
 
+# STAGE RECORDS
+step stage-records tests/hash/stage_hash_test.sh
+
 # FLOW THROUGH GLOBAL PLACEMENT
 step channel-flow make ci-flow
 step channel-floorplan-rules make check-floorplan-channel

@@ -130,7 +130,8 @@ estimates.
 
 The test command is `make ci`. It runs the model tests, the testbench through
 `signoff run --only lock,design,bench,coverage,mutants`, the four-state
-reset check and its failing-input test, the channel's flow through global
+reset check and its failing-input test, the stage-record test
+(a two-stage flow through the same rules), the channel's flow through global
 placement with the floorplan and scan rule check (and its failing-input
 test), and `signoff run --early` at both levels. It takes 15 to 20 minutes.
 
@@ -140,6 +141,15 @@ test), and `signoff run --early` at both levels. It takes 15 to 20 minutes.
 databases. It takes several hours. `make own-checks` runs the own checks
 alone, once sign-off has extracted the parasitics, and `make own-checks-bad`
 shows each failing on a planted fault.
+
+Each stage keeps build/BLOCK/STAGE.inputs beside its database, with the
+sha256 of every input of its last good run (scripts, constraints, kit files
+and the databases before it) and of NUM_THREADS and the tool version. A stage
+is up to date when its output exists and this record matches its inputs as
+they are now, so file dates never decide, and a stage whose output changes
+redoes the stages after it. A build made before the records existed is taken
+over once with `make -n all ADOPT_RECORDS=1`, which records the present
+inputs of every stage that has no record.
 
 Tools needed: the `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with
