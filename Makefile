@@ -215,6 +215,7 @@ ci:
 
 # PROJECT CHECKS ON THE LAYOUTS
 include flow/checks.mk
+include flow/handoff.mk
 
 # FOUR-STATE RESET CHECK
 .PHONY: xcheck xcheck-bad xcheck-netlist

@@ -1,0 +1,262 @@
+Tourmalet-RDO integration notes
+===============================
+
+Tourmalet-RDO is delivered as one hard block, ``rdo_top``, which contains four
+placed copies of the hardened channel ``rdo_channel``. The die is 4,169.28 x
+1,871.10 um. Every wide interface enters on the north edge, and clock, reset
+and test enter on the west edge. The block is powered from TopMetal2 straps
+that cross its full width.
+
+The views are built by ``make handoff`` into build/handoff/, with a manifest
+that gives each file's sha256, the commit and the sign-off run it belongs to.
+``make lane-report`` writes runs/rdo_lane_capture.rpt. Both read the final
+databases and sign-off's parasitics under ``HANDOFF_BUILD`` (build/ by
+default). Every figure below names the run it was read from. Rows marked
+*release* are refreshed from the release run of the same command or check.
+
+The design is not signed off. What is open is listed at the end.
+
+Views
+-----
+
+===================  ====================================  ==================================
+view                 ``rdo_top``                           ``rdo_channel``
+===================  ====================================  ==================================
+GDS                  rdo_top.gds, channel cells included   rdo_channel.gds
+LEF                  rdo_top.lef, written from the final   rdo_channel.lef, the abstract that
+                     database                              the top was signed off with
+Liberty              rdo_top_{slow,typ,fast}.lib, one      rdo_channel_{slow,typ,fast}.lib,
+                     session per corner, func mode         the views the top was signed off with
+netlist              rdo_top.v                             rdo_channel.v
+SPEF                 rdo_top_{slow,typ,fast}.spef          rdo_channel_{slow,typ,fast}.spef
+SDC                  rdo_top.func.sdc, rdo_top.shift.sdc   rdo_channel.func.sdc, .shift.sdc
+===================  ====================================  ==================================
+
+The netlists leave out fill and decap cells. The SPEF files are sign-off's
+extraction. The SDC files are the committed constraints as read on the final
+database and written back by OpenSTA, so the port budgets name their
+reference register pin and no helper script is needed to read them. The top's
+Liberty links against the channel's, so a chip-level timing run reads both.
+Each view was read back once by its consumer in the hand-off run (OpenROAD
+for the LEF files, OpenSTA for Liberty, netlist, SPEF and SDC, KLayout for
+GDS). The top's SPEF leaves 110 drivers without parasitics, as in the flat
+timing run.
+
+Pins
+----
+
+North-edge pins are on Metal4 at a 0.96 um pitch, in the front-end's and
+sequencer's order from west to east. Within a group the bits ascend from west
+to east. West-edge pins are on Metal3 at a 1.26 um pitch, listed from north to
+south. Positions are pin centres in the final DEF of top-route-1 (*release*).
+
+=====  ================================================================  ===================
+edge   group, in edge order                                              position (um)
+=====  ================================================================  ===================
+north  ``lane_clk0``, ``lane_data0[0:11]``, ``lane_frame0``              x 2,010.24-2,022.72
+north  ``lane_clk2``, ``lane_data2[0:11]``, ``lane_frame2``              x 2,023.68-2,036.16
+north  ``cmd_valid``, ``cmd_ready``, ``cmd_data[0:31]``                  x 2,037.12-2,068.80
+north  ``res_valid``, ``res_ready``, ``res_data[0:63]``                  x 2,069.76-2,132.16
+north  ``lane_clk1``, ``lane_data1[0:11]``, ``lane_frame1``              x 2,133.12-2,145.60
+north  ``lane_clk3``, ``lane_data3[0:11]``, ``lane_frame3``              x 2,146.56-2,159.04
+west   ``clk_core``, ``rst_core_n``, ``lane_rst0_n`` to ``lane_rst3_n``  y 898.80-892.50
+west   ``test_mode``, ``scan_en``                                        y 891.24-889.98
+west   ``scan_in[0:19]``                                                 y 888.72-864.78
+west   ``scan_out[0:19]``                                                y 863.52-839.58
+=====  ================================================================  ===================
+
+Each lane's clock sits at the west end of its own 13 bits. Port directions
+and timing references are given in the interface specification, section
+Top-level ports.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with its pins on TopMetal2. The
+straps run east to west across the full die width, so the chip can join them
+at either edge or from a ring.
+
+======  =======  =====  =====  ==========================================
+net     straps   width  pitch  centres
+======  =======  =====  =====  ==========================================
+VSS     47       4 um   40 um  y = 10 um + 40 um k, up to 1,850 um
+VDD     46       4 um   40 um  y = 30 um + 40 um k, up to 1,830 um
+======  =======  =====  =====  ==========================================
+
+The straps are from the final DEF of top-route-1 (*release*). They are
+narrower than 5 um, so TM2.bR does not bind inside the block. A chip strap
+wider than 5 um that runs beside one of them for more than 50 um must keep
+5 um to it.
+
+Static IR drop of the two levels adds, and the limit is 3% per rail. The chip
+gets what the block leaves:
+
+======  ================  ================  ===========  ==========================
+rail    channel (0.064%   top               block        left to the chip
+        limit 2.0%)
+======  ================  ================  ===========  ==========================
+VDD     0.064%            1.994% (23.9 mV)  2.058%       0.942% (11.3 mV at 1.2 V)
+VSS     0.054%            0.706% (8.5 mV)   0.760%       2.240% (26.9 mV at 1.2 V)
+======  ================  ================  ===========  ==========================
+
+The drops are from sign-off ``ir`` in build/signoff/rdo_channel and
+build/signoff/rdo_top (*release*), static with ideal supplies on each level's
+supply pins. The top's VDD drop is over its own 1.0% share, which is open, so
+the chip's VDD share is below the planned 1.0%.
+
+Sign-off ``power`` measured the workload run at the typical corner with every
+clock at its specified period: 21.01 mW for one channel and 12.45 mW for the
+top's own cells and banks (*release*). With four channels that gives about
+96.5 mW for the block. The sum is an estimate, since no run measures both
+levels together.
+
+Clocks and port timing
+----------------------
+
+``clk_core`` runs at 7.1428 ns in func and 40 ns in shift. The command and
+result ports are budgeted 3.2 ns outside the block, in and out, against the
+mean ``clk_core`` arrival at the block's port registers. The chip balances its
+sequencer's flops to that arrival.
+
+======  =====================  ===================  ==================
+corner  mean arrival at port   earliest core sink   latest core sink
+        registers (ns)         (ns)                 (ns)
+======  =====================  ===================  ==================
+slow    3.181                  2.747                3.701
+typ     2.017                  1.749                2.404
+fast    1.369                  1.203                1.678
+======  =====================  ===================  ==================
+
+All arrivals count from the ``clk_core`` pin. The mean is sign-off's
+``clock_arrival_clk_core_func`` figure of build/signoff/rdo_top, and the
+earliest and latest sinks over both levels are from the own check
+clock-report in build/own/clock_report/rdo_top (*release*). Scan ports are
+budgeted 10 ns of the 40 ns shift period.
+
+Each lane clock is the lane's own timing reference. Its insertion from the pin
+to the lane's capture flops, with the lane's capture margins, is taken flat
+across both levels by runs/rdo_lane_capture.rpt (*release*):
+
+======  ======  ======  ======  ======  ===========  ===========  ==========
+corner  lane 0  lane 1  lane 2  lane 3  worst setup  worst hold   worst
+        (ns)    (ns)    (ns)    (ns)    (ns)         (ns)         spread (ns)
+======  ======  ======  ======  ======  ===========  ===========  ==========
+slow    2.610   2.811   2.886   2.693   3.040 (1)    0.696 (2)    0.420 (2)
+typ     1.610   1.733   1.776   1.661   3.187 (1)    1.020 (2)    0.251 (2)
+fast    1.057   1.137   1.160   1.085   3.247 (1)    1.200 (2)    0.160 (2)
+======  ======  ======  ======  ======  ===========  ===========  ==========
+
+The lane with the worst figure is in parentheses. The limits are 4.6 ns of
+insertion and 0.6 ns of spread.
+
+Lane input window
+~~~~~~~~~~~~~~~~~
+
+The front-end launches lane data on the falling edge of its forwarded clock.
+With the 8.0 ns period the data is valid at our pins from 3.6 ns before to
+1.6 ns after each rising edge, so it is constrained with an input delay of
+4.4 ns max (8.0 - 3.6) and 1.6 ns min against the lane clock pin. The
+capture flops sit at each channel's lane pins. All four lanes run down the
+north spine beside their clocks, as bundles with matched ``sg13g2_buf_4``
+repeaters on the clock and on every bit. Lane 2 enters west of the command
+group and lane 1 east of the result group, so both cross under the spine in
+the band to reach the southern channels on the far side (``u_channel2`` in
+the south-east, ``u_channel1`` in the south-west), with their clocks in the
+same bundle. The window then holds with the margins above. The chip may let
+a lane's data arrive up to 0.69 ns earlier or 3.04 ns later against its
+clock at our pins than the stated window, taken over every lane and corner.
+It should keep its own margin out of these figures.
+
+Resets
+------
+
+Resets are active low and asynchronous at the pins. Each asserts at once and
+is released on the second rising edge of every clock that it reaches.
+
+==================  ======================  =======  ========  ================
+reset               clears                  length   clk_core  lane clock
+==================  ======================  =======  ========  ================
+``rst_core_n``      the top, every          32 ns    5 cycles  4 cycles of
+                    channel's core side,    (func),  (func),   each
+                    every lane's capture    160 ns   4 cycles
+                    and FIFO write side;    (shift)  (shift)
+                    queued and running
+                    shots are lost
+``lane_rstN_n``     lane N's capture and    32 ns    5 cycles  4 cycles of
+                    FIFO; channel N's                          ``lane_clkN``
+                    active and armed shots
+                    end with aborted words
+==================  ======================  =======  ========  ================
+
+Every clock must run during a reset for its minimum length. The lengths are
+derived in the specification, section Resets. The block needs no order
+between the resets, because each side of a lane FIFO is held until the other
+has been reset. The chip starts all five clocks, holds all resets low for at
+least 32 ns, and releases the four lane resets no later than ``rst_core_n``.
+``cmd_ready`` and ``res_valid`` stay low until the core domain is out of
+reset, and shots queued before a lane leaves reset start at its first frame
+bit. In shift, ``test_mode`` bypasses the reset synchronizers and the tester
+drives the resets directly, at least 160 ns long.
+
+Test
+----
+
+Scan is full, with clock gating throughout. ``test_mode`` is held at 1 for
+the whole test and at 0 in use. ``scan_en`` selects shift. In shift,
+``clk_core`` is the only clock, at 25 MHz (40 ns), and each channel's clock
+mux (``rdo_clock_mux``) feeds ``clk_core`` to its lane domain in place of its
+lane clock, so the lane clock pins are not used. The clock gates take their
+test enable from ``scan_en``.
+
+===========================  ======  ================================  ==========
+chains                       domain  ports                             flops each
+===========================  ======  ================================  ==========
+4c, channel c = 0 to 3       lane    ``scan_in[4c]``                   242
+4c+1 and 4c+2                core    ``scan_in[4c+1]``, ``[4c+2]``     1,337
+4c+3                         core    ``scan_in[4c+3]``                 1,335
+16, 17, 18 (top)             core    ``scan_in[16:18]``                943
+19 (top)                     core    ``scan_in[19]``                   941
+===========================  ======  ================================  ==========
+
+Each chain ends on the ``scan_out`` bit of the same index. The lengths are
+from the own check scan-shift-rdo_top on the final databases, which shifted a
+pattern through every chain (build/own/scan_shift/rdo_top, *release*). The
+longest chain needs 1,337 shift cycles, 53.5 us at 25 MHz.
+
+SRAMs
+-----
+
+The block holds 18 single-port SRAMs: 16 in the channels and the two result
+banks in the top. Each wrapper ties the macro's BIST port off (``A_BIST_EN``,
+``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` at 0), holds the bit mask
+``A_BM`` at all ones and ``A_DLY`` at 1. The chip must therefore not expect:
+
+- memory BIST or any direct access to a macro from the block's pins;
+- the SRAMs on a scan chain, so a test flow treats them as black boxes;
+- any reset of their contents, which start unknown at power-up and are kept
+  through every reset;
+- redundancy or repair.
+
+Tables, centroids and histograms are loaded and read through the command
+stream, as the interface specification describes.
+
+Not signed off
+--------------
+
+These items stand in signoff/pending with their figures (*release*):
+
+- setup at the slow corner: the channel misses by 0.455 ns and the top by
+  0.267 ns at its result merge and 0.617 ns at scan outputs in func; flat
+  across both levels the worst is -0.639 ns inside a channel;
+- flat hold at the fast corner: -0.017 ns (func) and -0.023 ns (shift) at the
+  top's ``res_data[1]`` output;
+- electrical: 67 channel pins over 300 fF at slow, and at the top 33 pins over
+  their capacitance limit, 7 antenna diodes over slew and 5 clock buffers
+  with fanout 16;
+- gate-level simulation from random start states at both levels, which the
+  RTL bench fails the same way;
+- the top's static IR drop (VDD 1.994% against 1.0%);
+- the top's LVS and its levels check, which wait for the channel's own
+  sign-off to pass;
+- ``clk_core`` skew over both levels, 0.954 ns at slow against 0.8 ns.
