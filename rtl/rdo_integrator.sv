@@ -46,22 +46,22 @@ module rdo_integrator (
   end
 
   // WINDOW EVENTS
-  logic early_done;
-
   assign window_start = valid_stage[4] && first_stage[4];
 
+  // early_valid selects the tail multiplier's operand, so it is decoded a
+  // cycle early from stage 3 and leaves a register. It is high when the
+  // early part ends, or at the window start when there is no early part,
+  // since the early sums are then final and zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_done <= 1'b0;
+      early_valid <= 1'b0;
       window_valid <= 1'b0;
     end else begin
-      early_done <= valid_stage[4] && early_stage[4] && part_end_stage[4];
+      early_valid <= (valid_stage[4] && early_stage[4] && part_end_stage[4])
+                  || (valid_stage[3] && first_stage[3] && !early_stage[3]);
       window_valid <= valid_stage[4] && !early_stage[4] && part_end_stage[4];
     end
   end
-
-  // With no early part the early sums are final, and zero, at the window start.
-  assign early_valid = early_done || (window_start && !early_stage[4]);
 
   always_ff @(posedge clk) begin
     window_table_flag <= flag_stage[4];
