@@ -72,7 +72,8 @@ run or check that covers each one.
      - A lane reset ends the channel's active and armed shots with one
        aborted word each, counting the windows not run, and makes no update.
        Queued shots start at a frame bit.
-     - reset_lane
+     - reset_lane; reset_first, where each kind of reset is followed by a
+       window that starts at the first sample after it
    * - R8
      - A 170 x 3,240 um band and a 100 x 662 um spine give the top 0.617 mm2,
        so it starts at 62.6% against the required 55%.
@@ -139,9 +140,10 @@ run or check that covers each one.
      - medium
      - The synchronized write pointer is delayed one core cycle more than the
        status, and the status blocks pops in the cycle in which it arrives.
-     - reset_lane, reset_all. RTL simulation with ideal synchronizers cannot
-       show the race, so the fix is also argued from its structure
-       (specification, section Lane reset race).
+     - reset_lane and reset_all, also with ``RDO_SYNC_JITTER`` defined
+       (scripts/bench_jitter.sh), which lets each synchronizer take a
+       transition one cycle late at random, so the pointer can reach the
+       core side before the status
    * - S4
      - With a small alpha the rounded step is 0 until a centroid lags by
        128/alpha LSB, so the centroids stop following a slow drift.

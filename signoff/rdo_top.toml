@@ -77,3 +77,10 @@ from = ["lane_data*", "lane_frame*"]
 to = ["u_channel*.lane_data", "u_channel*.lane_frame"]
 modes = ["shift"]
 reason = "in shift mode scan_en selects the scan input of the lane capture flops, so the lane inputs are not captured"
+
+# BENCH RUNS BEYOND THE DESIGN FILE'S TWELVE
+[[extra_bench]]
+top = "rdo_top_tb"
+files = ["tb/rdo_top_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=reset_first"]
