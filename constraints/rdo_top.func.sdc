@@ -84,5 +84,9 @@ set_false_path -hold -to [get_ports $lane_chain_outputs]
 set resets [get_ports {rst_core_n lane_rst*_n}]
 # Resets are asynchronous to every clock. Their assertion is bounded here, and release reaches the flops through synchronizers.
 set_max_delay 6.0 -ignore_clock_latency -from $resets
+# Of those 6.0 ns the top's wire to a channel's reset pins gets 2.0 ns and the
+# channel's own reset tree the rest, because the channel's view understates
+# that tree and only flat timing of both levels sees the whole path.
+set_max_delay 2.0 -ignore_clock_latency -from $resets -to [get_pins {u_channel*/rst_core_n u_channel*/lane_rst_n}]
 # Resets are asynchronous to every clock, so there is no edge to hold against.
 set_false_path -hold -from $resets

@@ -56,12 +56,12 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # LANE INPUTS
 set lane_inputs [get_ports {lane_data* lane_frame*}]
-# In shift the channels run their lane flops on clk_core, and lane data only
-# passes through the top to the channel pins. The channel's view checks it
-# against lane_clk, which clocks nothing in this mode, so the wire is bounded
-# like an asynchronous input instead.
+# The tester holds the lane inputs steady through shift and capture, because
+# the front-end launches them on its own forwarded clock, which scan test does
+# not control. The channel's view checks them against lane_clk, which clocks
+# nothing in this mode, so only the wire to the channel pins is bounded.
 set_max_delay 6.0 -ignore_clock_latency -from $lane_inputs
-# No register of the top or of a lane clock captures it in this mode.
+# Held inputs launch nothing, so there is no edge to hold against.
 set_false_path -hold -from $lane_inputs
 
 # LANE CHAINS
@@ -79,5 +79,9 @@ set_false_path -hold -to [get_ports $lane_chain_outputs]
 set resets [get_ports {rst_core_n lane_rst*_n}]
 # Resets are asynchronous to every clock. Their assertion is bounded here, and release is sequenced by the tester.
 set_max_delay 6.0 -ignore_clock_latency -from $resets
+# Of those 6.0 ns the top's wire to a channel's reset pins gets 2.0 ns and the
+# channel's own reset tree the rest, because the channel's view understates
+# that tree and only flat timing of both levels sees the whole path.
+set_max_delay 2.0 -ignore_clock_latency -from $resets -to [get_pins {u_channel*/rst_core_n u_channel*/lane_rst_n}]
 # Resets are asynchronous to every clock, so there is no edge to hold against.
 set_false_path -hold -from $resets

@@ -283,7 +283,8 @@ Top
      - 4 shots of 47 bits per tone
    * - ``rdo_result_merge``
      - round-robin merge of the four channels and the decoder, drop counting
-     - an input register per source, a 32-bit drop count per channel
+     - an input register per source, a 32-bit drop count and a count-pending
+       flag per channel
    * - ``rdo_result_buffer``
      - 512-word FIFO in two single-port banks (even and odd entries), bypass
        register when empty
@@ -654,6 +655,36 @@ lane insertion  4.6 ns  2.6 ns to the channel pin     1.5 ns
 lane spread     0.6 ns  0.3 ns                        0.3 ns
 ==============  ======  ============================  ============
 
+The top balances its own registers and banks to the channels' internal
+latency, which it reads from the final channel's timing views (minimum and
+maximum clock tree path behind the ``clk_core`` pin).
+
+======  ======================
+corner  channel latency (ns)
+======  ======================
+slow    1.40 to 1.80
+typ     0.92 to 1.19
+fast    0.65 to 0.85
+======  ======================
+
+The top's sinks are cut into five zones along the band, each with its own
+tree. At the slow corner, buffers are added in three steps:
+
+- at each zone's root, until the zone's mean arrival reaches the latest
+  group;
+- ahead of every group of early registers, up to the arrival that all but
+  the latest 2% of the groups reach, because the registers behind clock
+  gates come about 0.4 ns after ungated ones (ungated registers are trimmed
+  on their leaf net, gated ones ahead of their gate, so that the gate keeps
+  its place in front of them);
+- at each channel branch, until the channel's pin plus the middle of its
+  latency reaches that same arrival.
+
+The balance is set at the slow corner, and the clock report checks it at all
+three. Every clock net keeps within Liberty's fanout limit of 8.
+A net that the tree builder leaves with more loads is split by position, each
+group behind one more buffer.
+
 Core insertion and skew are taken from the ``clk_core`` pin to every core sink
 of both levels. Lane insertion is taken from the pin to the capture flops, and
 lane spread is the spread of a lane's 13 bits at their capture flops against
@@ -684,6 +715,12 @@ shared as 2.0% for the channel and 1.0% for the top. TopMetal2 lines wider than
 least 5 um apart, which meets the rule whatever their widths. A script of ours
 measures it on the final layout.
 
+The top's grid keeps its TopMetal1 straps 1 um clear of each channel, not
+10 um as the channel's placement halo would. At 10 um the straps stopped
+short of the band's first row, whose VDD rail then had no via except at the
+die's edges. The static drop of the top is measured with ideal supplies on its
+TopMetal2 pins.
+
 Scan
 ----
 
@@ -707,6 +744,19 @@ length. No chain ends on a synchronizer's first stage, because the chain's end
 drives the long route to a west-edge pin, and that load would slow the stage's
 resolution in func. ``test_mode`` bypasses the reset synchronizers, and the
 resets are then controlled from the pins.
+
+Outside test mode the top holds ``scan_out[15:0]`` low, by an AND with
+``test_mode`` after each channel's chain ends. A far channel's chain would
+otherwise drive its west pin over about 3 mm of wire in every functional
+cycle, which missed the 3.2 ns output budget by 0.617 ns. The top's own four
+chains run east to west and end on a register beside the west pins, so
+``scan_out[19:16]`` stay timed in func.
+
+In shift and capture the tester holds the lane inputs (``lane_data*`` and
+``lane_frame*``) steady. The front-end launches them on its own forwarded
+clock, which scan test does not control, so a captured lane value would not
+be repeatable. The shift constraints therefore bound only the wire from these
+pins to the channels.
 
 Verification
 ------------

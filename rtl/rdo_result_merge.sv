@@ -26,7 +26,7 @@ module rdo_result_merge
   logic [CHANNELS-1:0]              head_take;
   logic [CHANNELS-1:0][63:0]        head_data;
   logic [CHANNELS-1:0][31:0]        dropped;
-  logic [CHANNELS-1:0]              status_due;
+  logic [CHANNELS-1:0]              status_due;   // dropped count is not zero
   logic [SOURCES-1:0][63:0]         source_word;
   logic [SOURCES-1:0]               requests;
   logic [SOURCES-1:0]               above_last;
@@ -40,6 +40,9 @@ module rdo_result_merge
   // While the buffer is full, every channel word is dropped as it lands. A
   // channel with a count pending sends its dropped-words word ahead of its
   // next word.
+  // The count's clock gate is enabled from registers alone, so the arbiter's
+  // grant only selects the count's next value. A flag beside the count holds
+  // dropped != 0, which keeps the 32-bit compare out of the arbiter.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     logic count_clk;
 
@@ -57,7 +60,6 @@ module rdo_result_merge
       .out_data    (head_data[channel])
     );
 
-    assign status_due[channel] = dropped[channel] != 32'd0;
     assign requests[channel] = ~full & (head_valid[channel] | status_due[channel]);
     assign head_take[channel] = full ? head_valid[channel] : grant[channel] & ~status_due[channel];
     assign source_word[channel] = status_due[channel]
@@ -68,7 +70,7 @@ module rdo_result_merge
     // falling edge, so in simulation only a clock edge clears the count.
     rdo_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      ((full & head_valid[channel]) | (grant[channel] & status_due[channel]) | ~rst_n),
+      .enable      (full | status_due[channel] | ~rst_n),
       .test_enable (test_enable),
       .gated_clk   (count_clk)
     );
@@ -76,10 +78,13 @@ module rdo_result_merge
     always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         dropped[channel] <= 32'd0;
-      end else if (full) begin
+        status_due[channel] <= 1'b0;
+      end else if (full & head_valid[channel]) begin
         dropped[channel] <= dropped[channel] + 32'(dropped[channel] != 32'hffff_ffff);
-      end else if (status_due[channel]) begin
+        status_due[channel] <= 1'b1;
+      end else if (grant[channel] & status_due[channel]) begin
         dropped[channel] <= 32'd0;
+        status_due[channel] <= 1'b0;
       end
     end
   end

@@ -80,6 +80,7 @@ module rdo_top
   logic [63:0]                      merged_data;
   logic                             merged_accept;
   logic                             buffer_full;
+  logic [15:0]                      channel_scan_out;
 
   // COMMAND DECODER
   rdo_command_decoder u_command_decoder (
@@ -267,7 +268,7 @@ module rdo_top
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[3:0]),
-    .scan_out       (scan_out[3:0])
+    .scan_out       (channel_scan_out[3:0])
   );
 
   rdo_channel u_channel1 (
@@ -303,7 +304,7 @@ module rdo_top
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
-    .scan_out       (scan_out[7:4])
+    .scan_out       (channel_scan_out[7:4])
   );
 
   rdo_channel u_channel2 (
@@ -339,7 +340,7 @@ module rdo_top
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
-    .scan_out       (scan_out[11:8])
+    .scan_out       (channel_scan_out[11:8])
   );
 
   rdo_channel u_channel3 (
@@ -375,8 +376,13 @@ module rdo_top
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
-    .scan_out       (scan_out[15:12])
+    .scan_out       (channel_scan_out[15:12])
   );
+
+  // CHANNEL SCAN OUTPUTS
+  // Held low outside test mode. The far channels' chains reach the west pins
+  // over 3 mm of wire, which a functional cycle cannot carry.
+  assign scan_out[15:0] = channel_scan_out & {16{test_mode}};
 
   // TOP SCAN CHAINS
   // The flow stitches the top's own four chains between scan_in[19:16] and

@@ -187,9 +187,22 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 422,409 um2 cells, top region 54%
      - `top route`_
 
+   * - top-closure-1
+     - rdo_top
+     - b3038d1 with the changes of the top closure record
+     - clock tree, global route
+     - -0.999
+     - -22.8
+     - -0.070 (slow -0.059)
+     - 0
+     - not routed
+     - 418,009 um2 cells after the tree, die 4,171.20 x 1,871.10 um
+     - `top closure`_
+
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst
 .. _channel route: rdo_channel_route.rst
 .. _top clock tree: rdo_top_clock_tree.rst
 .. _channel closure: rdo_channel_closure.rst
 .. _top route: rdo_top_route.rst
+.. _top closure: rdo_top_closure.rst

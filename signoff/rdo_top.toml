@@ -76,7 +76,7 @@ scheme = "other"
 from = ["lane_data*", "lane_frame*"]
 to = ["u_channel*.lane_data", "u_channel*.lane_frame"]
 modes = ["shift"]
-reason = "in shift mode scan_en selects the scan input of the lane capture flops, so the lane inputs are not captured"
+reason = "in shift mode the tester holds the lane inputs steady through shift and capture, since the front-end launches them on its own forwarded clock, which scan test does not control"
 
 # BENCH RUNS BEYOND THE DESIGN FILE'S TWELVE
 [[extra_bench]]

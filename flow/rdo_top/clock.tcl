@@ -158,6 +158,53 @@ set_cts_config -root_buf $clock_root_buffer -buf_list $clock_buffers \
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -sink_clustering_enable
 utl::info FLW 72 "top trees built on [llength $tree_nets] nets in [dict size $zone_sinks] zones"
 
+# CLOCK FANOUT
+# Liberty's fanout limit of 8 binds the clock too. The builder leaves the root
+# of a large gated tree with up to 16 leaf buffers, and the centre net feeds
+# nine branches, so such loads are split by position into groups of at most
+# 8, each behind one more buffer.
+proc tree_nets {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set nets [list $net]
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      lappend nets {*}[tree_nets [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      lappend nets {*}[tree_nets [[$inst findITerm X] getNet]]
+    }
+  }
+  return $nets
+}
+
+set split_count 0
+foreach net [tree_nets $clock_net] {
+  set loads [loads_of $net]
+  if {[llength $loads] <= $clock_sink_cluster} continue
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [point_of $a] 0] < [lindex [point_of $b] 0] ? -1 : 1}
+  }}} $loads]
+  set parts [expr {int(ceil(double([llength $loads]) / $clock_sink_cluster))}]
+  set size [expr {int(ceil(double([llength $loads]) / $parts))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [point_of $iterm] load_x load_y
+      set x [expr {$x + $load_x / [llength $group]}]
+      set y [expr {$y + $load_y / [llength $group]}]
+    }
+    set end [buffer_chain $net [list [list $x $y]] $clock_root_buffer clock_split$split_count]
+    move_loads $group $end
+    incr split_count
+  }
+}
+utl::info FLW 75 "$split_count buffers split clock nets over $clock_sink_cluster loads"
+
 # DELAY TRIM
 # Each zone and each channel branch gets buffers at its end until all of them
 # reach the latest of them at the slow corner. A zone is judged by the mean
@@ -199,10 +246,12 @@ dict for {name group} $groups {
 }
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 puts $delay_report [format "channel latency behind the pin %.3f ns, target %.3f ns" $channel_latency $target]
-foreach pass {1 2} {
+
+proc trim_groups {pass pattern} {
+  global groups arrivals target delay_step block delay_buffer scene delay_report
   dict for {name group} $groups {
     lassign $group net pins
-    if {![llength $pins]} continue
+    if {![llength $pins] || ![string match $pattern $name]} continue
     set count [expr {max(0, int(round(($target - [dict get $arrivals $name]) / $delay_step)))}]
     set driver [[[$block findNet [$net getName]] getFirstOutput] getInst]
     lassign [point_of $driver] x y
@@ -216,6 +265,80 @@ foreach pass {1 2} {
     puts $delay_report [format "pass %d %-28s %3d buffers  %.3f -> %.3f ns" $pass $name $count $before [dict get $arrivals $name]]
   }
 }
+
+trim_groups 1 *
+trim_groups 2 *
+
+# LEAF TRIM
+# Inside a zone the registers behind clock gates come about 0.4 ns after the
+# ungated ones. Every group of registers that arrives early gets buffers ahead
+# of it, up to the arrival that all but the latest 2% of the groups reach.
+# Ungated registers are trimmed on their leaf net. Registers behind a clock
+# gate are trimmed ahead of the gate, so that the gate keeps its place in
+# front of them and its enable keeps its time. The channel branches then
+# follow that arrival.
+proc gate_above {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return $inst
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+  set master [[$inst getMaster] getName]
+  if {$master eq $partition || [string match sg13g2_*lgcp* $master]} continue
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set gate [gate_above [$iterm getNet]]
+  set key [expr {$gate eq "" ? [list net [[$iterm getNet] getName]] : [list gate [$gate getName]]}]
+  dict lappend leaves $key [list $iterm [pin_arrival $pin $scene]]
+}
+set leaf_arrivals {}
+dict for {key sinks} $leaves {
+  lappend leaf_arrivals [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+}
+set leaf_arrivals [lsort -real $leaf_arrivals]
+set target [lindex $leaf_arrivals [expr {int(0.98 * ([llength $leaf_arrivals] - 1))}]]
+set leaf_count 0
+set leaf_buffers 0
+dict for {key sinks} $leaves {
+  set late [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+  set count [expr {int(round(($target - $late) / $delay_step))}]
+  if {$count <= 0} continue
+  lassign $key kind name
+  if {$kind eq "gate"} {
+    set loads [list [[$block findInst $name] findITerm CLK]]
+  } else {
+    set loads [lmap sink $sinks {lindex $sink 0}]
+  }
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [point_of $load] load_x load_y
+    set x [expr {$x + $load_x / [llength $loads]}]
+    set y [expr {$y + $load_y / [llength $loads]}]
+  }
+  set end [buffer_chain [[lindex $loads 0] getNet] [lrepeat $count [list $x $y]] $delay_buffer clock_leaf${leaf_count}_trim]
+  move_loads $loads $end
+  incr leaf_count
+  incr leaf_buffers $count
+}
+estimate_parasitics -placement
+puts $delay_report [format "leaf trim: %d of %d register groups, %d buffers, target %.3f ns" \
+  $leaf_count [dict size $leaves] $leaf_buffers $target]
+trim_groups 3 clock_branch*
 close $delay_report
 detailed_placement
 

@@ -43,6 +43,13 @@ set spine_width [expr {($region_area - 2 * ($channel_width + $partition_halo) * 
 set spine_width [expr {max($spine_width, $spine_width_min)}]
 set die_width [snap [expr {2 * ($channel_width + $partition_halo) + $spine_width}] 0.96]  ;# centre line on a site edge
 set die_height [snap [expr {2 * ($channel_height + $partition_halo) + $band_height}] 3.78]
+
+# The outline was fixed at RTL freeze, so the sizes above only report what the
+# cells would ask for now. Four flags and 16 gates added after the freeze
+# moved the computed spine by one site step (4,171.20 um).
+set frozen_die {4169.28 1871.10}
+puts "outline from the cells [format %.2f $die_width] x [format %.2f $die_height] um, held at [join $frozen_die { x }] um"
+lassign $frozen_die die_width die_height
 set spine_width [expr {$die_width - 2 * ($channel_width + $partition_halo)}]
 set band_height [expr {$die_height - 2 * ($channel_height + $partition_halo)}]
 set band_bottom [expr {$channel_height + $partition_halo}]
@@ -160,7 +167,10 @@ add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -pitch $strap_pitc
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-define_pdn_grid -name channels -macro -cells $partition -grid_over_boundary
+# The top's straps come within 1 um of a channel instead of its 10 um
+# placement halo. With the halo the straps stopped above the band's first VDD
+# rail, which was then fed only from the die's edges.
+define_pdn_grid -name channels -macro -cells $partition -grid_over_boundary -halo 1.0
 add_pdn_connect -grid channels -layers {TopMetal1 TopMetal2}
 
 # Metal5 straps cross the banks' upright Metal4 supply pins.

@@ -24,9 +24,53 @@ switch $::env(CTS_STEP) {
     set_dont_use $dont_use_cells
     estimate_parasitics -placement
 
+    # CHANNEL INPUT BUFFERS
+    # The channel views set no limit on their pins, and each pin gets an
+    # antenna diode before routing. A signal that reaches a channel pin from
+    # farther than channel_input_reach is given a buffer beside the pin, so
+    # that the pin and its diode have a near driver and the long wire ends on
+    # a cell that repair can size and split.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pin_buffer [[ord::get_db] findMaster $channel_input_buffer]
+    set pin_buffers 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $partition} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+        if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          set source [lindex [$net getBTerms] 0]
+        } else {
+          set source $driver
+        }
+        if {$source eq ""} continue
+        set from [$source getBBox]
+        set to [$iterm getBBox]
+        set reach [expr {(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / double($dbu)}]
+        if {$reach <= $channel_input_reach} continue
+        set buffer [odb::dbInst_create $block $pin_buffer channel_input_buffer_$pin_buffers]
+        set output [odb::dbNet_create $block channel_input_$pin_buffers]
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $iterm connect $output
+        [$buffer findITerm VDD] connect [$block findNet VDD]
+        [$buffer findITerm VSS] connect [$block findNet VSS]
+        $buffer setLocation [$to xCenter] [$to yCenter]
+        $buffer setPlacementStatus PLACED
+        incr pin_buffers
+      }
+    }
+    utl::info FLW 76 "$pin_buffers buffers beside channel inputs"
+    detailed_placement
+    estimate_parasitics -placement
+
     # TIMING REPAIR
-    # The channel views set no limit on their pins, so the scan and stream
-    # nets that cross the die to a far channel are split by length.
+    # The scan and stream nets that cross the die to a far channel are split
+    # by length.
     repair_design -max_wire_length $max_wire_length
     detailed_placement
     estimate_parasitics -placement

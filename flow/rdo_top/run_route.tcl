@@ -49,6 +49,50 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# TEST MODE INPUT
+# buffer_ports leaves test_mode alone, since it is under case analysis in
+# both modes. It feeds four channels, the reset synchronizer and the 16 gates
+# that hold the channels' scan outputs, so the port gets a buffer here.
+set box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_input \
+  -net_name test_mode_buffered -location [list [expr {[$box xMax] / 1000.0 + 6}] [expr {[$box yCenter] / 1000.0}]]
+
+# REBUFFER CHAINS
+# Setup repair at the tree strung up to 30 rebuffer cells in series on one
+# side path (into u_command_decoder.queue_entry, -2.17 ns). The chains are
+# taken out, and repair on the routed wires buffers those nets afresh.
+proc in_chain {inst} {
+  set output [[$inst findITerm X] getNet]
+  set input [[$inst findITerm A] getNet]
+  set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+  if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+    return 1
+  }
+  foreach load [loads_of $output] {
+    if {[string match rebuffer* [[$load getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc loads_of {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+set chained {}
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]] && [in_chain $inst]} {
+    lappend chained [$inst getName]
+  }
+}
+utl::info FLW 81 "[llength $chained] rebuffer cells in chains"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+}
+detailed_placement
+
 # CLOCK NET RULES
 # The tree's wider spacing is taken off. With it the router dropped one
 # clock net's rule every 50 rounds and never settled.
@@ -64,7 +108,20 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
 
 # REPAIR ON THE ROUTED WIRES
+# Repair leaves a constant net alone, and test_mode is under case analysis in
+# both modes. The analysis is lifted for the first repair, so that the net to
+# the channels and to the scan output gates gets its repeaters, and then set
+# again as the two SDC files set it.
+foreach mode $modes {
+  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+  unset_case_analysis [get_ports test_mode]
+}
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -max_wire_length $max_wire_length
+foreach {mode value} {func 0 shift 1} {
+  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+  set_case_analysis $value [get_ports test_mode]
+}
+sta::set_cmd_scene [sta::find_scene [lindex $modes 0]_slow]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
@@ -84,4 +141,5 @@ repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_antennas
 estimate_parasitics -global_routing
 report_stage 5_1_grt
+tee -file $report_dir/5_1_grt_electrical.rpt -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 save_stage 5_1_grt

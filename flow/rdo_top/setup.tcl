@@ -70,6 +70,8 @@ set lane_step 250.0
 set lane_window {1.6 4.4}        ;# input delay of the lane pins, min and max
 set hold_margin 0.05
 set max_wire_length 1400.0       ;# um, for nets that cross the die; under 1,344 the repeaters add delay
+set channel_input_buffer sg13g2_buf_4
+set channel_input_reach 300.0    ;# um from its driver, beyond which a channel input gets its own buffer
 set channel_clock_report reports/4_cts_clock.rpt  ;# under the channel's views, for a view without its tree
 
 # ROUTING
@@ -77,7 +79,10 @@ set signal_layers {Metal2 TopMetal1}
 # Metal3 keeps 80% of its tracks. At 0.5 the band's centre overflowed by
 # 548 at global route, and at 0.3 the routed tree still left 42 overflows on
 # Metal3 and Metal5 where the spine meets the band (x 1,937 to 1,980 um).
-set layer_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.1 TopMetal1 0.15}
+# Metal4 keeps 90%. With the top's clock trims and channel input buffers the
+# spine's foot (x 2,001 to 2,174 um, y 1,037 to 1,051 um) overflowed by one
+# vertical track in five tiles at 0.15.
+set layer_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.15}
 set route_slew_margin 20         ;# percent, for the detailed router's detours
 set route_cap_margin 20
 set antenna_cell sg13g2_antennanp

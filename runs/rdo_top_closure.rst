@@ -1,0 +1,311 @@
+Top closure on the final channel views
+======================================
+
+The last full sign-off of the top (top-route-1) failed on clock skew, static
+IR drop, setup at the result merge's clock gates and at ``scan_out[13]``,
+electrical limits and flat timing. We changed the RTL, the constraints and
+the flow for each cause and judged the changes in one run, top-closure-1,
+from synthesis to global route on the final channel's views
+(``PARTITION_DIR`` at the routed channel of channel-route-5):
+
+.. code-block:: sh
+
+   make rdo_top-place PARTITION_DIR=<final channel> NUM_THREADS=4
+   make rdo_top-redo-4_1_cts_tree PARTITION_DIR=<final channel> NUM_THREADS=4
+   make build/rdo_top/5_1_grt.odb PARTITION_DIR=<final channel> NUM_THREADS=4   # three times
+   signoff run signoff/rdo_top.toml --only lock,design,bench --out build/so_bench
+
+Detailed routing, the ECO, the GDS, sign-off and the own checks on a final
+database were not run, so every figure after the change below comes from the
+flow's own reports on placement or global-route parasitics.
+
+Clock skew
+----------
+
+Our clock report on sign-off's parasitics gave 0.954 ns of ``clk_core`` skew at the slow corner
+(0.655 ns typical, 0.475 ns fast), from ``u_command_decoder`` at 2.747 ns to
+``u_channel3``'s registers at 3.701 ns. There were two causes:
+
+- the top had been balanced to the latency of an earlier channel view (1.348
+  ns in the middle at slow), while the final channel's view gives 1.40 to
+  1.80 ns;
+- inside each of the top's five zones the registers behind clock gates came
+  about 0.4 ns after the ungated ones, and the zone trims only moved a
+  zone's mean, so the top alone spread 0.87 to 0.90 ns.
+
+The tree now reads the final view, splits every clock net over 8 loads, and
+trims each group of early registers up to the arrival that all but 2% of the
+groups reach. A first version trimmed the registers behind a gate below the
+gate. Its skew was fine (0.577 ns at slow), but the gates stayed at 2.84 ns
+while the registers that drive their enables moved to 4.5 ns, and setup at
+the tree fell to -2.479 ns at ``u_shot_scheduler0``'s entry gates:
+
+::
+
+   4.535 ^ u_command_decoder.first_word[18]$_DFF_P_/CLK
+  11.994 ^ u_shot_scheduler0.g_tone[1].g_slot[0].u_entry_gate.u_cell/GATE
+   9.953 ^ u_shot_scheduler0.g_tone[1].g_slot[0].u_entry_gate.u_cell/CLK
+  -2.479   slack (VIOLATED)
+
+Gated registers are now trimmed ahead of their gate, which took 532 buffers
+instead of 1,713 and moved that gate to 3.33 ns. Its registers still sit
+0.8 ns behind it, and the decoder registers that drive those enables arrive
+with the channels, so the enables have about 1 ns less than before the
+change (see the open items).
+
+The project's clock report (``scripts/clock_report.tcl``, placement
+parasitics, final channel views) on the database after the clock tree and
+repair of each run, and the flow's own balance report at the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run and database
+     - skew slow (ns)
+     - skew typ (ns)
+     - skew fast (ns)
+     - insertion slow (ns)
+   * - top-route-1, sign-off (extracted, routed)
+     - 0.954
+     - 0.655
+     - 0.475
+     - 3.701
+   * - top-route-1, 4_cts
+     - 0.937
+     - 0.645
+     - 0.474
+     - 3.826
+   * - top-closure-1, 4_1_cts_tree
+     - 0.521
+     - 0.363
+     - 0.290
+     - 4.338
+   * - top-closure-1, 4_cts
+     - 0.521
+     - 0.363
+     - 0.290
+     - 4.338
+
+In the flow's balance report at the tree (with OCV derates), the top's own
+sinks now spread 0.514 ns at slow, against 0.873 ns at top-route-1's tree on
+the earlier view, and both levels 0.617 ns at slow and 0.262 ns at fast.
+No clock net drives more than 8 loads, and the split added 4 buffers.
+
+IR drop
+-------
+
+Sign-off gave 1.994% on VDD against the top's 1.0%, all of it on one row: the
+band's first VDD rail (y = 835.38 um), with the drop rising linearly from
+the die's edges to 23.9 mV near the centre. The rest of the top stayed under
+1.2 mV. The top's TopMetal1 straps stopped at the channels' 10 um placement
+halo plus spacing, at y = 842.31 um for VDD, so the rail below had vias only
+at x = 50 and 4,133 um. The channels' macro grid now keeps the straps 1 um
+clear of a channel instead, and the straps reach the VDD TopMetal2 strap at
+y = 828 um. TopMetal2 is unchanged (4 um straps), so TM2.bR still cannot
+apply.
+
+We judged the grid with OpenROAD's analyze_power_grid, fed on the TopMetal2
+pins as sign-off feeds it, with each instance's power from the sign-off
+workload run of top-route-1 (12.45 mW). On the same grid our analysis reads
+higher than sign-off's (8.93% against 1.994%), so only the comparison within
+each row of the table below holds.
+
+=================================================  ===========  ===========
+layout and grid                                    VDD drop     VSS drop
+=================================================  ===========  ===========
+top-route-1, final, sign-off                       1.994%       0.706%
+top-route-1, final, our analysis                   8.93%        1.41%
+top-route-1, final, grid rebuilt with 1 um clear   0.22%        0.22%
+top-route-1, placed (4.40 mW matched)              4.29%        0.87%
+top-closure-1, placed (4.35 mW matched)            0.10%        0.13%
+=================================================  ===========  ===========
+
+The maps show the drop over the die on a scale from 0 (blue) to 12 mV, the
+top's 1.0%, and above (red), before and after, on the routed top-route-1:
+
+.. image:: rdo_top_ir_before.png
+.. image:: rdo_top_ir_after.png
+
+Result merge clock gates
+------------------------
+
+The worst setup path of sign-off ran from a drop count through its 32-bit
+zero test, the arbiter and the buffer's accept into the count's clock gate
+(-0.267 ns, 11 endpoints with the ``res_data`` paths). The count's gate is
+now enabled by ``full | status_due``, both registers, and the grant selects
+the count's next value instead. ``status_due`` is a flag kept beside the
+count, set with every increment and cleared with the count, so it equals
+``dropped != 0`` in every cycle and the zero test leaves the arbiter. The
+behaviour is unchanged cycle for cycle, and the bench passes (lock, design,
+bench: 19 of 19 items, ``bench_decisions_per_16_cycles`` 8,
+``bench_decision_latency_cycles`` 15).
+
+At the global route the four count gates have +2.10 to +4.27 ns of setup
+slack at slow and the word gate +0.69 ns (placement parasitics on the
+5_1_grt database).
+
+Scan outputs in func
+--------------------
+
+``scan_out[13]`` missed its 3.2 ns output budget by 0.617 ns in func, from
+``u_channel3``'s chain over 3 mm of wire. The top now holds
+``scan_out[15:0]`` low outside test mode (AND with ``test_mode``), so in func
+these ports are constant. The top's own chains end beside the west pins and
+stay timed. check_setup finds the same unconstrained objects as before at
+placement (the lane inputs, four lane chain outputs and the channels' reset
+and lane chain pins, all bounded by set_max_delay).
+
+Electrical limits
+-----------------
+
+Sign-off found 33 pins over their capacitance limit, 7 channel antenna
+diodes over the slew limit and 5 clock buffers with 16 loads. The capacitance
+and slew misses were all on nets that run from the band to channel pins
+(``cfg_wdata``, ``cfg_addr``, resets), driven by weak flops or by the
+ECO's hold buffers (``hold13594`` to ``hold13653``). The channel
+views set no limit on their pins, so repair saw no load there.
+
+- Every channel input more than 300 um from its driver now gets a
+  ``sg13g2_buf_4`` beside the pin before repair (435 in this run), so the
+  pin and its antenna diode have a near driver, and the long wire ends on a
+  cell that repair sizes and splits.
+- The clock nets with 16 loads were the roots of gated trees, where the
+  builder put all 16 leaf buffers on one net, and the centre net had 9
+  branches. Nets over 8 loads are split after the tree (4 buffers here), and
+  no clock net drives more than 8 after the tree or the trims.
+
+After the tree, a probe of 4_cts showed a new miss: ``test_mode`` drives 21
+loads across the die from its port (16 of them the new AND gates), with a
+slew of 3.99 ns at slow against 2.51. ``buffer_ports`` skips it because it is
+under case analysis in both modes. A buffer at the port alone did not help
+(3.98 ns in the second global route), since repair also leaves a constant
+net alone. The route stage now puts a buffer on the port and lifts the case
+analysis on ``test_mode`` for its first repair_design, then sets it again as
+the SDC files do. A trial on the second route's database found that slew
+violation and no other after repair.
+
+At the third global route the flow's own report (global-route parasitics,
+slow corner, ``5_1_grt_electrical.rpt``) lists no pin over its slew limit,
+one over its capacitance limit (``cfg_wdata[47]`` at 0.31 pF against 0.30)
+and no clock net over 8 loads. It counts antenna diodes as loads, so its
+fanout lines on data nets overstate what sign-off counts.
+A probe of the same database on placement parasitics shows no pin over its
+slew or capacitance limit, ``test_mode`` included.
+
+Flat timing
+-----------
+
+Flat timing missed setup by 0.114 ns in shift from ``rst_core_n`` into
+``u_channel3``'s reset tree. On this run's placement the top's part of that
+path was a ``buf_1`` driving 0.287 pF, 2.68 ns to the channel pin. The
+constraints now give the top's wire to every channel reset pin 2.0 ns of the
+6.0 ns, and the channel pin gets its own buffer. The hold misses at
+``res_data[1]`` (-0.017 ns func, -0.023 ns shift, fast) came from the top's
+registers arriving earlier than the channels', which moved the port budgets'
+mean arrival in the flat run. After the tree the top's registers and the
+channels' registers arrive together, and the top alone holds +0.13 ns at
+fast on the ``res_data`` outputs. At 4_cts the top's part of the reset path
+to ``u_channel3`` is 2.51 ns against the new budget of 2.0 ns plus the view's
+0.62 ns at the pin (+0.108 ns). Flat timing was not run, since it needs the
+routed, extracted top.
+
+Lane inputs in shift
+--------------------
+
+The shift constraints bounded the lane inputs with the reason that
+``scan_en`` selects the scan input of the lane capture flops, which is not
+true in capture, since ``scan_en`` is free in shift. The reason is now the
+test condition that the specification states: the tester holds
+``lane_data*`` and ``lane_frame*`` steady through shift and capture, because
+the front-end launches them on its own forwarded clock.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-route-1
+     - top-closure-1
+   * - ``clk_core`` skew, slow / typ / fast (ns)
+     - 0.954 / 0.655 / 0.475 (sign-off parasitics)
+     - 0.521 / 0.363 / 0.290 (4_cts)
+   * - ``clk_core`` insertion, slow (ns)
+     - 3.701
+     - 4.338
+   * - VDD drop, our analysis on the routed layout
+     - 8.93% (sign-off 1.994%)
+     - 0.22%, grid rebuilt
+   * - count gate setup, slow (ns)
+     - -0.267 (sign-off)
+     - +2.100 (5_1_grt, placement parasitics)
+   * - ``scan_out[13]`` output setup in func (ns)
+     - -0.617 (sign-off)
+     - constant in func
+   * - clock nets over 8 loads
+     - 5 (sign-off)
+     - 0 (5_1_grt)
+   * - top's part of the reset path to ``u_channel3``, shift slow (ns)
+     - not measured (2.684 at this run's 3_place, before repair)
+     - 2.517 against 2.621 (5_1_grt)
+   * - setup WNS / TNS after repair at the tree (ns)
+     - -0.773 / -4.20
+     - -2.169 / -29.5
+   * - setup WNS / TNS after repair at global route (ns)
+     - -0.607 / -3.16
+     - -0.999 / -22.8
+   * - hold WNS at global route, slow / fast (ns)
+     - -0.091 / -0.123
+     - -0.059 / -0.070
+   * - global-route overflow
+     - 0
+     - 0 (5 before the Metal4 adjustment)
+   * - pins over slew / capacitance at global route, slow
+     - not reported (sign-off: 7 / 33)
+     - 0 / 1
+   * - cells after the tree
+     - 18,317 (411,813 um2)
+     - 18,537 (418,009 um2)
+
+The global-route figures are those of the third global route (the first
+stopped on overflow, the second left the ``test_mode`` slew). Its worst
+setup paths run from ``u_command_decoder.first_word`` to the shot
+schedulers' entry gates (-0.999 ns). In the second route the worst hold
+paths were removal checks from ``u_reset_sync.second_stage`` to the merge's
+drop counts (-0.088 ns at fast).
+
+Not run or open
+---------------
+
+- The run used the floorplan from before the outline was held: the four
+  flags and 16 AND gates grew the computed spine by one site step, to a die
+  of 4,171.20 x 1,871.10 um, which is over the locked ``die_area_um2`` goal
+  (7,801,200 um2). The floorplan now holds the outline frozen at RTL freeze
+  (4,169.28 x 1,871.10 um), and a floorplan stage of the final scripts, run
+  apart, gives that die with a 203.02 um band and a 170.08 um spine.
+- Setup at the tree stage is worse than before (-2.169 ns against -0.773
+  ns at 4_cts). The ungated launch registers in ``u_command_decoder`` now
+  arrive with the channels, about 1.5 ns later than before (4.52 ns at
+  slow), and setup repair then strung 30 ``rebuffer`` cells in series into
+  ``u_command_decoder.queue_entry``. The route stage takes such chains out
+  before the global route (34 cells here) and repairs those nets afresh.
+  The clock-gate enables of the shot schedulers, from
+  ``u_command_decoder.first_word``, end at -0.74 ns after repair at the tree.
+- The first global route of this run ended with 5 overflows at the spine's
+  foot (one vertical track in each of five tiles), so Metal4's adjustment
+  went from 0.15 to 0.1 and the stage was run again.
+- The shot schedulers' entry gates miss setup by up to 0.999 ns at global
+  route. Their enables come from ``u_command_decoder.first_word``, whose
+  registers now arrive with the channels, while the gates stand 0.8 ns
+  ahead of their own registers. Candidates are a shallower tree behind
+  those gates, so that the gate can move later, or an enable registered a
+  cycle earlier in ``rdo_shot_scheduler``; neither was tried.
+- The lane bundle report of 4_cts was cut short to save time; the lanes'
+  repeaters were not changed.
+- Not run: detailed route, the ECO, GDS, sign-off, flat timing, TopMetal2
+  spacing and DRC on the new grid, whose TopMetal1 straps now end 4 um from
+  the channels' edges. The scan shift simulation and the four-state check
+  were not run on the new netlist.
+- The IR figures rest on our own analysis, which reads higher than sign-off
+  on the same grid; sign-off's figure for the new grid is open.
