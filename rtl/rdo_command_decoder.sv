@@ -190,22 +190,26 @@ module rdo_command_decoder
     .gated_clk   (first_clk)
   );
 
-  always_ff @(posedge first_clk) begin
-    first_word <= head;
-  end
-
   // SHOT CHECKS
+  // The window and early lengths are checked as the first word is taken and
+  // the verdict is kept beside it, since the shot push reaches clock gates in
+  // all four shot schedulers in the cycle after.
   logic [12:0] window;
   logic [12:0] early;
+  logic        lengths_bad;
   logic        shot_bad;
   logic        shot_refused;
 
+  always_ff @(posedge first_clk) begin
+    first_word <= head;
+    lengths_bad <= (head[12:0] < 13'(WINDOW_MIN))
+                 | (head[12:0] > 13'(WINDOW_MAX))
+                 | ({1'b0, head[28:16]} + 14'(LATE_MIN) > {1'b0, head[12:0]});
+  end
+
   assign window = first_word[12:0];
   assign early = first_word[28:16];
-  assign shot_bad = (window < 13'(WINDOW_MIN))
-                  | (window > 13'(WINDOW_MAX))
-                  | ({1'b0, early} + 14'(LATE_MIN) > {1'b0, window})
-                  | (head[15:0] == 16'd0);
+  assign shot_bad = lengths_bad | (head[15:0] == 16'd0);
   assign shot_refused = shot_bad | shot_queue_full[header[27:26]][header[25]];
 
   assign shot_tone = header[25];
