@@ -120,7 +120,7 @@ $(CHANNEL)/5_extract.inputs: $(CHANNEL)/5_route.odb flow/stages/extract.tcl $(rd
 
 $(CHANNEL)/6_final.odb: $(CHANNEL)/6_final.inputs
 	$(call run_stage,rdo_channel,6_final,$(OPENROAD) flow/stages/finish.tcl)
-$(CHANNEL)/6_final.inputs: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/stages/finish.tcl flow/rdo_channel/eco.tcl \
+$(CHANNEL)/6_final.inputs: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/stages/finish.tcl flow/rdo_channel/eco.tcl flow/rdo_channel/useful_skew.tcl \
     $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad)
 

@@ -45,6 +45,7 @@ set_global_routing_layer_adjustment Metal5 0.1
 global_route -start_incremental
 
 # REPAIR
+source $flow_root/$block/useful_skew.tcl
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
 remove_buffer_chains 4
