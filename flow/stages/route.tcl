@@ -21,11 +21,14 @@ switch $::env(ROUTE_STEP) {
     # detailed router most. The wide outline makes the horizontal layers the
     # busy ones: at half of Metal3 the cut at x = 1,000 to 1,400 um overflowed
     # by 1,588 (Metal5 1,177, Metal3 397), while Metal4 stayed under 30%.
+    # With wires estimated from the extraction fit, placement repair left the
+    # channel at 58.4% after the tree, and 0.3 on Metal3 and 0.1 on Metal5
+    # overflowed by one track in 331 cells of the x = 1,300 to 1,500 um cut.
     set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
     set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.3
+    set_global_routing_layer_adjustment Metal3 0.2
     set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.1
+    set_global_routing_layer_adjustment Metal5 0.05
     global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_grt_congestion.rpt
     estimate_parasitics -global_routing
     report_stage 5_1_grt_before_repair
