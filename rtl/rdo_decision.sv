@@ -251,9 +251,6 @@ module rdo_decision
   // Decoded a cycle early from the same terms as the grant, so that the
   // operand multiplexer is a flat AND-OR and grant_tone does not fan out to
   // every operand bit. Exactly one select is set in every cycle.
-  logic [TONES-1:0] operand_projection;
-  logic [TONES-1:0] operand_update;
-  logic [TONES-1:0] operand_copy;
   logic [TONES-1:0] operand_projection_next;
   logic [TONES-1:0] operand_update_next;
   logic [TONES-1:0] operand_copy_next;
@@ -266,15 +263,22 @@ module rdo_decision
     end
   end
 
+  // One copy of the selects for each operand, so that a register drives 17
+  // bits of one operand rather than all 68 across the products. Synthesis
+  // keeps the copies apart (operand_select_copy in the synthesis script).
+  logic [3:0][TONES-1:0] operand_select_copy_projection;
+  logic [3:0][TONES-1:0] operand_select_copy_update;
+  logic [3:0][TONES-1:0] operand_select_copy_copy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_projection <= '0;
-      operand_update <= '0;
-      operand_copy <= TONES'(1);
+      operand_select_copy_projection <= '0;
+      operand_select_copy_update <= '0;
+      operand_select_copy_copy <= {4{TONES'(1)}};
     end else begin
-      operand_projection <= operand_projection_next;
-      operand_update <= operand_update_next;
-      operand_copy <= operand_copy_next;
+      operand_select_copy_projection <= {4{operand_projection_next}};
+      operand_select_copy_update <= {4{operand_update_next}};
+      operand_select_copy_copy <= {4{operand_copy_next}};
     end
   end
 
@@ -289,18 +293,18 @@ module rdo_decision
     selected_left_q = '0;
     selected_right_q = '0;
     for (int t = 0; t < TONES; t++) begin
-      selected_left_i |= ({17{operand_projection[t]}} & update_n_i[t])
-                       | ({17{operand_update[t]}} & update_delta_i[t])
-                       | ({17{operand_copy[t]}} & copy_n_i[t]);
-      selected_right_i |= ({17{operand_projection[t]}} & {x_i[t], 1'b0})
-                        | ({17{operand_update[t]}} & {9'd0, alpha[t]})
-                        | ({17{operand_copy[t]}} & copy_s_i[t]);
-      selected_left_q |= ({17{operand_projection[t]}} & update_n_q[t])
-                       | ({17{operand_update[t]}} & update_delta_q[t])
-                       | ({17{operand_copy[t]}} & copy_n_q[t]);
-      selected_right_q |= ({17{operand_projection[t]}} & {x_q[t], 1'b0})
-                        | ({17{operand_update[t]}} & {9'd0, alpha[t]})
-                        | ({17{operand_copy[t]}} & copy_s_q[t]);
+      selected_left_i |= ({17{operand_select_copy_projection[0][t]}} & update_n_i[t])
+                       | ({17{operand_select_copy_update[0][t]}} & update_delta_i[t])
+                       | ({17{operand_select_copy_copy[0][t]}} & copy_n_i[t]);
+      selected_right_i |= ({17{operand_select_copy_projection[1][t]}} & {x_i[t], 1'b0})
+                        | ({17{operand_select_copy_update[1][t]}} & {9'd0, alpha[t]})
+                        | ({17{operand_select_copy_copy[1][t]}} & copy_s_i[t]);
+      selected_left_q |= ({17{operand_select_copy_projection[2][t]}} & update_n_q[t])
+                       | ({17{operand_select_copy_update[2][t]}} & update_delta_q[t])
+                       | ({17{operand_select_copy_copy[2][t]}} & copy_n_q[t]);
+      selected_right_q |= ({17{operand_select_copy_projection[3][t]}} & {x_q[t], 1'b0})
+                        | ({17{operand_select_copy_update[3][t]}} & {9'd0, alpha[t]})
+                        | ({17{operand_select_copy_copy[3][t]}} & copy_s_q[t]);
     end
     left_i = $signed(selected_left_i);
     right_i = $signed(selected_right_i);

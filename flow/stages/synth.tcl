@@ -29,7 +29,12 @@ plugin -i slang
 read_slang --top $block -D SYNTHESIS --ignore-assertions --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top $block
 # Booth encoding for the mixers' and the decision unit's shared products.
-synth -top $block -booth -run :fine
+# The decision unit's operand select copies are kept apart, since opt_merge
+# would fold equal registers back into one that drives every operand bit.
+synth -top $block -booth -run :coarse
+yosys proc
+setattr -set keep 1 w:*operand_select_copy* %ci1 c:* %i
+synth -top $block -booth -run coarse:fine
 design -save coarse
 
 # ABC
