@@ -122,3 +122,76 @@ among them. It fails slack (above), electrical (67 flop outputs over
 bench shares from the same seeds. The own checks pass on it: scan shift
 through all four chains, clock insertion and skew, and lane capture
 (0.133 ns spread at slow).
+
+Wire RC fitted to the extraction
+--------------------------------
+
+The 67 capacitance misses of channel-route-5 were long nets that global
+route had read at half their extracted load. On the routed channel we fitted,
+per layer, the extracted capacitance and resistance of 41,470 nets against
+their routed length (kit rules, as sign-off extracts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - platform table, pF/mm
+     - extraction, pF/mm
+     - platform table, ohm/um
+     - extraction, ohm/um
+   * - Metal2
+     - 0.169
+     - 0.159
+     - 2.54
+     - 0.44
+   * - Metal3
+     - 0.183
+     - 0.187
+     - 1.54
+     - 0.44
+   * - Metal4
+     - 0.166
+     - 0.168
+     - 0.63
+     - 0.44
+   * - Metal5
+     - 0.086
+     - 0.221
+     - 0.68
+     - 0.44
+
+Vias extract at 20 ohm a cut against the table's 2 ohm. The flow now sets
+the fitted values for every estimate (flow/common/platform.tcl), with 12%
+up at slow and down at fast, which is how sign-off's pin loads move between
+corners. On the routed database the global-route estimate of the worst net
+(``g_tone[1].u_nco.quadrant_stage1[0]``) moved from 166 fF to 333 fF,
+against 359 fF extracted at slow, so repair at global route now sees the
+misses that sign-off reports. We did not derive a separate, tighter limit.
+
+Causes read from the paths
+--------------------------
+
+- The worst path of channel-route-5 spent 1.7 ns of its 6.7 ns on the
+  combinational ``early_valid``, the 32-bit operand select of the tail
+  multiplier. It is now decoded a cycle early and leaves a register
+  (cb1570c).
+- The next family ran from the decision unit's operand selects through six
+  buf_16 in series to 68 operand bits and the shared products (-0.734 ns at
+  global route in channel-route-6). Each operand now has its own copy of the
+  selects (c26de09). We first tried ``(* keep *)`` on the register: Yosys's
+  opt_merge still folded the copies, so the synthesis script sets keep on
+  the copies' cells after ``proc``.
+- The tree clocks gated register groups up to 0.3 ns apart from the
+  registers that feed them. The ECO now clocks a gated group later where
+  its inputs miss setup, its outputs and functional hold have room, and the
+  channel's clk_core spread stays within 0.6 ns (useful_skew.tcl).
+- Compact placement by regions was not tried: the registers of each tone's
+  mixer, integrator and tail already sit in data-flow order (mixers at
+  x = 300 to 530 um, integrators at 610 to 850, tails at 750 to 930,
+  decision at 1,350), and the worst paths were logic and select fanout,
+  not distance.
+
+Global route of channel-route-6 first stopped with an overflow of one track
+in 331 cells of the x = 1,300 to 1,500 um cut, since placement repair on the
+fitted RC left the channel at 58.4% after the tree. Metal3 now keeps 0.2 of
+its tracks back and Metal5 0.05.

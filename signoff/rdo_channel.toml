@@ -84,13 +84,14 @@ from = ["u_lane_reset_sync.second_stage"]
 modes = ["func"]
 reason = "lane reset status, synchronized to clk_core before it blocks a pop"
 
-# The lane chain ends on the output stage of a read-pointer synchronizer,
-# which drives scan_out[0]. The chain is stitched by location, so this flop
-# follows the layout. It is read only in shift, where the lane registers run
-# on clk_core.
+# The lane chain ends on a lane-domain register, which drives scan_out[0].
+# The chain is stitched by location, so which register ends it follows the
+# layout: a read-pointer synchronizer in channel-route-5, a FIFO word from
+# channel-route-6 on (storage[101] there, storage[2] in channel-route-7). It
+# is read only in shift, where the lane registers run on clk_core.
 [[crossing]]
 scheme = "other"
-from = ["u_lane_fifo.g_pointer_sync[3].u_read_sync.data_out"]
+from = ["u_lane_fifo.storage"]
 to = ["scan_out*"]
 reason = "scan chain end, read only in shift mode"
 

@@ -35,5 +35,5 @@ set max_wire_length 1400               ;# um; under 1,344 the repeaters add dela
 
 # ECO ON THE ROUTED DATABASE
 set eco_slew_margin 10
-set eco_cap_margin 10
+set eco_cap_margin 20                   ;# sign-off reads slow-corner loads 12% above the extraction the ECO reads
 set eco_hold_margin 0.03
