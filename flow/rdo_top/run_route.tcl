@@ -103,6 +103,12 @@ foreach net [$block getNets] {
 }
 
 # GLOBAL ROUTE
+# Where the spine meets the band (x = 1,970 to 2,210 um, y = 1,044 to
+# 1,087 um) the global route of top-route-2 overflowed by one track in 39
+# cells, 23 of them on Metal4 and 9 on Metal2, so both give up less of their
+# tracks here than in placement.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal4 0.05
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_grt_before_repair
