@@ -118,11 +118,19 @@ $(CHANNEL)/5_route.spef: $(CHANNEL)/5_extract.inputs
 $(CHANNEL)/5_extract.inputs: $(CHANNEL)/5_route.odb flow/stages/extract.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad)
 
-$(CHANNEL)/6_final.odb: $(CHANNEL)/6_final.inputs
-	$(call run_stage,rdo_channel,6_final,$(OPENROAD) flow/stages/finish.tcl)
-$(CHANNEL)/6_final.inputs: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/stages/finish.tcl flow/rdo_channel/eco.tcl flow/rdo_channel/useful_skew.tcl \
-    $(rdo_channel_FLOW) FORCE
+# Two ECO rounds, each on the routed database and its extraction. The first
+# round's extraction, written with its database, feeds the second.
+$(CHANNEL)/6_eco1.odb: $(CHANNEL)/6_eco1.inputs
+	$(call run_stage,rdo_channel,6_eco1,FINISH_TO=6_eco1 $(OPENROAD) flow/stages/finish.tcl)
+$(CHANNEL)/6_eco1.inputs: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/stages/finish.tcl flow/rdo_channel/eco.tcl \
+    flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad)
+
+$(CHANNEL)/6_final.odb: $(CHANNEL)/6_final.inputs
+	$(call run_stage,rdo_channel,6_final,FINISH_FROM=6_eco1 $(OPENROAD) flow/stages/finish.tcl)
+$(CHANNEL)/6_final.inputs: $(CHANNEL)/6_eco1.odb flow/stages/finish.tcl flow/rdo_channel/eco.tcl \
+    flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad,$(CHANNEL)/6_eco1.spef)
 
 # GDS
 # Streamed by KLayout from the DEF, with the kit's cell and SRAM layouts. The

@@ -199,6 +199,29 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 418,009 um2 cells after the tree, die 4,171.20 x 1,871.10 um
      - `top closure`_
 
+   * - channel-place-4
+     - rdo_channel
+     - cc97a76
+     - detailed placement, clock tree (stopped for the select change)
+     - -0.756 (placement)
+     - -24.3
+     - -0.622 (before hold repair)
+     - not routed
+     -
+     - die 1,989.60 x 824.04 um
+     - `channel closure`_
+   * - channel-route-6
+     - rdo_channel
+     - cb1570c, route 4428adb, ECO 4d169f7
+     - GDS, full sign-off
+     - -0.152 (sign-off)
+     - -0.97
+     - +0.025 (sign-off)
+     - 0 (331 overflows at 0.3 on Metal3, first try)
+     - 0 (sign-off DRC)
+     - 765,996 um2 cells, 59.7%
+     - `channel closure`_
+
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst
 .. _channel route: rdo_channel_route.rst
