@@ -47,7 +47,7 @@ global_route -start_incremental
 # REPAIR
 source $flow_root/$block/useful_skew.tcl
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint
 remove_buffer_chains 4
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -match_cell_footprint
 
@@ -81,6 +81,77 @@ foreach inst [$design getInsts] {
   }
 }
 utl::info FLW 72 "$upsized single-strength drivers over 260 fF sized up"
+
+# SRAM INPUT DRIVERS
+# An SRAM input allows 0.595 ns of slew at slow, and a net that runs from
+# one NCO table to the other behind a buf_1 read 1.11 ns at sign-off while
+# repair_design, on the extraction here, left it. Every driver of an SRAM
+# data or address input gets at least four times the unit strength.
+set strengthened 0
+foreach inst [$design getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [string match *CLK* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set cell [$driver getInst]
+      if {[regexp {^(sg13g2_(?:buf|inv)_)[12]$} [[$cell getMaster] getName] -> stem] && ![$cell isDoNotTouch]} {
+        $cell swapMaster [[ord::get_db] findMaster ${stem}4]
+        incr strengthened
+      }
+    }
+  }
+}
+utl::info FLW 73 "$strengthened SRAM input drivers sized to strength 4"
+
+# CLOCK FANOUT
+# Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
+# left a gated tree's first buffer with 16 loads. Such a buffer is cloned
+# beside itself and takes half of the loads, so both halves keep the latency.
+set cloned 0
+foreach inst [$design getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $loads]
+  set clone [odb::dbInst_create $design [$inst getMaster] [$inst getName]_clone]
+  $clone setLocation {*}[$inst getLocation]
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  set clone_net [odb::dbNet_create $design [$net getName]_clone]
+  $clone_net setSigType CLOCK
+  [$clone findITerm X] connect $clone_net
+  foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  incr cloned
+}
+utl::info FLW 74 "$cloned clock buffers over 8 loads cloned"
 
 # LEGALIZATION
 # Cells that kept their master are locked, so that only new and resized

@@ -37,3 +37,4 @@ set max_wire_length 1400               ;# um; under 1,344 the repeaters add dela
 set eco_slew_margin 10
 set eco_cap_margin 20                   ;# sign-off reads slow-corner loads 12% above the extraction the ECO reads
 set eco_hold_margin 0.03
+set eco_setup_margin 0.10              ;# ns; sign-off's slow loads read 12% above the extraction here
