@@ -46,41 +46,6 @@ global_route -start_incremental
 
 # REPAIR
 source $flow_root/$block/useful_skew.tcl
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint
-remove_buffer_chains 4
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -match_cell_footprint
-
-# Setup repair sizes cells up, and their larger inputs put drivers over
-# their capacitance limit again, so electrical repair has the last word.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
-
-# repair_design cannot split an extracted net and leaves some drivers over
-# their limit, and sign-off reads slow-corner loads 12% above the extraction
-# read here. A single-strength driver (limit 300 fF) whose load reads over
-# 260 fF here takes the next strength of its footprint.
-set upsized 0
-foreach inst [$design getInsts] {
-  if {![regexp {^(sg13g2_.*_)1$} [[$inst getMaster] getName] -> stem] || [$inst isDoNotTouch]} {
-    continue
-  }
-  set master [[ord::get_db] findMaster ${stem}2]
-  if {$master eq "NULL"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    tee -quiet -variable net_report [list report_net -digits 4 [[$iterm getNet] getName]]
-    if {[regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $net_report -> load] && $load > 0.260} {
-      $inst swapMaster $master
-      incr upsized
-      break
-    }
-  }
-}
-utl::info FLW 72 "$upsized single-strength drivers over 260 fF sized up"
 
 # SRAM INPUT DRIVERS
 # An SRAM input allows 0.595 ns of slew at slow, and a net that runs from
@@ -152,6 +117,43 @@ foreach inst [$design getInsts] {
   incr cloned
 }
 utl::info FLW 74 "$cloned clock buffers over 8 loads cloned"
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint
+remove_buffer_chains 4
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -match_cell_footprint
+
+# Setup repair sizes cells up, and their larger inputs put drivers over
+# their capacitance limit again, so electrical repair has the last word.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+
+# repair_design cannot split an extracted net and leaves some drivers over
+# their limit, and sign-off reads slow-corner loads 12% above the extraction
+# read here. A single-strength driver (limit 300 fF) whose load reads over
+# 260 fF here takes the next strength of its footprint.
+set upsized 0
+foreach inst [$design getInsts] {
+  if {![regexp {^(sg13g2_.*_)1$} [[$inst getMaster] getName] -> stem] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster ${stem}2]
+  if {$master eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    tee -quiet -variable net_report [list report_net -digits 4 [[$iterm getNet] getName]]
+    if {[regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $net_report -> load] && $load > 0.260} {
+      $inst swapMaster $master
+      incr upsized
+      break
+    }
+  }
+}
+utl::info FLW 72 "$upsized single-strength drivers over 260 fF sized up"
+
 
 # LEGALIZATION
 # Cells that kept their master are locked, so that only new and resized
