@@ -53,13 +53,11 @@ set_output_delay {*}$outside -min 0.0 $stream_outputs
 # Chain 4c of channel c runs through its lane flops and the rest through core
 # flops, the top's own chains 16 to 19 included.
 set lane_chain_inputs {}
-set lane_chain_outputs {}
 set core_chain_inputs {}
 set core_chain_outputs {}
 for {set index 0} {$index < 20} {incr index} {
   if {$index < 16 && $index % 4 == 0} {
     lappend lane_chain_inputs scan_in\[$index\]
-    lappend lane_chain_outputs scan_out\[$index\]
   } else {
     lappend core_chain_inputs scan_in\[$index\]
     lappend core_chain_outputs scan_out\[$index\]
@@ -71,14 +69,12 @@ set_output_delay {*}$outside -max 3.2 [get_ports $core_chain_outputs]
 set_output_delay {*}$outside -min 0.0 [get_ports $core_chain_outputs]
 
 # The channel's view times its lane chain against lane_clk, which is
-# asynchronous to the clk_core of the port budgets, so these ports are bounded
-# as crossings.
+# asynchronous to the clk_core of the port budgets, so these inputs are
+# bounded as crossings. The lane chains' outputs, like every channel chain's,
+# are held low outside test mode, so no path reaches them here.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports $lane_chain_inputs]
-set_max_delay 6.0 -ignore_clock_latency -to [get_ports $lane_chain_outputs]
 # Crossings between asynchronous clocks have no common edge to hold against.
 set_false_path -hold -from [get_ports $lane_chain_inputs]
-# Crossings between asynchronous clocks have no common edge to hold against.
-set_false_path -hold -to [get_ports $lane_chain_outputs]
 
 # RESETS
 set resets [get_ports {rst_core_n lane_rst*_n}]
