@@ -221,6 +221,28 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 765,996 um2 cells, 59.7%
      - `channel closure`_
+   * - channel-route-7
+     - rdo_channel
+     - c26de09 to a89a91e (three ECO rounds)
+     - GDS, full sign-off
+     - -0.065 (sign-off)
+     - -0.13
+     - +0.054 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 761,841 um2 cells, 59.4%
+     - `channel closure`_
+   * - top-route-2
+     - rdo_top
+     - 676c1bd (channel views of channel-route-6), sign-off at e8c849a on channel-route-7
+     - clock tree, global and detailed route, ECO, GDS, full sign-off
+     - +0.162 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0 (39 overflows at the spine's foot, first try)
+     - 0 (sign-off DRC)
+     - 433,039 um2 cells
+     - `top closure`_
 
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst

@@ -195,3 +195,86 @@ Global route of channel-route-6 first stopped with an overflow of one track
 in 331 cells of the x = 1,300 to 1,500 um cut, since placement repair on the
 fitted RC left the channel at 58.4% after the tree. Metal3 now keeps 0.2 of
 its tracks back and Metal5 0.05.
+
+channel-route-6 and channel-route-7
+-----------------------------------
+
+channel-route-6 (cb1570c, global route from 4428adb) ran with the fitted RC
+and the registered ``early_valid``; channel-route-7 (c26de09 and the ECO
+changes merged after it) added the per-operand select copies. Setup at the
+slow corner in func, each stage on its own parasitics (the flow's extraction
+from detailed route on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - channel-route-5
+     - channel-route-6
+     - channel-route-7
+   * - detailed placement
+     - -0.238
+     - -0.152
+     - -0.033
+   * - clock tree and repair
+     - -0.563
+     - -0.400
+     - -0.376
+   * - global route, before repair
+     - -1.453
+     - -1.423
+     - -1.011
+   * - global route, after repair
+     - -1.122
+     - -0.734
+     - -0.740
+   * - extracted, before the ECO
+     - -0.491
+     - -0.610
+     - -0.206
+   * - after ECO round 1
+     - -0.474
+     - -0.106
+     - -0.001
+   * - after ECO rounds 2 and 3
+     -
+     -
+     - +0.020, -0.004
+   * - sign-off, slow corner
+     - -0.455 (137 endpoints)
+     - -0.152 (11 endpoints)
+     - -0.065 (3 endpoints)
+   * - pins over capacitance at sign-off, slow
+     - 67
+     - 8
+     - 0
+
+In channel-route-6 the ECO's useful-skew step moved the products' clock gate
+0.517 ns later, which spread clk_core over 0.938 ns inside the channel. The
+step is now held to 0.6 ns of spread; in channel-route-7 it moved the same
+gate 0.252 ns, and the clock report gives 0.493 ns of channel skew at slow.
+
+The first sign-off of channel-route-7, after one ECO round, failed on
+3 setup endpoints (-0.065 ns), slew at two NCO-table data inputs (1.54 ns
+against 0.595, one buf_1 feeding both tables over 550 um) and a gated tree's
+first buffer with 16 loads. A second round from its own extraction met
+setup at the flow's extraction (+0.020 ns) but read -0.064 ns at sign-off,
+since sign-off's slow-corner loads are 12% above that extraction. The third
+round sized 59 SRAM input drivers to strength 4, cloned the clock buffer and
+repaired setup with a 0.10 ns margin; it ran those two steps after timing
+repair, which left the flow's extraction at -0.004 ns. The committed ECO runs
+them first, and a fourth round on the final database stopped in
+repair_timing (RSZ-0074, a global route tree it could not rebuild), so the
+third round's database is the final one.
+
+Sign-off of channel-route-7 (third round): 26 checks pass, among them DRC
+(no marker in 19 minutes, density not checked), LVS, equivalence, RTL match,
+crossings, IR drop and power (21.9 mW on the workload at typical);
+electrical and gate-level simulation pass every item and failed only on
+their stale pending rows, which are removed; setup misses by 0.065 ns on
+three endpoints from ``u_config.queue[76]`` into the copy banks, where a
+single-strength queue register drives 123 fF (0.86 ns) into the copy decode
+behind a clock gate that clocks it 0.4 ns after the leaves. Hold is met
+(+0.054 ns). The own checks pass on it: scan shift through all four chains,
+clock insertion and skew (0.493 ns at slow) and lane capture (0.061 ns
+spread at slow).

@@ -309,3 +309,49 @@ Not run or open
   were not run on the new netlist.
 - The IR figures rest on our own analysis, which reads higher than sign-off
   on the same grid; sign-off's figure for the new grid is open.
+
+top-route-2
+-----------
+
+The top was built to GDS from the closure changes, on the views of
+channel-route-6, with the wire RC fitted to the extraction and the shot's
+length checks registered with ``first_word`` (the shot schedulers' gates,
+-0.999 ns in top-closure-1, no longer appear among the worst paths). Its
+first global route overflowed by one track in 39 cells where the spine
+meets the band (x = 1,970 to 2,210 um, 23 on Metal4, 9 on Metal2); the route
+stage now keeps back 0.55 of Metal2 and 0.05 of Metal4 there, and the second
+global route had no overflow.
+
+=========================================  ==========  ==========
+stage (flow's own parasitics)               setup WNS   hold WNS
+=========================================  ==========  ==========
+detailed placement (ideal clocks)           +0.049      -0.346
+clock tree and repair                       -0.330      +0.049
+global route, after repair                  -0.075      -0.012
+detailed route, extracted                   +0.388      -0.004
+after the ECO, extracted                    +0.388      +0.031
+=========================================  ==========  ==========
+
+The channel that closed last, channel-route-7, has the same pins and outline
+as channel-route-6, and its abstract obstructs 0.6 um less at one edge. The
+top's GDS was streamed again with channel-route-7's GDS, and its database
+was read back from its own DEF with channel-route-7's abstract, so that the
+layout and sign-off use one abstract; the DEF round trip kept every
+instance, net and wire and dropped only the global-route guides. Two
+exceptions on the lane chains' scan outputs matched no path in func, since
+``test_mode`` now holds those outputs low, and were taken out of the func
+constraints.
+
+Sign-off of top-route-2 (full run, both modes, three corners): setup
++0.162 ns at slow, hold +0.057 ns at fast; IR drop 0.09% on VDD and 0.12% on
+VSS (1.994% before); LVS clean with the channel as a black box checked by
+its own run; gate-level simulation passes every item from every start.
+Electrical misses three pins at slow: the configuration write-data registers
+``cfg_wdata[10]`` and ``cfg_wdata[26]`` (712.5 and 646.9 fF against 600),
+which drive one net to all four channels, and a result bank's ``A_DOUT[42]``
+(65.4 fF against the SRAM's 64 fF); every slew, fanout and clock limit
+passes. The levels check fails because the channel's own run
+misses setup. The own checks on the final databases: clk_core skew 0.914 ns
+at slow over both levels (0.627 ns typical, 0.475 ns fast), insertion
+4.717 ns; flat timing func setup -0.239 ns inside a channel on the
+channel's own worst path, hold +0.006 ns at fast, shift setup +0.940 ns.

@@ -1,31 +1,31 @@
 name,figure,value
 rdo_channel,bench_decision_latency_cycles,15
 rdo_channel,bench_decisions_per_16_cycles,8
-rdo_channel,cell_area_um2,737964
+rdo_channel,cell_area_um2,761841
 rdo_channel,core_area_um2,1.61663e+06
 rdo_channel,die_area_um2,1.63951e+06
-rdo_channel,excepted_endpoints,1068
+rdo_channel,excepted_endpoints,1136
 rdo_channel,exceptions,11
-rdo_channel,hold_slack_ns,0.017322
+rdo_channel,hold_slack_ns,0.053677
 rdo_channel,max_delays_ns,6
 rdo_channel,period_ns,7.1428
-rdo_channel,power_mw,21.0095
-rdo_channel,setup_slack_ns,-0.454864
-rdo_channel,synth_cells,35402
-rdo_channel,timed_endpoints,23081
-rdo_channel,wire_length_um,3.49297e+06
+rdo_channel,power_mw,21.8654
+rdo_channel,setup_slack_ns,-0.065159
+rdo_channel,synth_cells,35801
+rdo_channel,timed_endpoints,23207
+rdo_channel,wire_length_um,3.56451e+06
 rdo_top,bench_decision_latency_cycles,15
 rdo_top,bench_decisions_per_16_cycles,8
-rdo_top,cell_area_um2,422409
-rdo_top,core_area_um2,7.80114e+06
+rdo_top,cell_area_um2,433039
+rdo_top,core_area_um2,4.31821e+06
 rdo_top,die_area_um2,7.80114e+06
-rdo_top,excepted_endpoints,1064
+rdo_top,excepted_endpoints,1082
 rdo_top,exceptions,19
-rdo_top,hold_slack_ns,0.023839
-rdo_top,max_delays_ns,6
+rdo_top,hold_slack_ns,0.056618
+rdo_top,max_delays_ns,8
 rdo_top,period_ns,7.1428
-rdo_top,power_mw,12.4495
-rdo_top,setup_slack_ns,-0.616613
-rdo_top,synth_cells,9468
-rdo_top,timed_endpoints,21750
-rdo_top,wire_length_um,2.0289e+06
+rdo_top,power_mw,104.839
+rdo_top,setup_slack_ns,0.161545
+rdo_top,synth_cells,9386
+rdo_top,timed_endpoints,21764
+rdo_top,wire_length_um,1.99115e+06

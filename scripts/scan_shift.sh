@@ -79,7 +79,31 @@ proc is_scan_flop {inst} {
   return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
-# Loads of a net, looking through buffers and delay cells, each as pin or port.
+# True when a net is driven from the test_mode port through buffers.
+proc from_test_mode {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "test_mode"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Loads of a net, looking through buffers and delay cells, and through the
+# AND gates with test_mode that hold the top's channel scan outputs low
+# outside test mode, each as pin or port.
 proc loads {net} {
   set found {}
   if {$net eq "NULL"} {
@@ -88,7 +112,13 @@ proc loads {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
+    set other NULL
+    if {[string match sg13g2_and2* [[$inst getMaster] getName]]} {
+      set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+    }
     if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      lappend found {*}[loads [[$inst findITerm X] getNet]]
+    } elseif {$other ne "NULL" && [from_test_mode [$other getNet]]} {
       lappend found {*}[loads [[$inst findITerm X] getNet]]
     } else {
       lappend found [list pin $iterm]

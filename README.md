@@ -20,84 +20,95 @@ copies, the spine at the top centre and the band with the two result banks.
 
 ## Status
 
-The design is not signed off. Both levels are routed and streamed to GDS,
-and both have had a full sign-off run in both modes; what failed is listed
-in signoff/pending with its figure. Figures below come from the sign-off
-runs recorded in runs/signoff.csv, made on the channel of commit `db3cd3a`
-and the top of commit `6f79d7f`, unless a row names another run.
+The design is not signed off. Both levels are routed, streamed to GDS and
+have had a full sign-off run in both modes at every corner. The channel
+misses setup by 0.065 ns on three endpoints and passes every other check.
+The top meets setup and hold and passes DRC, LVS, IR drop and gate-level
+simulation; it misses three capacitance limits, and its levels check waits
+on the channel. Figures come from the sign-off runs recorded in
+runs/signoff.csv: the channel of channel-route-7 (RTL and flow up to commit
+`a89a91e`) and the top of top-route-2 (commit `e8c849a`), unless a row
+names another run. The top was placed and routed on channel-route-6's views
+and signed off with channel-route-7's (same pins and outline).
 
-RTL freeze: the RTL is frozen at commit `a409a2b`, from which both layouts
-are built. The die outline is 4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1), with
-each channel held at 1,989.60 x 824.04 um (216 rows, a core of 1,616,630 um2
-that the frozen RTL fills to 53.7% at the start) and the top region at 54% of
-its band and spine.
+RTL freeze: the RTL was frozen at commit `a409a2b` with the die outline
+4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1) and each channel at 1,989.60 x
+824.04 um (216 rows). Closure changed it where the reports called for it,
+each change the same in every cycle outside reset and each with its bench
+run: clock gates that also open in reset (so that registers behind them
+reset from any power-up state), the tail multiplier's operand select and a
+shot's length checks registered a cycle early, one copy of the decision
+unit's operand selects for each operand, and the result merge's drop-count
+gate enabled from registers. Both outlines are unchanged, and the locked
+limits hold them as goals.
 
 Closed:
 
-- the specification, interface specification and design review, with every
-  review finding's test or run in place;
+- the specification, interface specification (with what each reset leaves
+  in every register and memory), design review, integration notes
+  (doc/integration.rst) and the per-lane capture report
+  (runs/rdo_lane_capture.rpt);
 - the reference model and the full-size RTL (TONES = 2, all 18 SRAMs);
-- the self-checking testbench: twelve runs, all passing; coverage 100% of
-  lines and 99.4% of branches; mutants 27 of 30 (bar 26) and 15 of 20 in
-  control logic (bar 14), both in CI;
-- constraints for both levels in both modes, every exception with its reason;
-- the flow from RTL to GDS at both levels, with scan chains stitched by
-  location, clock trees, repair at global route, antenna repair, fill and a
-  scripted ECO stage on each routed database; `make all` builds both levels
-  and `make signoff` rebuilds them and runs every check;
-- sign-off at both levels passes lock, design, bench, coverage, mutants,
-  size, structure, equiv, rtl, crossings, placement, macros, grid, routing,
-  antenna, power, corners, parasitics, clocks, sdc, constrained and
-  exceptions; the channel also passes LVS and IR drop, and both levels
-  show no DRC marker;
-- the project's own checks, run on the final databases (scan shift through
-  every chain, clock insertion and skew, lane capture, flat timing,
-  TopMetal2 spacing, four-state reset), each shown failing on a planted
-  fault; their results are in the targets table.
+- the self-checking testbench: twelve runs and `reset_first`, all passing,
+  also from random start states (gate-level simulation passes all 24 items
+  at both levels); coverage 100% of lines and 99.4% of branches; mutants 29
+  of 30 (bar 26) and 16 of 20 in control logic (bar 14), with one survivor
+  proved equivalent by our own SBY proof, all in CI;
+- constraints for both levels in both modes, every exception with its
+  reason;
+- the flow from RTL to GDS at both levels, with wire RC fitted to the kit's
+  extraction, scan chains stitched by location, clock trees balanced across
+  both levels, repair at global route, antenna repair, fill and a scripted
+  two-round ECO on the routed channel; a stage is redone when its inputs'
+  content changes; `make all`, `make signoff`, `make handoff`;
+- channel sign-off: every check but setup passes, among them DRC, LVS,
+  equivalence, RTL match, crossings, electrical, IR drop (0.064%) and
+  gate-level simulation;
+- top sign-off: setup (+0.162 ns) and hold (+0.057 ns) met, DRC, LVS,
+  IR drop (0.09% on VDD, 0.12% on VSS, from 1.994%), gate-level simulation,
+  equivalence, crossings and clocks among the passing checks;
+- the project's own checks, each shown failing on a planted fault, pass
+  except the two listed below.
 
-Open (each in signoff/pending with its figure):
+Open (each in signoff/pending with its figure, cause and attempts):
 
-- setup at the slow corner: the channel misses by 0.455 ns (137 endpoints,
-  in the integrator-to-tail-weight and decision arithmetic), the top by
-  0.267 ns at the result merge's clock-gate enables and by 0.617 ns at two
-  scan outputs in the functional mode; flat across both levels the worst is
-  -0.639 ns inside a channel. Hold is met at both levels alone, but flat
-  timing finds -0.017 ns at the fast corner on the top's res_data[1]
-  output;
-- electrical: 67 channel flop outputs over 300 fF at slow; 33 top pins over
-  their capacitance limit, 7 antenna diodes over slew and 5 clock buffers
-  with fanout 16 at the top;
-- gate-level simulation from random start states fails at both levels, and
-  the RTL bench fails the same way from those seeds, so the cause lies in
-  design or bench state that a random start changes, not in the netlists;
-  it is not yet found (the SRAM models also start random, so a run that
-  reads a memory before writing it is one candidate);
-- the top's static IR drop (1.994% against 1.0%);
-- the top's LVS, which takes the channel as clean only once the channel
-  signs off;
-- clk_core skew over both levels (0.954 ns at slow against 0.8 ns);
-- the design is not signed off, and no ECO patch or release exists.
+- channel setup at slow: -0.065 ns on three endpoints from
+  `u_config.queue[76]` into the decision unit's copy banks, where a
+  single-strength queue register drives 123 fF into the copy decode;
+- the top's capacitance limit on three pins at slow: two configuration
+  write-data registers that drive all four channels (worst `cfg_wdata[10]`
+  at 712.5 fF against 600) and one result-bank output (65.4 fF against the
+  SRAM's 64 fF);
+- the top's levels check, which needs a passing channel run;
+- clk_core skew over both levels: 0.914 ns at slow against 0.8 ns (typical
+  and fast pass), widened by the channel's useful skew at its products'
+  clock gate;
+- flat timing: setup -0.239 ns at slow in func inside a channel, on the same
+  path as the channel's own miss; hold and shift now pass.
 
 Known weaknesses:
 
-- Three mutants and five control mutants survive. We read each as equivalent
-  or within a freedom that the interface specification allows (an idle
-  bank read enable, two registers without reset that every reset reloads,
-  the order of two boundary recomputes, one read-busy flag, an early-sum
-  pass at a window start, the timebase copy's load), but none is proved.
-- The lane-reset race in the lane FIFO cannot be shown in RTL simulation;
-  the fix is argued structurally in the specification.
-- After a lane reset the first queued shot waits for the first frame bit, so
-  the first sample after a lane reset is never checked by a decision.
-- The build follows file dates, so a stage is redone when its inputs are
-  newer, not when their content changes.
-- The top was built, repaired and given its ECO on views of the channel
-  written after the channel's clock tree in channel-route-3, a run before
-  the final channel; only sign-off and the own checks use the final
-  channel's views.
-- The lane-capture and clock-report checks were changed after their first
-  run on the final databases to skip antenna diodes, which they had counted
-  as registers and clock sinks; both still fail on their planted faults.
+- Four control mutants and one mutant survive without a proof: the order of
+  two boundary recomputes (30, 105), a read-busy flag that the decoder never
+  tests (100), a register without reset that every reset reloads (102) and
+  the timebase copy's load (109). Each is argued, not proved.
+- The synchronizer jitter option shows the lane-reset race happen (the
+  write pointer arrives before the reset status 2 to 4 times a channel) and
+  the runs pass, but they pass with the status guard removed too, so the
+  bench does not catch a broken guard.
+- No reset clears a memory. The interface specification requires every
+  table, centroid and histogram bin to be written before it is read, and the
+  bench obeys that rule; the RTL has no initialization sweep.
+- The top was placed, routed and repaired on channel-route-6's views and
+  relinked to channel-route-7's abstract for sign-off. The abstracts differ
+  only in one obstruction edge, 0.6 um smaller in channel-route-7.
+- The final channel database took three ECO rounds (the third added the
+  SRAM-driver, clock-clone and margin steps, after timing repair), while the
+  committed flow runs two rounds with those steps ahead of timing repair. No
+  clean `make all` has been run with the final scripts.
+- The ECO's capacitance and setup margins (20% and 0.10 ns) stand for
+  sign-off reading slow-corner loads 12% above the flow's extraction; the
+  flow does not itself scale its extraction by corner.
 
 ## Targets against results
 
@@ -106,20 +117,20 @@ Known weaknesses:
 | decisions per 16 core cycles | at least 8 | 8 | bench `throughput` |
 | decision latency without contention | at most 17 cycles | 15 | bench `latency` |
 | centroids and boundary updated before the next 16-sample window | every window | every window of both tones, checked word for word | bench `update_order`, `throughput` |
-| outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 | top-route-1 |
-| channel utilization at start | 53% | 53.7% of a 1,616,630 um2 core (outline held at freeze) | channel-route-5 |
+| outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 (channel 1,989.60 x 824.04 um) | top-route-2, channel-route-7 |
+| channel utilization at start | 53% | 54.0% of a 1,616,630 um2 core with the floorplan's 22% allowance for growth (46.5% of cells and SRAMs alone), 59.4% at the end | channel-route-7 |
 | top region utilization at start | 55% | 54.0% | top-place-2 |
-| setup and hold, both modes, every corner | no violation | channel: setup -0.455 ns at slow (137 endpoints), hold +0.017 ns at fast; top: setup -0.267 ns (11 endpoints) and -0.617 ns at two scan outputs in func, hold +0.024 ns at fast | sign-off, channel-route-5 and top-route-1 |
-| lane capture spread | at most 0.6 ns | 0.397 to 0.420 ns at slow over the four lanes (flat at the top), 0.133 ns in the channel alone | own check lane-capture |
-| lane clock insertion | at most 4.6 ns | 2.71 to 2.97 ns at slow, top pin to the channel's capture flops | own check clock-report |
-| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 3.70 ns at slow; skew 0.954 ns at slow (open), 0.655 ns at typical and 0.475 ns at fast, over every sink of both levels | own check clock-report |
-| static IR drop | at most 2.0% (channel), 1.0% (top) | channel 0.064%; top 1.994% (open) | sign-off ir |
-| DRC and LVS | clean | channel: no DRC marker, LVS clean; top: no DRC marker (a DRC run of its own, the channel taken from its own clean DRC; in the full run the deck was killed for memory), LVS open (above) | sign-off drc, lvs |
+| setup and hold, both modes, every corner | no violation | channel: setup -0.065 ns at slow (3 endpoints, open), hold +0.054 ns; top: setup +0.162 ns, hold +0.057 ns | sign-off, channel-route-7 and top-route-2 |
+| lane capture spread | at most 0.6 ns | 0.267 to 0.400 ns at slow over the four lanes (flat, both levels with their own parasitics), 0.061 ns in the channel alone | own check lane-capture, runs/rdo_lane_capture.rpt |
+| lane clock insertion | at most 4.6 ns | 2.64 to 2.84 ns at slow, top pin to the channel's lane sinks | own check clock-report |
+| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 4.72 ns at slow; skew 0.914 ns at slow (open), 0.627 ns at typical, 0.475 ns at fast over every sink of both levels; 0.493 ns at slow inside the channel | own check clock-report |
+| static IR drop | at most 2.0% (channel), 1.0% (top) | channel 0.059% (VDD), 0.064% (VSS); top 0.09% (VDD), 0.12% (VSS) | sign-off ir |
+| DRC and LVS | clean | channel: no DRC marker, LVS clean; top: no DRC marker (19 minutes, the channels taken from their own clean run, density not checked), LVS clean with the channel as a checked black box | sign-off drc, lvs |
 | TopMetal2 spacing | 5 um between wide lines over 50 um | no wide line on TopMetal2 (93 shapes, none wider than 5 um) | own check tm2-spacing |
-| flat timing across both levels | no violation | func: setup -0.639 ns at slow, hold -0.017 ns at fast; shift: setup -0.114 ns at slow, hold -0.023 ns at fast (open) | own check flat-timing |
-| power on the workload | no limit set | channel 21.0 mW at typical (sign-off power, workload run) | sign-off power |
-| channel cells | estimate 18,000 | 35,406 flat after synthesis | channel-route-5 |
-| top cells | estimate 11,000 | 8,839 logic | top-place-1 |
+| flat timing across both levels | no violation | func: setup -0.239 ns at slow (open), hold +0.006 ns at fast; shift: setup +0.940 ns, hold met | own check flat-timing |
+| power on the workload | no limit set | channel 21.9 mW; the whole block 104.8 mW (each channel counted with its own run) at typical | sign-off power |
+| channel cells | estimate 18,000 | 35,801 flat after synthesis | channel-route-7 |
+| top cells | estimate 11,000 | 9,386 after synthesis | top-route-2 |
 
 The channel is twice the estimate, mostly in the decision unit and the
 mixers (runs/rdo_channel_placement.rst); the function was not cut to reach
@@ -129,18 +140,24 @@ estimates.
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the testbench through
-`signoff run --only lock,design,bench,coverage,mutants`, the four-state
-reset check and its failing-input test, the stage-record test
-(a two-stage flow through the same rules), the channel's flow through global
-placement with the floorplan and scan rule check (and its failing-input
-test), and `signoff run --early` at both levels. It takes 15 to 20 minutes.
+`signoff run --only lock,design,bench,coverage,mutants`, the SBY proof of
+the result bank's idle read enable, the four-state reset check and its
+failing-input test, the stage-record test (a two-stage flow through the same
+rules), the channel's flow through global placement with the floorplan and
+scan rule check (and its failing-input test), and `signoff run --early` at
+both levels. It takes 15 to 20 minutes. `scripts/bench_jitter.sh` runs the
+lane and full reset runs with random synchronizer latency (about two
+minutes, outside CI).
 
 `make all` builds both levels to GDS; each stage saves a database under
 `build/`. `make signoff` does the same, then runs `signoff run` on each level
 (into build/signoff/LEVEL) and the project's own checks on the final
 databases. It takes several hours. `make own-checks` runs the own checks
 alone, once sign-off has extracted the parasitics, and `make own-checks-bad`
-shows each failing on a planted fault.
+shows each failing on a planted fault. `make lane-report` writes the
+per-lane capture report and `make handoff` the views that chip integration
+receives (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, with a
+manifest) into build/handoff.
 
 Each stage keeps build/BLOCK/STAGE.inputs beside its database, with the
 sha256 of every input of its last good run (scripts, constraints, kit files
