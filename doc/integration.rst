@@ -39,7 +39,7 @@ reference register pin and no helper script is needed to read them. The top's
 Liberty links against the channel's, so a chip-level timing run reads both.
 Each view was read back once by its consumer in the hand-off run (OpenROAD
 for the LEF files, OpenSTA for Liberty, netlist, SPEF and SDC, KLayout for
-GDS). The top's SPEF leaves 110 drivers without parasitics, as in the flat
+GDS). The top's SPEF leaves 143 drivers without parasitics, as in the flat
 timing run.
 
 Pins
@@ -48,7 +48,7 @@ Pins
 North-edge pins are on Metal4 at a 0.96 um pitch, in the front-end's and
 sequencer's order from west to east. Within a group the bits ascend from west
 to east. West-edge pins are on Metal3 at a 1.26 um pitch, listed from north to
-south. Positions are pin centres in the final DEF of top-route-1 (*release*).
+south. Positions are pin centres in the final DEF of top-route-2 (*release*).
 
 =====  ================================================================  ===================
 edge   group, in edge order                                              position (um)
@@ -83,7 +83,7 @@ VSS     47       4 um   40 um  y = 10 um + 40 um k, up to 1,850 um
 VDD     46       4 um   40 um  y = 30 um + 40 um k, up to 1,830 um
 ======  =======  =====  =====  ==========================================
 
-The straps are from the final DEF of top-route-1 (*release*). They are
+The straps are from the final DEF of top-route-2 (*release*). They are
 narrower than 5 um, so TM2.bR does not bind inside the block. A chip strap
 wider than 5 um that runs beside one of them for more than 50 um must keep
 5 um to it.
@@ -92,23 +92,24 @@ Static IR drop of the two levels adds, and the limit is 3% per rail. The chip
 gets what the block leaves:
 
 ======  ================  ================  ===========  ==========================
-rail    channel (0.064%   top               block        left to the chip
-        limit 2.0%)
+rail    channel (limit    top (limit        block        left to the chip
+        2.0%)             1.0%)
 ======  ================  ================  ===========  ==========================
-VDD     0.064%            1.994% (23.9 mV)  2.058%       0.942% (11.3 mV at 1.2 V)
-VSS     0.054%            0.706% (8.5 mV)   0.760%       2.240% (26.9 mV at 1.2 V)
+VDD     0.059% (0.7 mV)   0.091% (1.1 mV)   0.150%       2.850% (34.2 mV at 1.2 V)
+VSS     0.064% (0.8 mV)   0.123% (1.5 mV)   0.187%       2.813% (33.8 mV at 1.2 V)
 ======  ================  ================  ===========  ==========================
 
-The drops are from sign-off ``ir`` in build/signoff/rdo_channel and
-build/signoff/rdo_top (*release*), static with ideal supplies on each level's
-supply pins. The top's VDD drop is over its own 1.0% share, which is open, so
-the chip's VDD share is below the planned 1.0%.
+The drops are from sign-off ``ir`` of channel-route-7 and top-route-2 in
+build/signoff/rdo_channel and build/signoff/rdo_top (*release*), static with
+ideal supplies on each level's supply pins. Both levels are within their own
+limits, 2.0% for the channel and 1.0% for the top.
 
 Sign-off ``power`` measured the workload run at the typical corner with every
-clock at its specified period: 21.01 mW for one channel and 12.45 mW for the
-top's own cells and banks (*release*). With four channels that gives about
-96.5 mW for the block. The sum is an estimate, since no run measures both
-levels together.
+clock at its specified period: 21.87 mW for one channel in channel-route-7 and
+104.8 mW for the whole block in top-route-2, which counts each ``rdo_channel``
+with the 21.87 mW of its own run (*release*). The top's own cells and banks
+take about 17.4 mW of it. The total is an estimate, since the channels' share
+comes from the channel's run and not from the top's workload.
 
 Clocks and port timing
 ----------------------
@@ -122,28 +123,30 @@ sequencer's flops to that arrival.
 corner  mean arrival at port   earliest core sink   latest core sink
         registers (ns)         (ns)                 (ns)
 ======  =====================  ===================  ==================
-slow    3.181                  2.747                3.701
-typ     2.017                  1.749                2.404
-fast    1.369                  1.203                1.678
+slow    3.989                  3.803                4.717
+typ     2.515                  2.402                3.030
+fast    1.705                  1.627                2.102
 ======  =====================  ===================  ==================
 
 All arrivals count from the ``clk_core`` pin. The mean is sign-off's
-``clock_arrival_clk_core_func`` figure of build/signoff/rdo_top, and the
-earliest and latest sinks over both levels are from the own check
-clock-report in build/own/clock_report/rdo_top (*release*). Scan ports are
-budgeted 10 ns of the 40 ns shift period.
+``clock_arrival_clk_core_func`` figure of build/signoff/rdo_top for
+top-route-2, and the earliest and latest sinks over both levels are from the
+own check clock-report in build/own/clock_report/rdo_top (*release*). The
+latest sink is ``u_channel2``'s, its pin plus the channel view's latency.
+Scan ports are budgeted 10 ns of the 40 ns shift period.
 
 Each lane clock is the lane's own timing reference. Its insertion from the pin
 to the lane's capture flops, with the lane's capture margins, is taken flat
-across both levels by runs/rdo_lane_capture.rpt (*release*):
+across both levels by runs/rdo_lane_capture.rpt, from channel-route-7 and
+top-route-2 (*release*):
 
 ======  ======  ======  ======  ======  ===========  ===========  ==========
 corner  lane 0  lane 1  lane 2  lane 3  worst setup  worst hold   worst
         (ns)    (ns)    (ns)    (ns)    (ns)         (ns)         spread (ns)
 ======  ======  ======  ======  ======  ===========  ===========  ==========
-slow    2.610   2.811   2.886   2.693   3.040 (1)    0.696 (2)    0.420 (2)
-typ     1.610   1.733   1.776   1.661   3.187 (1)    1.020 (2)    0.251 (2)
-fast    1.057   1.137   1.160   1.085   3.247 (1)    1.200 (2)    0.160 (2)
+slow    2.718   2.820   2.835   2.639   3.181 (2)    0.654 (0)    0.400 (1)
+typ     1.678   1.738   1.746   1.630   3.270 (2)    0.991 (0)    0.236 (1)
+fast    1.102   1.142   1.147   1.072   3.305 (2)    1.172 (0)    0.147 (1)
 ======  ======  ======  ======  ======  ===========  ===========  ==========
 
 The lane with the worst figure is in parentheses. The limits are 4.6 ns of
@@ -163,7 +166,7 @@ group and lane 1 east of the result group, so both cross under the spine in
 the band to reach the southern channels on the far side (``u_channel2`` in
 the south-east, ``u_channel1`` in the south-west), with their clocks in the
 same bundle. The window then holds with the margins above. The chip may let
-a lane's data arrive up to 0.69 ns earlier or 3.04 ns later against its
+a lane's data arrive up to 0.65 ns earlier or 3.18 ns later against its
 clock at our pins than the stated window, taken over every lane and corner.
 It should keep its own margin out of these figures.
 
@@ -212,16 +215,17 @@ test enable from ``scan_en``.
 chains                       domain  ports                             flops each
 ===========================  ======  ================================  ==========
 4c, channel c = 0 to 3       lane    ``scan_in[4c]``                   242
-4c+1 and 4c+2                core    ``scan_in[4c+1]``, ``[4c+2]``     1,337
-4c+3                         core    ``scan_in[4c+3]``                 1,335
-16, 17, 18 (top)             core    ``scan_in[16:18]``                943
-19 (top)                     core    ``scan_in[19]``                   941
+4c+1 and 4c+2                core    ``scan_in[4c+1]``, ``[4c+2]``     1,343
+4c+3                         core    ``scan_in[4c+3]``                 1,341
+16, 17, 18 (top)             core    ``scan_in[16:18]``                944
+19 (top)                     core    ``scan_in[19]``                   943
 ===========================  ======  ================================  ==========
 
 Each chain ends on the ``scan_out`` bit of the same index. The lengths are
-from the own check scan-shift-rdo_top on the final databases, which shifted a
-pattern through every chain (build/own/scan_shift/rdo_top, *release*). The
-longest chain needs 1,337 shift cycles, 53.5 us at 25 MHz.
+from the scan chain reports of channel-route-7 and top-route-2 and from the
+own check scan-shift-rdo_top on the final databases, which shifted a pattern
+through every chain (build/own/scan_shift/rdo_top, *release*). The longest
+chain needs 1,343 shift cycles, 53.7 us at 25 MHz.
 
 SRAMs
 -----
@@ -246,17 +250,19 @@ Not signed off
 
 These items stand in signoff/pending with their figures (*release*):
 
-- setup at the slow corner: the channel misses by 0.455 ns and the top by
-  0.267 ns at its result merge and 0.617 ns at scan outputs in func; flat
-  across both levels the worst is -0.639 ns inside a channel;
-- flat hold at the fast corner: -0.017 ns (func) and -0.023 ns (shift) at the
-  top's ``res_data[1]`` output;
-- electrical: 67 channel pins over 300 fF at slow, and at the top 33 pins over
-  their capacitance limit, 7 antenna diodes over slew and 5 clock buffers
-  with fanout 16;
-- gate-level simulation from random start states at both levels, which the
-  RTL bench fails the same way;
-- the top's static IR drop (VDD 1.994% against 1.0%);
-- the top's LVS and its levels check, which wait for the channel's own
-  sign-off to pass;
-- ``clk_core`` skew over both levels, 0.954 ns at slow against 0.8 ns.
+- setup at the slow corner in func: the channel misses by 0.065 ns on 3 of
+  8,823 endpoints in channel-route-7, from ``u_config.queue[76]`` into the
+  copy banks; flat across both levels the worst is -0.239 ns on the same path
+  inside ``u_channel1``. The top on its own meets setup by 0.162 ns at slow
+  and hold by 0.057 ns at fast in top-route-2;
+- electrical: at the top 3 pins over their capacitance limit at slow,
+  ``cfg_wdata[10]`` at 712.5 fF and ``cfg_wdata[26]`` at 646.9 fF against
+  600 fF, and the result bank's ``A_DOUT[42]`` at 65.4 fF against 64 fF;
+- the top's levels check, which waits for a passing sign-off run of the
+  channel;
+- ``clk_core`` skew over both levels, 0.914 ns at slow against 0.8 ns
+  (0.627 ns at typical and 0.475 ns at fast pass).
+
+The top's setup, the channel's electrical limits and the top's slew and
+fanout, the top's static IR drop, gate-level simulation at both levels, the
+top's LVS, flat hold and flat shift setup have passed since the earlier runs.
