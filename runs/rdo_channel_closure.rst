@@ -271,7 +271,8 @@ Sign-off of channel-route-7 (third round): 26 checks pass, among them DRC
 (no marker in 19 minutes, density not checked), LVS, equivalence, RTL match,
 crossings, IR drop and power (21.9 mW on the workload at typical);
 electrical and gate-level simulation pass every item and failed only on
-their stale pending rows, which are removed; setup misses by 0.065 ns on
+their stale pending rows, which are removed (a second full run with the
+rows removed gave SIGNOFF OPEN, 28 checks passed and slack open); setup misses by 0.065 ns on
 three endpoints from ``u_config.queue[76]`` into the copy banks, where a
 single-strength queue register drives 123 fF (0.86 ns) into the copy decode
 behind a clock gate that clocks it 0.4 ns after the leaves. Hold is met

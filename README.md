@@ -22,7 +22,8 @@ copies, the spine at the top centre and the band with the two result banks.
 
 The design is not signed off. Both levels are routed, streamed to GDS and
 have had a full sign-off run in both modes at every corner. The channel
-misses setup by 0.065 ns on three endpoints and passes every other check.
+misses setup by 0.065 ns on three endpoints and passes every other check
+(SIGNOFF OPEN: 28 passed, slack open).
 The top meets setup and hold and passes DRC, LVS, IR drop and gate-level
 simulation; it misses three capacitance limits, and its levels check waits
 on the channel. Figures come from the sign-off runs recorded in
