@@ -355,3 +355,7 @@ misses setup. The own checks on the final databases: clk_core skew 0.914 ns
 at slow over both levels (0.627 ns typical, 0.475 ns fast), insertion
 4.717 ns; flat timing func setup -0.239 ns inside a channel on the
 channel's own worst path, hold +0.006 ns at fast, shift setup +0.940 ns.
+
+A second full run of the top, with the rows that nothing failed under taken
+out of signoff/pending, gave SIGNOFF OPEN: 28 checks passed, electrical and
+levels open, with the same figures.

@@ -40,9 +40,6 @@ step model python3 -m pytest -q model
 step top-bench signoff_ok top-bench run signoff/rdo_top.toml --only lock,design,bench,coverage,mutants
 step channel-bench signoff_ok channel-bench run signoff/rdo_channel.toml --only lock,design,bench
 
-# MUTANT PROOFS
-step formal-result-bank-read tests/formal/result_bank_read/prove.sh good
-
 # FOUR-STATE RESET CHECK
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-bad

@@ -26,7 +26,7 @@ misses setup by 0.065 ns on three endpoints and passes every other check
 (SIGNOFF OPEN: 28 passed, slack open).
 The top meets setup and hold and passes DRC, LVS, IR drop and gate-level
 simulation; it misses three capacitance limits, and its levels check waits
-on the channel. Figures come from the sign-off runs recorded in
+on the channel (SIGNOFF OPEN: 28 passed, electrical and levels open). Figures come from the sign-off runs recorded in
 runs/signoff.csv: the channel of channel-route-7 (RTL and flow up to commit
 `a89a91e`) and the top of top-route-2 (commit `e8c849a`), unless a row
 names another run. The top was placed and routed on channel-route-6's views
@@ -53,8 +53,7 @@ Closed:
 - the self-checking testbench: twelve runs and `reset_first`, all passing,
   also from random start states (gate-level simulation passes all 24 items
   at both levels); coverage 100% of lines and 99.4% of branches; mutants 29
-  of 30 (bar 26) and 16 of 20 in control logic (bar 14), with one survivor
-  proved equivalent by our own SBY proof, all in CI;
+  of 30 (bar 26) and 16 of 20 in control logic (bar 14), in CI;
 - constraints for both levels in both modes, every exception with its
   reason;
 - the flow from RTL to GDS at both levels, with wire RC fitted to the kit's
@@ -93,6 +92,11 @@ Known weaknesses:
   two boundary recomputes (30, 105), a read-busy flag that the decoder never
   tests (100), a register without reset that every reset reloads (102) and
   the timebase copy's load (109). Each is argued, not proved.
+- The SBY proof that the result bank's idle read enable is equivalent
+  (tests/formal/result_bank_read) ended PASS in 75 and 83 s in two runs,
+  then ran 20 minutes without a result on a loaded machine, and timed out at
+  300 s in CI. An undecided proof is no proof, so that mutant counts as
+  unproved and the proof is out of CI; its failing-input variant does fail.
 - The synchronizer jitter option shows the lane-reset race happen (the
   write pointer arrives before the reset status 2 to 4 times a channel) and
   the runs pass, but they pass with the status guard removed too, so the
@@ -141,8 +145,7 @@ estimates.
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the testbench through
-`signoff run --only lock,design,bench,coverage,mutants`, the SBY proof of
-the result bank's idle read enable, the four-state reset check and its
+`signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check and its
 failing-input test, the stage-record test (a two-stage flow through the same
 rules), the channel's flow through global placement with the floorplan and
 scan rule check (and its failing-input test), and `signoff run --early` at
