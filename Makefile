@@ -118,19 +118,26 @@ $(CHANNEL)/5_route.spef: $(CHANNEL)/5_extract.inputs
 $(CHANNEL)/5_extract.inputs: $(CHANNEL)/5_route.odb flow/stages/extract.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad)
 
-# Two ECO rounds, each on the routed database and its extraction. The first
-# round's extraction, written with its database, feeds the second.
+# Three ECO rounds, each on the routed database and its extraction. Each
+# round's extraction, written with its database, feeds the next, for the few
+# misses that the previous round's reroute leaves.
 $(CHANNEL)/6_eco1.odb: $(CHANNEL)/6_eco1.inputs
 	$(call run_stage,rdo_channel,6_eco1,FINISH_TO=6_eco1 $(OPENROAD) flow/stages/finish.tcl)
 $(CHANNEL)/6_eco1.inputs: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/stages/finish.tcl flow/rdo_channel/eco.tcl \
     flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad)
 
-$(CHANNEL)/6_final.odb: $(CHANNEL)/6_final.inputs
-	$(call run_stage,rdo_channel,6_final,FINISH_FROM=6_eco1 $(OPENROAD) flow/stages/finish.tcl)
-$(CHANNEL)/6_final.inputs: $(CHANNEL)/6_eco1.odb flow/stages/finish.tcl flow/rdo_channel/eco.tcl \
+$(CHANNEL)/6_eco2.odb: $(CHANNEL)/6_eco2.inputs
+	$(call run_stage,rdo_channel,6_eco2,FINISH_FROM=6_eco1 FINISH_TO=6_eco2 $(OPENROAD) flow/stages/finish.tcl)
+$(CHANNEL)/6_eco2.inputs: $(CHANNEL)/6_eco1.odb flow/stages/finish.tcl flow/rdo_channel/eco.tcl \
     flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad,$(CHANNEL)/6_eco1.spef)
+
+$(CHANNEL)/6_final.odb: $(CHANNEL)/6_final.inputs
+	$(call run_stage,rdo_channel,6_final,FINISH_FROM=6_eco2 $(OPENROAD) flow/stages/finish.tcl)
+$(CHANNEL)/6_final.inputs: $(CHANNEL)/6_eco2.odb flow/stages/finish.tcl flow/rdo_channel/eco.tcl \
+    flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad,$(CHANNEL)/6_eco2.spef)
 
 # GDS
 # Streamed by KLayout from the DEF, with the kit's cell and SRAM layouts. The

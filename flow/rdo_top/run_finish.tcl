@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 open_top_stage 5_route
 foreach mode $modes {
   foreach corner {slow fast} {
-    read_spef -corner ${mode}_$corner $build_dir/5_route.spef
+    read_corner_spef ${mode}_$corner $corner $build_dir/5_route.spef
   }
 }
 reload_top_modes
@@ -24,13 +24,13 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # PARASITICS
-# One extraction at nominal RC for both corners; sign-off extracts its own.
+# One extraction at nominal RC, scaled at each corner as sign-off scales it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach mode $modes {
   foreach corner {slow fast} {
-    read_spef -corner ${mode}_$corner $build_dir/6_final.spef
+    read_corner_spef ${mode}_$corner $corner $build_dir/6_final.spef
   }
 }
 

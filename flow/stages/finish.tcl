@@ -18,7 +18,7 @@ proc read_extracted {name} {
   global build_dir modes
   foreach mode $modes {
     foreach corner {slow fast} {
-      read_spef -corner ${mode}_$corner $build_dir/$name.spef
+      read_corner_spef ${mode}_$corner $corner $build_dir/$name.spef
     }
   }
 }
@@ -41,7 +41,8 @@ write_verilog $build_dir/$finish_to.v
 write_abstract_lef -bloat_occupied_layers $build_dir/$block.lef
 
 # PARASITICS
-# One extraction with the platform's rules serves both corners' reports.
+# One extraction with the platform's rules serves both corners' reports,
+# scaled at each corner as sign-off scales it.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$finish_to.spef
 read_extracted $finish_to

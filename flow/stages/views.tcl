@@ -47,7 +47,7 @@ set_scene_rc view $corner
 
 # MODEL
 if {$routed} {
-  read_spef -corner view $build_dir/$stage.spef
+  read_corner_spef view $corner $build_dir/$stage.spef
 } else {
   estimate_parasitics -placement
 }
