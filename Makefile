@@ -123,19 +123,19 @@ $(CHANNEL)/5_extract.inputs: $(CHANNEL)/5_route.odb flow/stages/extract.tcl $(rd
 # misses that the previous round's reroute leaves.
 $(CHANNEL)/6_eco1.odb: $(CHANNEL)/6_eco1.inputs
 	$(call run_stage,rdo_channel,6_eco1,FINISH_TO=6_eco1 $(OPENROAD) flow/stages/finish.tcl)
-$(CHANNEL)/6_eco1.inputs: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/stages/finish.tcl flow/rdo_channel/eco.tcl \
+$(CHANNEL)/6_eco1.inputs: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/stages/finish.tcl flow/common/spef.tcl flow/rdo_channel/eco.tcl \
     flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad)
 
 $(CHANNEL)/6_eco2.odb: $(CHANNEL)/6_eco2.inputs
 	$(call run_stage,rdo_channel,6_eco2,FINISH_FROM=6_eco1 FINISH_TO=6_eco2 $(OPENROAD) flow/stages/finish.tcl)
-$(CHANNEL)/6_eco2.inputs: $(CHANNEL)/6_eco1.odb flow/stages/finish.tcl flow/rdo_channel/eco.tcl \
+$(CHANNEL)/6_eco2.inputs: $(CHANNEL)/6_eco1.odb flow/stages/finish.tcl flow/common/spef.tcl flow/rdo_channel/eco.tcl \
     flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad,$(CHANNEL)/6_eco1.spef)
 
 $(CHANNEL)/6_final.odb: $(CHANNEL)/6_final.inputs
 	$(call run_stage,rdo_channel,6_final,FINISH_FROM=6_eco2 $(OPENROAD) flow/stages/finish.tcl)
-$(CHANNEL)/6_final.inputs: $(CHANNEL)/6_eco2.odb flow/stages/finish.tcl flow/rdo_channel/eco.tcl \
+$(CHANNEL)/6_final.inputs: $(CHANNEL)/6_eco2.odb flow/stages/finish.tcl flow/common/spef.tcl flow/rdo_channel/eco.tcl \
     flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad,$(CHANNEL)/6_eco2.spef)
 
@@ -165,7 +165,7 @@ CHANNEL_VIEW_STAGE ?= 6_final
 channel_view_stage = $(CHANNEL_VIEW_STAGE)
 $(CHANNEL)/rdo_channel_%.lib: $(CHANNEL)/view_%.inputs
 	$(call run_stage,rdo_channel,view_$*,VIEW_CORNER=$* VIEW_STAGE=$(channel_view_stage) $(OPENROAD) flow/stages/views.tcl)
-$(CHANNEL)/view_%.inputs: $(CHANNEL)/$(channel_view_stage).odb flow/stages/views.tcl $(rdo_channel_FLOW) FORCE
+$(CHANNEL)/view_%.inputs: $(CHANNEL)/$(channel_view_stage).odb flow/stages/views.tcl flow/common/spef.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad)
 
 # Records made by pattern rules must outlive the run, and make keeps them only

@@ -6,6 +6,15 @@
 # router brought back are repaired on the way.
 set design [ord::get_db_block]
 
+# SETTINGS
+# The ECO reads the extraction with sign-off's capacitance scale, so these
+# margins cover only what its own reroute changes: detours of the rebuilt
+# nets and the next round's extraction.
+set eco_slew_margin 10
+set eco_cap_margin 20                   ;# percent
+set eco_hold_margin 0.03                ;# ns
+set eco_setup_margin 0.10               ;# ns
+
 # Pins and places of every net's connections, to find what the ECO touched.
 proc net_signatures {} {
   set signatures {}
@@ -128,8 +137,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -match_c
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
 
 # repair_design cannot split an extracted net and leaves some drivers over
-# their limit, and sign-off reads slow-corner loads 12% above the extraction
-# read here. A single-strength driver (limit 300 fF) whose load reads over
+# their limit. A single-strength driver (limit 300 fF) whose load reads over
 # 260 fF here takes the next strength of its footprint.
 set upsized 0
 foreach inst [$design getInsts] {

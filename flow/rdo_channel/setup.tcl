@@ -33,8 +33,5 @@ set route_slew_margin 20               ;# percent below the limit, for the detai
 set route_cap_margin 20
 set max_wire_length 1400               ;# um; under 1,344 the repeaters add delay
 
-# ECO ON THE ROUTED DATABASE
-set eco_slew_margin 10
-set eco_cap_margin 20                   ;# sign-off reads slow-corner loads 12% above the extraction the ECO reads
-set eco_hold_margin 0.03
-set eco_setup_margin 0.10              ;# ns; sign-off's slow loads read 12% above the extraction here
+# The ECO's own settings stand in eco.tcl, so that a change to them redoes
+# only the ECO rounds.

@@ -39,6 +39,85 @@ set masters_before [cell_masters]
 
 global_route -start_incremental
 
+# CAPACITANCE SPLIT
+# repair_design cannot split a routed net, and the configuration write-data
+# registers drive one net to all four channels' pins and input buffers (712 fF
+# at sign-off's slow loads against the flop's 600 fF), while an SRAM output
+# drives its first buffer over 300 um (65.4 fF against 64). Every net whose
+# driver carries over its Liberty limit less cap_split_margin at the slow
+# corner, with the extraction scaled as sign-off scales it, gets a buffer
+# beside the driver that takes every load farther than cap_split_reach, so
+# the driver keeps only a short wire.
+proc liberty_cap_limits {files} {
+  set limits [dict create]
+  foreach path $files {
+    set file [open $path]
+    set cell ""
+    set pin ""
+    set default ""
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        set default $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+        # The test_cell group repeats the pins without their limits.
+        if {$default ne "" && ![dict exists $limits $cell/$pin]} {
+          dict set limits $cell/$pin $default
+        }
+      } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set limits $cell/$pin $value
+      } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*input} $line]} {
+        dict unset limits $cell/$pin
+        set pin ""
+      }
+    }
+    close $file
+  }
+  return $limits
+}
+
+proc net_load {net_name} {
+  tee -quiet -variable report [list report_net -digits 5 $net_name]
+  if {![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $report -> load]} {
+    utl::error FLW 81 "no capacitance for $net_name"
+  }
+  return $load
+}
+
+set cap_limits [liberty_cap_limits [concat [list [cell_liberty slow]] \
+  [lmap macro $macros {macro_liberty $macro slow}]]]
+set dbu [$design getDbUnitsPerMicron]
+set split_nets 0
+foreach net [$design getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set key [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
+  if {![dict exists $cap_limits $key]} continue
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $cap_split_reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+  set limit [dict get $cap_limits $key]
+  set load [net_load [$net getName]]
+  if {$load <= $limit * (1.0 - $cap_split_margin / 100.0)} continue
+  set pins [lmap iterm $far {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  insert_buffer -net [$net getName] -buffer_cell $cap_split_buffer -load_pins $pins \
+    -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+    -buffer_name cap_split_buffer -net_name cap_split
+  utl::info FLW 82 [format "%s drives %.1f fF (limit %.0f): %d loads beyond %.0f um behind a buffer" \
+    $key [expr {$load * 1000}] [expr {$limit * 1000}] [llength $far] $cap_split_reach]
+  incr split_nets
+}
+utl::info FLW 83 "$split_nets nets split at their drivers"
+
 # REPAIR
 # Sizing only for setup. A first ECO let repair_design put a buf_1 on a
 # 0.25 pF net, which the extracted parasitics of the other nets did not

@@ -69,7 +69,7 @@ $(TOP)/5_extract.inputs: $(TOP)/5_route.odb flow/stages/extract.tcl $(COMMON_TCL
 
 $(TOP)/6_final.odb: $(TOP)/6_final.inputs
 	$(call run_stage,rdo_top,6_final,$(OPENROAD) flow/rdo_top/run_finish.tcl)
-$(TOP)/6_final.inputs: $(TOP)/5_route.odb $(TOP)/5_route.spef flow/rdo_top/run_finish.tcl flow/rdo_top/eco.tcl \
+$(TOP)/6_final.inputs: $(TOP)/5_route.odb $(TOP)/5_route.spef flow/rdo_top/run_finish.tcl flow/common/spef.tcl flow/rdo_top/eco.tcl \
     $(rdo_top_FLOW) FORCE
 	$(check_top_inputs)
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/stage.tcl
+source $flow_root/common/spef.tcl
 source $flow_root/rdo_top/open.tcl
 
 # ROUTED DATABASE WITH ITS PARASITICS

@@ -90,3 +90,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO ON THE ROUTED DATABASE
 set eco_hold_margin 0.03
+set cap_split_margin 5             ;# percent under the Liberty limit, at sign-off's slow loads
+set cap_split_reach 40.0           ;# um; loads farther than this from an overloaded driver go behind a buffer
+set cap_split_buffer sg13g2_buf_4  ;# 1.2 pF limit

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/stage.tcl
+source $flow_root/common/spef.tcl
 
 # ROUTED DATABASE WITH ITS PARASITICS
 # The parasitics come from the extraction stage. No estimate is made first,

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/stage.tcl
+source $flow_root/common/spef.tcl
 
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
