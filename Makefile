@@ -118,7 +118,8 @@ $(CHANNEL)/5_route.spef: $(CHANNEL)/5_extract.inputs
 $(CHANNEL)/5_extract.inputs: $(CHANNEL)/5_route.odb flow/stages/extract.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad)
 
-# Three ECO rounds, each on the routed database and its extraction. Each
+# Three ECO rounds, each on the routed database and its extraction, the last
+# one sizing cells and adding hold buffers only. Each
 # round's extraction, written with its database, feeds the next, for the few
 # misses that the previous round's reroute leaves.
 $(CHANNEL)/6_eco1.odb: $(CHANNEL)/6_eco1.inputs
@@ -134,7 +135,7 @@ $(CHANNEL)/6_eco2.inputs: $(CHANNEL)/6_eco1.odb flow/stages/finish.tcl flow/comm
 	$(call check_inputs,openroad,$(CHANNEL)/6_eco1.spef)
 
 $(CHANNEL)/6_final.odb: $(CHANNEL)/6_final.inputs
-	$(call run_stage,rdo_channel,6_final,FINISH_FROM=6_eco2 $(OPENROAD) flow/stages/finish.tcl)
+	$(call run_stage,rdo_channel,6_final,FINISH_FROM=6_eco2 ECO_SCOPE=sizing $(OPENROAD) flow/stages/finish.tcl)
 $(CHANNEL)/6_final.inputs: $(CHANNEL)/6_eco2.odb flow/stages/finish.tcl flow/common/spef.tcl flow/rdo_channel/eco.tcl \
     flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad,$(CHANNEL)/6_eco2.spef)

@@ -54,114 +54,132 @@ set_global_routing_layer_adjustment Metal5 0.05
 global_route -start_incremental
 
 # REPAIR
-source $flow_root/$block/useful_skew.tcl
+# A full round moves clock gates, strengthens drivers, and repairs
+# electrical limits, setup and hold. The last round sizes cells and swaps
+# pins for setup and adds hold buffers only, so that the rest of the
+# netlist and its wires stand as the previous round left them: a fourth full
+# round on channel-route-7 rebuffered 65 nets, undid hold buffers at the NCO
+# tables (-0.218 ns at fast) and moved setup to -0.334 ns.
+set eco_scope [expr {[info exists ::env(ECO_SCOPE)] ? $::env(ECO_SCOPE) : "full"}]
+if {$eco_scope eq "sizing"} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1 -match_cell_footprint
+} elseif {$eco_scope eq "full"} {
+  source $flow_root/$block/useful_skew.tcl
 
-# SRAM INPUT DRIVERS
-# An SRAM input allows 0.595 ns of slew at slow, and a net that runs from
-# one NCO table to the other behind a buf_1 read 1.11 ns at sign-off while
-# repair_design, on the extraction here, left it. Every driver of an SRAM
-# data or address input gets at least four times the unit strength.
-set strengthened 0
-foreach inst [$design getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
-        [string match *CLK* [[$iterm getMTerm] getName]]} {
+  # SRAM INPUT DRIVERS
+  # An SRAM input allows 0.595 ns of slew at slow, and a net that runs from
+  # one NCO table to the other behind a buf_1 read 1.11 ns at sign-off while
+  # repair_design, on the extraction here, left it. Every driver of an SRAM
+  # data or address input gets at least four times the unit strength.
+  set strengthened 0
+  foreach inst [$design getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+          [string match *CLK* [[$iterm getMTerm] getName]]} {
         continue
       }
-      set cell [$driver getInst]
-      if {[regexp {^(sg13g2_(?:buf|inv)_)[12]$} [[$cell getMaster] getName] -> stem] && ![$cell isDoNotTouch]} {
-        $cell swapMaster [[ord::get_db] findMaster ${stem}4]
-        incr strengthened
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        if {[regexp {^(sg13g2_(?:buf|inv)_)[12]$} [[$cell getMaster] getName] -> stem] && ![$cell isDoNotTouch]} {
+          $cell swapMaster [[ord::get_db] findMaster ${stem}4]
+          incr strengthened
+        }
       }
     }
   }
-}
-utl::info FLW 73 "$strengthened SRAM input drivers sized to strength 4"
+  utl::info FLW 73 "$strengthened SRAM input drivers sized to strength 4"
 
-# CLOCK FANOUT
-# Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
-# left a gated tree's first buffer with 16 loads. Such a buffer is cloned
-# beside itself and takes half of the loads, so both halves keep the latency.
-set cloned 0
-foreach inst [$design getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set loads [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-  }}} $loads]
-  set clone [odb::dbInst_create $design [$inst getMaster] [$inst getName]_clone]
-  $clone setLocation {*}[$inst getLocation]
-  $clone setPlacementStatus PLACED
-  [$clone findITerm A] connect [[$inst findITerm A] getNet]
-  set clone_net [odb::dbNet_create $design [$net getName]_clone]
-  $clone_net setSigType CLOCK
-  [$clone findITerm X] connect $clone_net
-  foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
-    $iterm disconnect
-    $iterm connect $clone_net
-  }
-  incr cloned
-}
-utl::info FLW 74 "$cloned clock buffers over 8 loads cloned"
-
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint
-remove_buffer_chains 4
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -match_cell_footprint
-
-# Setup repair sizes cells up, and their larger inputs put drivers over
-# their capacitance limit again, so electrical repair has the last word.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
-
-# repair_design cannot split an extracted net and leaves some drivers over
-# their limit. A single-strength driver (limit 300 fF) whose load reads over
-# 260 fF here takes the next strength of its footprint.
-set upsized 0
-foreach inst [$design getInsts] {
-  if {![regexp {^(sg13g2_.*_)1$} [[$inst getMaster] getName] -> stem] || [$inst isDoNotTouch]} {
-    continue
-  }
-  set master [[ord::get_db] findMaster ${stem}2]
-  if {$master eq "NULL"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+  # CLOCK FANOUT
+  # Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
+  # left a gated tree's first buffer with 16 loads. Such a buffer is cloned
+  # beside itself and takes half of the loads, so both halves keep the latency.
+  set cloned 0
+  foreach inst [$design getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
       continue
     }
-    tee -quiet -variable net_report [list report_net -digits 4 [[$iterm getNet] getName]]
-    if {[regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $net_report -> load] && $load > 0.260} {
-      $inst swapMaster $master
-      incr upsized
-      break
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set loads [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $loads]
+    set clone [odb::dbInst_create $design [$inst getMaster] [$inst getName]_clone]
+    $clone setLocation {*}[$inst getLocation]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    set clone_net [odb::dbNet_create $design [$net getName]_clone]
+    $clone_net setSigType CLOCK
+    [$clone findITerm X] connect $clone_net
+    foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    incr cloned
+  }
+  utl::info FLW 74 "$cloned clock buffers over 8 loads cloned"
+
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint
+  remove_buffer_chains 4
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2 -match_cell_footprint
+
+  # Setup repair sizes cells up, and their larger inputs put drivers over
+  # their capacitance limit again, so electrical repair has the last word.
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+
+  # repair_design cannot split an extracted net and leaves some drivers over
+  # their limit. A single-strength driver (limit 300 fF) whose load reads over
+  # 260 fF here takes the next strength of its footprint.
+  set upsized 0
+  foreach inst [$design getInsts] {
+    if {![regexp {^(sg13g2_.*_)1$} [[$inst getMaster] getName] -> stem] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster ${stem}2]
+    if {$master eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      tee -quiet -variable net_report [list report_net -digits 4 [[$iterm getNet] getName]]
+      if {[regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $net_report -> load] && $load > 0.260} {
+        $inst swapMaster $master
+        incr upsized
+        break
+      }
     }
   }
-}
-utl::info FLW 72 "$upsized single-strength drivers over 260 fF sized up"
+  utl::info FLW 72 "$upsized single-strength drivers over 260 fF sized up"
 
+  # Electrical repair above can rebuffer nets that hold repair padded, so
+  # hold is repaired once more.
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1 -match_cell_footprint
+} else {
+  utl::error FLW 79 "ECO_SCOPE $eco_scope is neither full nor sizing"
+}
 
 # LEGALIZATION
 # Cells that kept their master are locked, so that only new and resized

@@ -39,6 +39,59 @@ set masters_before [cell_masters]
 
 global_route -start_incremental
 
+# CLOCK BALANCE
+# The tree stage balances the zones of top registers to the channels on
+# placement parasitics. On the extracted wires of top-route-2 the top's
+# registers came out 0.3 ns earlier than the middle of the channels'
+# latency (mean 4.22 ns against 4.50 at slow), and clk_core's skew over
+# both levels read 0.914 ns against 0.8. Each zone's tree root gets delay
+# buffers ahead of it until the zone's mean arrival at slow, on the extracted
+# wires, reaches the mean of the channels' pin arrival plus the middle of
+# their view's latency. Every register of a zone moves by the same amount.
+set zone_width [expr {[[$design getDieArea] xMax] / double([$design getDbUnitsPerMicron]) / $clock_zones}]
+set balance_scene [lindex $modes 0]_slow
+set zone_arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] eq $partition} continue
+  set inst [$design findInst [get_full_name [$pin instance]]]
+  if {$inst eq "NULL"} {
+    set inst [$design findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+  }
+  set x [expr {[lindex [$inst getLocation] 0] / double([$design getDbUnitsPerMicron])}]
+  dict lappend zone_arrivals [expr {min($clock_zones - 1, int($x / $zone_width))}] [pin_arrival $pin $balance_scene]
+}
+lassign [channel_tree_latency clk_core slow] inner_early inner_late
+set channel_total 0.0
+set channel_pins [get_pins u_channel*/clk_core]
+foreach pin $channel_pins {
+  set channel_total [expr {$channel_total + [pin_arrival $pin $balance_scene] + ($inner_early + $inner_late) / 2}]
+}
+set balance_target [expr {$channel_total / [llength $channel_pins]}]
+set balance_buffers 0
+dict for {zone arrivals} $zone_arrivals {
+  set total 0.0
+  foreach arrival $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [llength $arrivals]}]
+  set count [expr {max(0, int(round(($balance_target - $mean) / $delay_step)))}]
+  set roots [lsearch -all -inline -glob [lmap inst [$design getInsts] {$inst getName}] clkbuf_0_clock_zone${zone}_*]
+  if {[llength $roots] != 1} {
+    utl::error FLW 84 "zone $zone has [llength $roots] tree roots"
+  }
+  set root [$design findInst [lindex $roots 0]]
+  lassign [$root getLocation] root_x root_y
+  set net [[$root findITerm A] getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net [$net getName] -buffer_cell $delay_buffer -buffer_name clock_zone${zone}_balance_buffer \
+      -net_name clock_zone${zone}_balance -location [list [expr {$root_x / double([$design getDbUnitsPerMicron])}] \
+      [expr {$root_y / double([$design getDbUnitsPerMicron]) - 4 * ($index + 1)}]]
+  }
+  incr balance_buffers $count
+  utl::info FLW 85 [format "clock zone %d: %d registers at %.3f ns mean, target %.3f ns, %d delay buffers" \
+    $zone [llength $arrivals] $mean $balance_target $count]
+}
+
 # CAPACITANCE SPLIT
 # repair_design cannot split a routed net, and the configuration write-data
 # registers drive one net to all four channels' pins and input buffers (712 fF
@@ -60,7 +113,7 @@ proc liberty_cap_limits {files} {
         set default $value
       } elseif {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
         set pin ""
-      } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+      } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
         # The test_cell group repeats the pins without their limits.
         if {$default ne "" && ![dict exists $limits $cell/$pin]} {
           dict set limits $cell/$pin $default
@@ -94,6 +147,10 @@ foreach net [$design getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set key [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
+  if {![dict exists $cap_limits $key]} {
+    # A bus's limit stands in its bus group.
+    regsub {\[[0-9]+\]$} $key "" key
+  }
   if {![dict exists $cap_limits $key]} continue
   lassign [$driver getAvgXY] ok driver_x driver_y
   set far {}
