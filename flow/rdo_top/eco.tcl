@@ -75,13 +75,27 @@ dict for {zone arrivals} $zone_arrivals {
   }
   set mean [expr {$total / [llength $arrivals]}]
   set count [expr {max(0, int(round(($balance_target - $mean) / $delay_step)))}]
-  set roots [lsearch -all -inline -glob [lmap inst [$design getInsts] {$inst getName}] clkbuf_0_clock_zone${zone}_*]
-  if {[llength $roots] != 1} {
-    utl::error FLW 84 "zone $zone has [llength $roots] tree roots"
+  # The zone's root net: past its last repeater and the delay buffers that
+  # the tree stage put behind it, where the zone's tree begins.
+  set last -1
+  foreach inst [$design getInsts] {
+    if {[regexp "^clock_zone${zone}_buffer_(\\d+)\$" [$inst getName] -> index] && $index > $last} {
+      set last $index
+    }
   }
-  set root [$design findInst [lindex $roots 0]]
-  lassign [$root getLocation] root_x root_y
-  set net [[$root findITerm A] getNet]
+  if {$last < 0} {
+    utl::error FLW 84 "clock zone $zone has no repeaters"
+  }
+  set driver [$design findInst clock_zone${zone}_buffer_$last]
+  while {1} {
+    set net [[$driver findITerm X] getNet]
+    set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    if {[llength $loads] != 1 || ![string match clock_zone${zone}_trim_buffer* [[[lindex $loads 0] getInst] getName]]} {
+      break
+    }
+    set driver [[lindex $loads 0] getInst]
+  }
+  lassign [$driver getLocation] root_x root_y
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -net [$net getName] -buffer_cell $delay_buffer -buffer_name clock_zone${zone}_balance_buffer \
       -net_name clock_zone${zone}_balance -location [list [expr {$root_x / double([$design getDbUnitsPerMicron])}] \
