@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show, each with a failing case. Findings R1 to R11
 come from the first review. S1 to S5 come from a second reading of the plan.
-The fixes are in the specification, and the last column names the testbench
-run or check that covers each one.
+The fix column gives the resolution as built, and the last column the
+testbench run, check or flow run that covers it. A finding that is not fully
+covered is marked open, with what is missing.
 
 .. list-table::
    :header-rows: 1
@@ -21,35 +22,39 @@ run or check that covers each one.
      - Full 28-bit mixer products summed into 32-bit sub-sums wrap after 64
        full-scale samples, so a 4,096-sample window decides on wrapped sums.
      - high
-     - Products are rounded to 20 bits before the sum. A 32-bit sub-sum then
-       holds 4,096 full-scale products, and the weighted sum is two bits
-       wider.
-     - r1_full_scale
+     - Each mixer product is rounded to 20 bits before the sum. A 32-bit
+       sub-sum then holds 4,096 full-scale products, and the weighted sum is
+       two bits wider.
+     - r1_full_scale, and the model test that its case would wrap without
+       the rounding
    * - R2
      - A window prefetches context 3, a command loads context 3 mid-window,
        and the window's update then writes the old copy back over the load.
      - high
      - A centroid write also replaces the window's copy and restarts its
        boundary. It waits only while an update of that context lies between
-       decision and SRAM write.
-     - r2_centroid_load
+       decision and SRAM write (cycles 11 to 14 of the window).
+     - r2_centroid_load, with loads on both tones of every channel
    * - R3
      - The truncated step ``(alpha * (x - C)) >>> 8`` leaves both centroids
        about 128/alpha LSB low, and the threshold moves (2.86% against 2.29%
        wrong decisions over 400,000 windows in the review's model).
      - medium
-     - The step is rounded with an offset whose mean is 128, now the dither
-       of S4.
-     - model drift test, update_order
+     - The step is rounded with the dither of S4, an offset whose mean is
+       128.
+     - model tests of the mean step and of the centroid mean in noise,
+       update_order
    * - R4
      - The throughput figure counted lane samples per eight decisions, which
        is 16 for any block that keeps up with the lanes, even one 10% short
        of eight decisions per 16 core cycles.
      - medium
      - The throughput run drives the lanes at the core clock's period and
-       prints ``decisions_per_16_cycles``, held to at least 8 by a locked
-       goal. The workload keeps the specified periods for power.
-     - throughput, goal ``bench_decisions_per_16_cycles``
+       prints ``decisions_per_16_cycles``, held to at least 8 by the locked
+       goal ``bench_decisions_per_16_cycles``. The workload keeps the
+       specified periods for power.
+     - throughput, which gives 8 in the sign-off of channel-route-7 and
+       top-route-2
    * - R5
      - With an even occupancy, the read and the write of one cycle need the
        same single-port result bank, so a word is lost or read wrong.
@@ -61,10 +66,10 @@ run or check that covers each one.
      - A table write to a tone in a 32.8 ms shot holds ``cmd_ready`` low for
        the whole shot, and indefinitely if the lane clock stops.
      - medium
-     - The decoder does not wait for a window or a lane clock. Channels
-       buffer table writes, apply them in free table cycles and flag the
-       windows that were open.
-     - r6_table_write
+     - The decoder does not wait for a window or a lane clock. Each channel
+       buffers four table writes and applies each in a free table cycle, and
+       it flags the windows that were open (bit 50).
+     - r6_table_write, with short stops of every lane clock
    * - R7
      - Samples lost in a lane reset leave the NCO phase wrong, so later
        windows of the same shot decide inverted and drag the centroids.
@@ -78,11 +83,13 @@ run or check that covers each one.
      - A 170 x 3,240 um band and a 100 x 662 um spine give the top 0.617 mm2,
        so it starts at 62.6% against the required 55%.
      - high
-     - Band 180 um and spine 165 um (die 3,305 x 1,504 um), resized by R10
-       to 200 um and 120 um (die 3,260 x 1,524 um). Both are recomputed from
-       the first synthesis.
-     - floorplan rules in CI (utilization of each channel and of the top
-       region)
+     - The band and spine were recomputed from the first synthesis and the
+       reshaped channel. The band is 203.02 um and the spine 170.08 um in a
+       die of 4,169.28 x 1,871.10 um, and the top region starts at 54.0%
+       (top-place-2).
+     - Open. The channel's floorplan rules run in CI and hold its
+       utilization. The top's rules (``make check-floorplan-top``) run in
+       neither CI nor ``make signoff``, and no run records their result.
    * - R9
      - The 64x64 macro (784 um) and two 256x32 macros exceed the 1,560 um
        outer edge, and a rotated 256x32 has its Metal4 stripes parallel to
@@ -90,30 +97,37 @@ run or check that covers each one.
      - medium
      - No macro is rotated. The 64x64 and one 256x32 take the outer long
        edge, and the other two stand on the outer 850 um of the band-facing
-       edge, with pins facing the logic.
-     - floorplan rules in CI (orientation, edge, pin direction), the
-       channel's layout picture
+       edge, with pins facing the logic. The channel grew to 1,989.60 um, so
+       the outer edge has room to spare.
+     - floorplan rules in CI (orientation, edge, 850 um window, pin side),
+       the channel's routed layout picture of channel-route-7
    * - R10
      - Next to the spine the band is crossed by 560 to 680 nets, against 545
        Metal3 and Metal5 tracks in 170 um after the usual global-route
        adjustments.
      - medium
-     - The band is sized from this cut as well as from the banks (200 um),
-       the spine is narrowed to keep the top near 55%, the banks stand in the
-       outer halves of the arms, and the buses across the cut are narrowed
-       first if the needs conflict.
-     - global route of the top with its congestion map in runs/, floorplan
-       rules (band and spine sizes)
+     - The band is sized from this cut as well as from the banks. The cut
+       counted 550 and 557 nets after placement (top-place-1), so the buses
+       keep their full widths in a 203.02 um band, and the banks stand in the
+       outer halves of the arms. Metal3 keeps 0.2 of its tracks back, since
+       the band's centre overflowed 548 times at 0.5 (top-place-2).
+     - Open. The global route of top-route-2 has no overflow (39 at the
+       spine's foot on its first try, before the Metal2 and Metal4
+       adjustments). No congestion map is kept with the runs, and the top's
+       floorplan rules that check the band and spine sizes are not run.
    * - R11
      - The SRAM Liberty gives 5.23 ns clock to output at slow and input holds
        of 0.97 to 1.05 ns (slow) and 0.36 to 0.41 ns (fast), not the plan's
        0.85 and 0.34 ns, and the 64-bit macros have about 139 driven inputs.
        About 3,400 delay cells follow. No target is missed.
      - low
-     - Figures corrected, and the delay cells budgeted in the cell and area
-       estimates.
-     - hold at both corners in the first full sign-off run, delay cell count
-       in runs/
+     - Figures corrected, and every macro input driven from a register. Hold
+       repair after the tree added 559 buffers in the channel (channel-cts-1)
+       and 1,461 in the top (top-cts-9). The counts on the final databases
+       were not recorded.
+     - hold at both corners in the first full sign-off runs (channel-route-4,
+       +0.055 ns, top-route-1, +0.024 ns) and the last ones (channel-route-7,
+       +0.054 ns, top-route-2, +0.057 ns)
    * - S1
      - Alpha 128, old S = -1000 and T = +1000, x = +1000. A load of
        S = +1000 and T = -1000 lands just before the decision. The old
@@ -132,7 +146,8 @@ run or check that covers each one.
      - The shift SDC keeps ``test_mode`` = 1 and leaves ``scan_en`` free.
        The crossings are then timed as ``clk_core`` paths, and their hold is
        repaired at both corners.
-     - sign-off timing in shift mode
+     - sign-off in shift mode, hold met at every corner (channel-route-7,
+       top-route-2)
    * - S3
      - A lane reset clears the write pointer. If the new pointer reaches the
        core side before the reset status, stale entries are popped into a
@@ -140,17 +155,19 @@ run or check that covers each one.
      - medium
      - The synchronized write pointer is delayed one core cycle more than the
        status, and the status blocks pops in the cycle in which it arrives.
-     - reset_lane and reset_all, also with ``RDO_SYNC_JITTER`` defined
-       (scripts/bench_jitter.sh), which lets each synchronizer take a
-       transition one cycle late at random, so the pointer can reach the
-       core side before the status
+     - Open. reset_lane and reset_all pass, also with ``RDO_SYNC_JITTER``
+       defined (scripts/bench_jitter.sh, outside CI), where the pointer
+       reaches the core side before the status 2 to 4 times a channel. They
+       pass with the status guard removed too, so a test that fails without
+       the guard is missing.
    * - S4
      - With a small alpha the rounded step is 0 until a centroid lags by
        128/alpha LSB, so the centroids stop following a slow drift.
      - medium
      - Dithered rounding, with r from an 8-bit LFSR per tone whose sequence
        has a mean of 128.
-     - model drift test, update_order
+     - model drift tests, with fixed rounding shown to lose the drift,
+       update_order
    * - S5
      - The outcome of a ``SHOT`` to a full queue is not defined, so the
        testbench cannot check it.
@@ -158,9 +175,20 @@ run or check that covers each one.
      - The decoder accepts the command, discards the shot and returns a
        rejected word (reason 1) with the same no-drop guarantee as read-back
        words. The queue holds four shots per tone.
-     - r6_table_write
+     - r6_table_write, and latency, where six shots are held and the seventh
+       is refused
 
 The first review also worked through the lane input window for lanes 1 and 2,
 the core clock insertion, the command and result budgets, the north pin
 count, the top's share of the IR drop and the logic depth per stage, and found
-them to hold.
+them to hold. As built, the lane window holds with 0.654 ns of hold and
+3.181 ns of setup at slow, and core insertion is 4.717 ns against 5.1 ns
+(top-route-2 with channel-route-7). The top's IR drop first read 1.994% on
+VDD against its 1.0% share (top-route-1), which a change of the top's grid
+brought to 0.09% (top-route-2). The review did not look at core skew over
+both levels, which is 0.914 ns at slow against 0.8 ns (top-route-2) and
+stays open.
+
+The changes made during closure are listed in the specification, section
+Closure decisions, with the runs that judged them. They were not reviewed as
+findings here.

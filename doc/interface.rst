@@ -84,7 +84,8 @@ Top-level ports
      - in
      - 1
      - static
-     - 1 in scan: lane logic runs on ``clk_core``, reset synchronizers are bypassed
+     - 1 in scan: lane logic runs on ``clk_core``, reset synchronizers are
+       bypassed, ``scan_out[15:0]`` are enabled
    * - ``scan_en``
      - in
      - 1
@@ -99,12 +100,17 @@ Top-level ports
      - out
      - 20
      - ``clk_core``
-     - scan chain outputs, numbered as ``scan_in``
+     - scan chain outputs, numbered as ``scan_in``; bits 15..0 are 0 while
+       ``test_mode`` is 0
 
 Lane data and frame are sampled on the rising edge of the lane clock. They
 are valid at the pins from 3.6 ns before to 1.6 ns after each rising edge.
-Command and result ports are timed against ``clk_core`` at the port registers,
-with 3.2 ns outside each.
+Command and result ports are timed against the mean ``clk_core`` arrival at
+the port registers, with 3.2 ns outside each. The scan ports carry no
+function in func, but they are timed. ``scan_in`` and ``scan_out[19:16]``
+have the same 3.2 ns, except ``scan_in`` bits 0, 4, 8 and 12, which are
+bounded by a 6.0 ns maximum delay. Scan timing in shift is given in the
+section Scan.
 
 Both streams follow the usual valid/ready rules: a word moves in a cycle in
 which valid and ready are both high, valid never waits for ready, and once
@@ -355,13 +361,16 @@ Latency and throughput
 
 Decision latency counts from the cycle in which the last sample of a window
 leaves the FIFO (cycle 0) to the cycle in which its decision word is valid at
-``res_data``. Without contention it is 15 cycles, within the limit of 17.
+``res_data``. Without contention it is 15 cycles, within the limit of 17. The
+bench's latency run measures 15 at both levels, in the sign-off of
+channel-route-7 and top-route-2.
 Contention adds cycles when the two tones of a channel end windows in the same
 cycle (tone 0 goes first), when words of several sources meet in the merge,
 and when ``res_ready`` is low.
 
 Each channel takes one sample per core cycle. With 16-sample windows on all
-eight tones the block returns eight decisions every 16 core cycles.
+eight tones the block returns eight decisions every 16 core cycles. The
+throughput run measures 8 in the same sign-off runs.
 
 Result buffer
 -------------
@@ -389,7 +398,8 @@ Resets
        FIFO write side in reset; shots queued, armed or active are lost
        without result words; the timebase restarts at 0
    * - ``lane_rstN_n``
-     - 32 ns (four periods of the slower of its lane clock and ``clk_core``)
+     - 32 ns (four periods of the slower of its lane clock and ``clk_core``),
+       160 ns in shift
      - resets lane N's capture and FIFO; ends channel N's active and armed
        shots of both tones, each with one aborted word
 
@@ -512,12 +522,49 @@ active shot, and then waits for its first frame bit, so six shots of a tone
 are held while its lane is idle and a seventh is refused. A ``SHOT`` with bad
 parameters is refused with reason 2 even when the queue is also full.
 
+Scan
+----
+
+The block has 20 scan chains, one per ``scan_in`` bit, each ending on the
+``scan_out`` bit of the same index. Bits 4c to 4c+3 run through channel c,
+bit 4c through its lane registers and the other three through its core
+registers. Bits 19..16 run through the top. The chain lengths are given in
+the specification, section Scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - in scan
+   * - ``test_mode``
+     - held at 1 for the whole test
+   * - ``scan_en``
+     - 1 to shift, 0 for a capture cycle
+   * - ``clk_core``
+     - the only clock, 40 ns (25 MHz), which also clocks every lane domain
+   * - ``lane_clk0`` .. ``lane_clk3``
+     - not used
+   * - ``lane_data*``, ``lane_frame*``
+     - held steady through shift and capture
+   * - ``rst_core_n``, ``lane_rstN_n``
+     - drive the registers directly, each at least 160 ns long
+   * - ``scan_in``, ``scan_out``, ``cmd_*``, ``res_*``, ``scan_en``
+     - 10 ns outside the block, against the mean ``clk_core`` arrival;
+       ``scan_in`` and ``scan_out`` bits 0, 4, 8 and 12 within a 6.0 ns
+       maximum delay to and from the channels
+
+While ``test_mode`` is 0, ``scan_out[19:16]`` follow the last register of
+each top chain.
+
 Channel partition ports
 -----------------------
 
 The channel partition ``rdo_channel`` is hardened once and placed four times.
 All its ports except the lane inputs are on ``clk_core`` and are registered
-inside the partition, and the top registers them on its side too.
+inside the partition, and the top registers them on its side too. In func the
+channel's constraints give each of these ports 4.0 ns outside, against the
+mean ``clk_core`` arrival, and the lane inputs 1.3 ns min and 4.7 ns max
+against the ``lane_clk`` pin. In shift every data port has 20 ns outside.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +615,7 @@ inside the partition, and the top registers them on its side too.
    * - ``res_valid``, ``res_ready``, ``res_data``
      - out, in, out
      - 1, 1, 64
-     - decision and aborted words
+     - decision and aborted words; bits 63, 62 and 48 are tied to 0
    * - ``timebase_load``, ``timebase_value``
      - in
      - 1, 32
@@ -576,4 +623,4 @@ inside the partition, and the top registers them on its side too.
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 4, 4
-     - scan
+     - scan; bit 0 is the lane chain

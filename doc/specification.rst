@@ -8,7 +8,8 @@ integral is projected onto the normal between a singlet and a triplet centroid
 to decide the spin state. An online k-means step then moves the centroid that
 was chosen. Decisions and read-back data leave on a 64-bit result stream, and
 the block is configured in-band over a 32-bit command stream. It is built in
-IHP SG13G2 with a 140 MHz core clock, from about 83,000 cells and 18 SRAMs.
+IHP SG13G2 with a 140 MHz core clock. It holds 18 SRAMs and about 153,000
+synthesized cells.
 
 What is seen at the ports and registers, including the outcome of each
 ordering case, is given in the interface specification. These notes describe
@@ -25,15 +26,22 @@ lanes from the pins to their partitions. Each level has its design in
 designs/ and its locked limits in signoff/, and is signed off separately. We
 time across the two levels with a flat timing script of ours.
 
-===============  ===========  ===============================
-level            modes        cell estimate
-===============  ===========  ===============================
-``rdo_channel``  func, shift  18,000 per copy
-``rdo_top``      func, shift  11,000 besides the four channels
-===============  ===========  ===============================
+===============  ===========  ===================================
+level            modes        cells after synthesis
+===============  ===========  ===================================
+``rdo_channel``  func, shift  35,801 per copy (channel-route-7)
+``rdo_top``      func, shift  9,386 besides the four channels
+                              (top-route-2)
+===============  ===========  ===================================
+
+The estimates were 18,000 cells per channel and 11,000 in the top. The
+channel came out at twice its estimate, mostly in the decision unit, its tail
+weighting and the mixers. We kept the function as specified and sized the
+floorplan from the synthesized area (section Floorplan). The locked cell bounds
+are 36,000 for the channel and 22,000 for the top.
 
 The sizing parameter is ``TONES`` in ``rdo_pkg``, the number of tones per
-channel. It is planned at 2, and 1 is also accepted. It sets the number of
+channel. It is 2, and 1 is also accepted. It sets the number of
 NCOs, mixers, integrators and NCO table SRAMs in a channel, while the centroid
 and histogram SRAMs keep their size. All figures in these notes are for
 ``TONES`` = 2.
@@ -58,14 +66,17 @@ and hold uncertainty is 0.05 ns on all of them. SDC clock names are the port
 names. The lane clocks are asynchronous to ``clk_core`` and to each other.
 Lane data is launched by the front-end on the falling edge of its clock and
 captured on the rising edge, with an input delay of 1.6 ns min and 4.4 ns max
-against the pin.
+against the pin. At the channel's pins the window is widened by 0.3 ns each
+way (1.3 ns min and 4.7 ns max) for the mismatch of the top's lane bundle
+between a lane clock and its bits.
 
 Only the FIFO's Gray-coded pointers, the FIFO entries and the lane reset
 status cross between a lane clock and ``clk_core``. The pointers and the
 status pass through two-flop synchronizers (``rdo_sync_bit``). In func the
-constraints bound these paths with a datapath-only maximum delay of one period
-of the launching clock, so that no bit of a pointer value arrives after the
-next value has been launched.
+channel's constraints bound these paths with a datapath-only maximum delay of
+6.0 ns, below the period of either clock, so that no bit of a pointer value
+arrives after the next value has been launched. The crossings have no hold
+check.
 
 There are two timing modes, named ``func`` and ``shift`` in the SDC files,
 sign-off modes and limits.
@@ -84,7 +95,8 @@ shift SDC sets ``test_mode`` to 1 and leaves ``scan_en`` free, so that both
 the shift and the capture cycle are timed. The paths between lane and core
 flops, which are asynchronous crossings in func, are then ordinary
 ``clk_core`` paths in the capture cycle, and their hold is repaired at both
-corners. This closes case S2 of the design review.
+corners. This closes case S2 of the design review. Sign-off in shift meets
+hold at every corner in both levels (channel-route-7, top-route-2).
 
 Resets
 ~~~~~~
@@ -134,6 +146,13 @@ chain needs about 14 ns. The figure therefore has a wide margin, and it still
 holds if a lane clock runs slower than ``clk_core``. The slowest clock that the
 core reset reaches is also a lane clock, and the same count gives 32 ns. In
 shift, all domains run on ``clk_core`` at 40 ns, and the count gives 160 ns.
+
+Assertion is timed as a datapath-only maximum delay of 6.0 ns from each reset
+pin. The top's wire to a channel's reset pins gets 2.0 ns of it and the
+channel's own reset tree the rest, because the channel's timing view
+understates that tree and only flat timing of both levels sees the whole
+path. Flat timing meets it in shift by 0.940 ns (top-route-2), where
+top-route-1 missed by 0.114 ns.
 
 Channel partition
 -----------------
@@ -230,9 +249,18 @@ specification, section Signal processing.
   two 10 x 16 products and takes I and Q in turn. This takes three cycles and
   starts when the early part ends, which is at least 4 samples before the
   window ends, since a shot needs early <= window - 4.
+- The tail multiplier's operand select (``early_valid`` in
+  ``rdo_integrator``) is decoded a cycle early from stage 3 of the position
+  pipeline and leaves a register.
 - Projection, update and boundary share two signed 17 x 17 multipliers with
   two pipeline stages. Each of these operations starts one product on each
   multiplier in the same cycle.
+- The operand selects of the pair are decoded a cycle early from the same
+  terms as the grant and registered one-hot, so the operand multiplexer is a
+  flat AND-OR. Each of the four operands has its own copy of the selects
+  (``operand_select_copy_*``, 17 loads each). Synthesis sets keep on the
+  copies after ``proc``, since opt_merge would fold them into one register
+  that drives all 68 operand bits.
 - The pair goes to projections first, so that a decision keeps its latency,
   then to updates, then to boundary recomputes. Tone 0 goes first on a tie,
   and boundary recomputes alternate between the tones, so that a stream of
@@ -298,7 +326,15 @@ low only until the result buffer has room for the words that the command
 returns, and it reserves that room when it takes the header. A ``SHOT`` to a
 full queue is accepted and discarded, and returns a rejected word (reason 1)
 with the same no-drop guarantee as read-back words. The queue depth is four
-shots per tone (design review S5).
+shots per tone (design review S5). The decoder checks a shot's window and
+early lengths as it takes the first payload word and registers the verdict
+(``lengths_bad``) beside ``first_word``. Only the repeat count's zero test is
+left in the cycle that pushes the shot into the schedulers' gated queues.
+
+Each channel's drop count in the merge sits behind a clock gate enabled by
+``full | status_due``, both registers. ``status_due`` is set with every
+increment and cleared with the count, so it equals ``dropped != 0`` in every
+cycle and the 32-bit zero test stays out of the arbiter.
 
 When a read and a write of the result buffer need the same bank in one cycle,
 the read goes ahead. The merge holds its word for one cycle, the parity of the
@@ -341,8 +377,11 @@ cycle  unit                    stage
 The 2 cycles left under the limit are kept for one more register on a long
 wire, for example across the band. Contention adds cycles when both tones of
 a channel end windows in the same cycle, when several sources meet in the
-merge, and when ``res_ready`` is low. The latency run measures the figure from
-the timestamps.
+merge, and when ``res_ready`` is low. The latency run measures 15 cycles from
+the timestamps, and the throughput run 8 decisions per 16 cycles, at both
+levels (``bench_decision_latency_cycles`` and
+``bench_decisions_per_16_cycles`` in the sign-off of channel-route-7 and
+top-route-2).
 
 Centroid updates
 ----------------
@@ -429,7 +468,11 @@ cycle, in which the status already blocks the pop. While the status shows the
 lane in reset, pops stay blocked and the read pointer is held at zero, so no
 pointer value from the reset is used. RTL simulation with ideal synchronizers
 cannot show this race, and the fix rests on this structure. The reset runs check
-that it changes nothing in normal operation.
+that it changes nothing in normal operation. With ``RDO_SYNC_JITTER`` defined,
+each synchronizer's first stage may miss an edge at random, and the pointer
+then arrives before the status 2 to 4 times a channel. The reset runs pass
+with it, but they also pass with the status guard removed, so no test catches
+a broken guard.
 
 Centroid load just before a decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -487,18 +530,28 @@ about 1.1 ns for skew and setup. Every read data bus therefore goes straight
 into a register placed beside the macro, with no logic in between. The input
 hold requirement is 0.97 to 1.05 ns at the slow corner and 0.36 to 0.41 ns at
 the fast one, more than a register beside the macro gives by itself. All macro
-inputs are therefore driven from registers, and hold repair will add about two
-delay cells to each. The 64-bit macros have about 139 driven inputs and the
-32-bit ones about 75, which gives about 700 delay cells per channel and 560 in
-the top. We budget about 3,400 delay cells over the block.
+inputs are therefore driven from registers, and hold repair adds delay cells
+in front of them. The estimate was about 3,400 over the block. Hold repair
+after the clock tree added 559 buffers in the channel (channel-cts-1) and
+1,461 in the top (top-cts-9). The counts on the final databases were not
+recorded. Hold is met at sign-off by 0.054 ns in the channel (channel-route-7)
+and 0.057 ns in the top (top-route-2).
+
+An SRAM input allows 0.595 ns of slew at the slow corner. The channel's ECO
+gives every driver of an SRAM data or address input at least four times the
+unit strength, because a ``buf_1`` that fed both NCO tables over 550 um read
+1.54 ns at the first sign-off of channel-route-7. A result bank output
+(``A_DOUT[42]``) still drives 65.4 fF against the macro's 64 fF in top-route-2.
 
 Floorplan
 ---------
 
-The die is a rectangle of about 2.2:1, with a channel in each quadrant. The
-top owns a north spine, from the north-edge pins down between the two
-northern partitions, and a band across the full width at mid-height between
-the two rows.
+The die is 4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1), with a channel in each
+quadrant. The top owns a north spine, 170.08 um wide, from the north-edge
+pins down between the two northern partitions, and a band 203.02 um high
+across the full width at mid-height between the two rows. The outline was
+fixed at RTL freeze and stands as a goal on ``die_area_um2`` in the limits of
+both levels.
 
 ==============  ==========  ===========
 partition       place       orientation
@@ -511,19 +564,23 @@ partition       place       orientation
 
 A channel's interface pins lie on its band-facing edge (south in R0), on the
 700 um nearest the spine, with the lane pins nearest the spine. The
-orientations bring all four pin groups to the centre of the band. The two
-southern partitions are 30 um apart, a plain channel, centred under the
-spine.
+orientations bring all four pin groups to the centre of the band. Each
+partition keeps a 10 um halo. The two southern partitions are 19.68 um apart
+(top-place-2), a plain channel centred under the spine. The rows beside them
+are removed, so the top's cells stay in the band and the spine.
 
 The wide interfaces sit on the north edge at the head of the spine, in the
 front-end's and sequencer's order from west to east: lane 0, lane 2, command,
-result, lane 1, lane 3. Within a group the bits ascend from west to east.
-Clock, reset and test pins sit on the west edge, where the band meets it. All
-four lanes run down the spine, and lanes 1 and 2 cross the top to the far
-side, as the pin order requires. The command decoder, the result merge and
-the timebase sit in the band under the spine, and each shot scheduler sits
-beside its channel's pins. The two result banks stand in the outer halves of
-the band's arms, so that the cut next to the spine stays clear of them.
+result, lane 1, lane 3. They are on Metal4 at a 0.96 um pitch, and within a
+group the bits ascend from west to east. Clock, reset and test pins sit on
+the west edge on Metal3 at a 1.26 um pitch, where they enter the band below
+the west bank. All four lanes run down the spine, and lanes 1 and 2 cross the
+top to the far side, as the pin order requires. The command decoder, the
+result merge and the timebase sit in the band under the spine, and each shot
+scheduler sits beside its channel's pins. The two result banks are unrotated
+in the outer halves of the band's arms, against the northern channels' halo,
+with a 10 um halo of their own and their pins facing south into the band's
+rows. The cut next to the spine therefore stays clear of them.
 
 Inside a channel
 ~~~~~~~~~~~~~~~~
@@ -533,131 +590,194 @@ must be crossed by the channel's Metal5 straps, which would run parallel to
 them on a rotated macro. Their pins, all on one long edge, face the logic.
 
 - The outer long edge (north in R0) takes the 64x64 centroid SRAM and the
-  histogram SRAM, next to ``rdo_decision``.
+  histogram SRAM, next to ``rdo_decision``. The pair is centred, with the
+  centroid SRAM on the east side nearer the result pins.
 - The two NCO tables stand on the outer 850 um of the band-facing edge,
-  mirrored so that their pins face the logic, next to the mixers.
-- The lane capture register and the FIFO sit at the lane pins.
+  mirrored so that their pins face the logic, next to the mixers. Tone 0 sits
+  at the west corner.
+- The lane capture register and the FIFO sit at the lane pins, with the lane
+  clock mux and its input buffer beside ``lane_clk``.
 
 The outer edge holds 784 + 417 = 1,201 um of macros, and the band-facing edge
-850 um of macros beside the 700 um of pins. The flow finds the units by query
-and places the macros from this data flow.
+850 um of macros beside the 700 um of pins. Rows are cut 5 um around every
+SRAM, and the pin edge keeps a 20 um strip clear for the escape routes and
+the hold buffers beside the pins. The flow finds the units by query and
+places the macros from this data flow.
 
-First sizes
-~~~~~~~~~~~
+Sizes
+~~~~~
 
-These sizes come from the estimates and will be recomputed from the first
-synthesis. Utilization is cells and macros over the region's area, measured
-by a script of ours at each level.
+Utilization is cells and macros over the region's area, measured by a script
+of ours at each level.
 
-=================  ==============  ============================================
-quantity           figure          derivation
-=================  ==============  ============================================
-channel cells      340,000 um2     estimate, with scan flops at 64 um2 and hold
-                                   delay cells
-channel SRAM       199,000 um2     3 x 49,489 + 50,489 um2
-channel area       1.02 mm2        539,000 um2 at 53%
-channel outline    1,560 x 652 um  width from the band-facing edge (850 + 700
-                                   um and margin), height from the area
-top cells          200,000 um2     estimate
-top SRAM           186,000 um2     2 x 93,181 um2
-top region needed  0.70 mm2        386,000 um2 at 55%
-=================  ==============  ============================================
+The channel's outline follows from the die. The die is two channels and the
+spine wide and two channels and the band high, so at W = 2.2 H the channel
+is about 2.4:1. Its core must hold the synthesized cells, grown by 22% for
+ties, the clock tree and repair, with the four SRAMs at 53%. The frozen RTL
+with Booth products and Kogge-Stone carries gives 548,332 um2 of cells after
+scan replacement (35,406 cells flat), and the SRAMs take 198,955 um2. The
+outline is held at 216 rows, 1,989.60 x 824.04 um with a core of
+1,616,630 um2, so the channel starts at 53.7% instead of 53%. With the
+closure changes the channel synthesizes to 35,801 cells and starts at 54.0%.
+It ends at 59.4% with 761,841 um2 of cells (channel-route-7).
 
-A 10 um margin surrounds the partitions. With a band of height B and a spine
-of width W, the top region is (3,140 + W) x B + 662 x W um2 and the die is
-(3,140 + W) x (1,324 + B) um. The margin, the plain channel and the strips
-beside the southern pair are not counted.
+The top's cells take 294,214 um2 after scan replacement, 8,839 logic cells
+and 3,770 flops (top-place-1). Grown by 19% and with the two banks
+(186,361 um2), they need 975,411 um2 at 55%. The band's height is the larger
+of two needs:
 
-===================  ====  =====  ==========  ===========  =============
-version              band  spine  top region  utilization  die (um)
-===================  ====  =====  ==========  ===========  =============
-before review        170   100    0.617 mm2   62.6%        3,240 x 1,494
-after R8             180   165    0.704 mm2   54.8%        3,305 x 1,504
-after R10, starting  200   120    0.731 mm2   52.8%        3,260 x 1,524
-===================  ====  =====  ==========  ===========  =============
+- The routing cut next to the spine is crossed on each side by both
+  channels' ``cfg_*``, ``res_*`` and ``timebase_*`` ports, the buses to two
+  shot schedulers and one bank's data and address, and on the west side by
+  the west-edge pins. Counted on the placed design, that is 550 nets on the
+  west side and 557 on the east (top-place-1). Metal3 and Metal5 at 0.48 um
+  pitch give 4.17 tracks per um of band height, so at 70% use the east side
+  needs 191 um.
+- The 118.78 um bank with its halo and the 48 west pins need about 190 um.
 
-Band and spine are in um. The die ratios are 2.20:1 after R8 and 2.14:1 for
-the starting outline.
+The band is 203.02 um after snapping to rows, and the buses across the cut
+keep their full widths. The spine takes the rest of the region's area, which
+gives 170.08 um at the frozen outline. It carries 156 lane, command and result
+nets, and the north pins at their pitch need 152 um of it. The top region
+holds 54.0% after placement (top-place-2). The utilization of the top region
+at the end of the flow was not reported.
 
-The band's height is the larger of two needs. The banks are 119 um high and
-need their halos. The routing cut next to the spine is crossed, on each side,
-by both channels' ``cfg_*``, ``res_*`` and ``timebase_*`` ports, the buses to
-two shot schedulers and one result bank's data and address, and on the west
-side by the west-edge pins. At the port widths of the interface specification
-that is about 670 nets on the east side and 700 on the west. The nets cross on
-Metal3 and Metal5 at 0.48 um pitch, which gives 4.17 tracks per um of band
-height. At 70% use a band of B um carries 2.92 B nets. A 200 um band
-therefore holds about 580 nets, and the full widths need about 240 um.
+Routing resources
+~~~~~~~~~~~~~~~~~
 
-The starting 200 um band therefore works only with narrower buses across the
-cut, which we prefer to giving up the top's utilization. One write bus
-per side, shared by both channels' configuration writes and their shots,
-brings the count to about 490 nets (170 um). The design review counted 545
-usable tracks in 170 um after the global router's adjustments, about 77% of
-the raw tracks. The first synthesis and the first global route of the top
-decide between the narrower buses and a higher band.
+The channel routes signals on Metal2 to Metal5, and the top on Metal2 to
+TopMetal1. Global routing keeps part of each layer's tracks back:
 
-The spine carries 156 lane, command and result nets. At 120 um, with Metal2
-and Metal4 at 0.42 um pitch and TopMetal1 at 2.28 um, that is about 25% of its
-vertical tracks. Its width is set so that the top region starts at 55%. At
-the first estimates and a 200 um band that is about 86 um (35% of its tracks),
-so the starting outline is on the generous side. The outline is fixed at RTL
-freeze.
+===========  =======  ====  ==========================================
+layer        channel  top   reason
+===========  =======  ====  ==========================================
+Metal2       0.65     0.55  crowding Metal2 slows the detailed router
+                            most, and the spine's foot overflowed in
+                            9 cells at 0.65 (top-route-2, first try)
+Metal3       0.2      0.2   the band's centre overflowed 548 times at
+                            0.5 (top-place-2), and the channel's
+                            x = 1,300 to 1,500 um cut in 331 cells at
+                            0.3 (channel-route-6, first try)
+Metal4       0.15     0.05  the spine's foot overflowed in 23 cells
+                            at 0.1 (top-route-2, first try)
+Metal5       0.05     0.1   the same channel cut, at 0.1
+TopMetal1             0.15
+===========  =======  ====  ==========================================
 
-Sizes from the first synthesis
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The figures below follow from the first synthesis of each level and the
-placements recorded under runs/ (channel-synth-1, channel-place-3,
-top-place-1, top-place-2), with the rules above. The channel came out at
-twice the estimate, so its outline was recomputed: the die's 2.2:1 ratio with
-two channels side by side plus the spine, and two rows plus the band, fixes
-the channel at about 2.4:1.
-
-========================================  ======================================
-quantity                                  figure
-========================================  ======================================
-channel cells                             36,904 by unit, 33,278 flat, 4,211 flops
-channel cell area after scan              538,352 um2, grown 22% for ties, tree and repairs
-channel outline                           1,989.60 x 824.04 um (1,616,630 um2 core, 53%)
-top cells                                 8,839 logic, 3,770 flops
-top cell area after scan                  294,214 um2, grown 19%
-nets across the band cut, per side        550 (west) and 557 (east), counted after placement
-band and spine                            203.0 um and 170.1 um
-die                                       4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1)
-========================================  ======================================
-
-At RTL freeze the channel's outline is held at 216 rows, 1,989.60 x
-824.04 um. The frozen RTL and the Booth and Kogge-Stone maps give 548,332 um2
-of cells (35,406 flat), so the channel starts at 53.7% instead of 53%, and
-the top keeps the die above.
+The top's figures for Metal2 and Metal4 are those of its route stage. Its
+placement keeps 0.65 and 0.1. The clock trees' wider spacing rule is taken
+off before global routing at both levels, because the router dropped one
+clock net's rule every few rounds and never settled. Nets longer than
+1,400 um are split by repair, just above the 1,344 um under which repeaters
+add delay. Both levels then routed globally with no overflow (channel-route-7,
+top-route-2).
 
 Clock trees
 -----------
 
-``clk_core`` enters on the west edge at band height and runs as a trunk along
-the band to the centre. From there it branches to the four channels'
-``clk_core`` pins and to the top's registers and banks. The four channel
-copies have nearly the same internal latency, and the top's sinks are delayed
-to match it. Each lane clock runs down the spine beside its 13 data bits, as a
-bundle with matched repeaters on the same layers, to a small tree in its
-channel behind the clock mux. In shift, the channel balances the mux branch to
-its core sinks, so that the capture paths between lane and core flops need
-little hold repair.
+Core clock in a channel
+~~~~~~~~~~~~~~~~~~~~~~~
 
-==============  ======  ============================  ============
-target          limit   budget in the top             in a channel
-==============  ======  ============================  ============
-core insertion  5.1 ns  2.0 ns to each channel pin    3.0 ns
-core skew       0.8 ns  0.2 ns between channel pins,  0.4 ns
-                        0.2 ns for the top's sinks
-lane insertion  4.6 ns  2.6 ns to the channel pin     1.5 ns
-lane spread     0.6 ns  0.3 ns                        0.3 ns
-==============  ======  ============================  ============
+The channel's trees are built by the tool in the functional mode at the slow
+corner, since the lane clock exists only there. They use ``sg13g2_buf_2`` to
+``sg13g2_buf_16`` with a ``buf_16`` root and a buffer every 100 um of wire.
+Sinks are clustered by 7 within 60 um, so that each leaf keeps room for one
+more pin under Liberty's fanout limit of 8. Dummy loads are left out, because
+the builder finds no layout for its inverter in a session with two corners.
 
-The top balances its own registers and banks to the channels' internal
-latency, which it reads from the final channel's timing views (minimum and
-maximum clock tree path behind the ``clk_core`` pin).
+The SRAM clock pins and the ``clk_core`` input of the lane clock mux are held
+off the net while the tree is built. The builder would otherwise put the
+SRAMs on a tree of their own, clocked well before the registers that feed and
+take their data, and balance the mux input as a register. Afterwards each
+SRAM goes on the nearest register leaf. The mux input goes on the level of
+the core tree from which the mux and the lane tree below it end level with
+the core leaves. In shift the lane and core flops are then clocked together,
+and the capture paths between them need little hold repair.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``rdo_clock_gate``. The extracted
+tree clocks some gated register groups up to 0.3 ns before the registers that
+feed them, so the channel's ECO applies bounded useful skew:
+
+- A gate whose group misses setup at its inputs, while the group's outputs
+  keep 0.10 ns and its functional hold 0.05 ns, gets up to six ``buf_4``
+  ahead of its clock pin. The gate keeps its place in front of the group, so
+  its enable is timed as before.
+- No group is moved later than 0.6 ns after the channel's earliest
+  ``clk_core`` register, which leaves the rest of the 0.8 ns skew limit to the
+  top.
+- Any clock buffer that drives more than 8 loads is cloned beside itself, and
+  the clone takes half of the loads.
+
+Unbounded, the step moved the products' clock gate 0.517 ns and spread
+``clk_core`` over 0.938 ns inside the channel (channel-route-6). Bounded, it
+moved the same gate 0.252 ns (channel-route-7).
+
+==================================  ==================  ===============
+figure at the slow corner           measured            run
+==================================  ==================  ===============
+``clk_core`` insertion in channel   1.73 to 2.11 ns     channel-route-5
+``clk_core`` skew in channel        0.493 ns            channel-route-7
+``lane_clk`` insertion in channel   1.70 ns             channel-route-5
+lane spread in channel              0.061 ns            channel-route-7
+==================================  ==================  ===============
+
+The insertion of channel-route-7 was not recorded on its own.
+
+Core clock in the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree is built by our script, because the band is too long and thin
+for one balanced tree. A first tree with one root at the centre put the
+top's registers at 4.17 to 6.10 ns at slow, and its clock nets made most of
+523 global-route overflows (a trial that led to top-cts-9). The tree is built
+in these steps:
+
+- Trunk. ``clk_core`` enters on the west edge at band height and runs along
+  the band to the centre of the die, with a ``buf_16`` every 300 um.
+- Channel branches. From the centre a branch runs along the band under each
+  channel's ``clk_core`` pin and turns towards it, ending 20 um inside the
+  band. It has a ``buf_16`` every 300 um, and its last repeater drives the
+  pin.
+- Zones. The top's sinks are cut into five zones of equal width along the
+  band. Each zone root is fed from the centre through the same number of
+  repeaters, and each zone gets its own tree from the tool (``buf_2`` to
+  ``buf_8``, ``buf_16`` root, clusters of 8 within 60 um, a buffer every
+  150 um). A clock net left with more than 8 loads is split by position into
+  groups of at most 8, each behind one more buffer.
+- Delay trims. At the slow corner on placement parasitics, each zone and each
+  channel branch gets ``buf_4`` delay cells (about 0.13 ns each) until it
+  reaches the latest of them. A zone is judged by the mean arrival at its
+  registers, and a channel by its pin plus the middle of the latency that its
+  timing view gives behind the pin. Trims on a branch go ahead of its last
+  repeater, because a trim after it, at channel 1's 3.07 pF pin, added
+  2.7 ns in the same trials. The trims run twice.
+- Leaf trims. Inside a zone the registers behind clock gates come about
+  0.4 ns after the ungated ones. Every early register group gets delay cells
+  up to the arrival that all but the latest 2% of the groups reach. Ungated
+  registers are trimmed on their leaf net. Gated registers are trimmed ahead
+  of their gate, so that the gate keeps its place in front of them and its
+  enable keeps its time. The channel branches are then trimmed once more to
+  that arrival.
+- Balance in the ECO. The top's ECO measures each zone's mean arrival at slow
+  on the extracted wires and puts delay cells ahead of the zone's root until
+  it reaches the mean of the channels' pin arrival plus the middle of their
+  view latency. Every register of a zone moves by the same amount.
+
+Trimming gated registers below their gate gave 0.577 ns of skew, but the
+registers that drive the gate enables moved to 4.5 ns while the gates stayed
+at 2.84 ns, and setup at the tree fell to -2.479 ns. Ahead of the gate the
+leaf trims took 532 buffers instead of 1,713 (top-closure-1).
+
+The ECO balance step was added after top-route-2. On the extracted wires of
+top-route-2 the top's registers came out about 0.3 ns earlier than the
+middle of the channels' latency (4.22 ns mean against 4.50 ns at slow). The
+step has not been run yet, so no skew figure with it exists.
+
+The top reads the channels' latency from their timing views, which are
+written after the channel's clock tree, one corner to a session. The views of
+channel-route-5 give the following minimum and maximum clock tree path behind
+the ``clk_core`` pin (top-closure-1). Those of channel-route-6, on which
+top-route-2 was built, were not tabulated.
 
 ======  ======================
 corner  channel latency (ns)
@@ -667,31 +787,50 @@ typ     0.92 to 1.19
 fast    0.65 to 0.85
 ======  ======================
 
-The top's sinks are cut into five zones along the band, each with its own
-tree. At the slow corner, buffers are added in three steps:
+Our clock report measures ``clk_core`` from the pin to every core sink of
+both levels. A channel's sinks are counted as its pin plus the latency of its
+timing view, so the figures over both levels are estimates.
 
-- at each zone's root, until the zone's mean arrival reaches the latest
-  group;
-- ahead of every group of early registers, up to the arrival that all but
-  the latest 2% of the groups reach, because the registers behind clock
-  gates come about 0.4 ns after ungated ones (ungated registers are trimmed
-  on their leaf net, gated ones ahead of their gate, so that the gate keeps
-  its place in front of them);
-- at each channel branch, until the channel's pin plus the middle of its
-  latency reaches that same arrival.
+======================================  ==================  ==============
+run and parasitics                      skew slow, typ,     insertion slow
+                                        fast (ns)           (ns)
+======================================  ==================  ==============
+top-route-1, extracted                  0.954, 0.655,       3.701
+                                        0.475
+top-closure-1, after the tree,          0.521, 0.363,       4.338
+placement                               0.290
+top-route-2 with channel-route-7,       0.914, 0.627,       4.717
+extracted                               0.475
+======================================  ==================  ==============
 
-The balance is set at the slow corner, and the clock report checks it at all
-three. Every clock net keeps within Liberty's fanout limit of 8.
-A net that the tree builder leaves with more loads is split by position, each
-group behind one more buffer.
+In top-route-2 the earliest sink is an input register of ``u_result_merge``
+at 3.803 ns and the latest is in ``u_channel2`` at 4.717 ns, both at slow.
+The skew misses its limit at slow only, widened by the channel's useful skew.
 
-Core insertion and skew are taken from the ``clk_core`` pin to every core sink
-of both levels. Lane insertion is taken from the pin to the capture flops, and
-lane spread is the spread of a lane's 13 bits at their capture flops against
-its own clock, at every corner. The design review worked the lane input window
-through for lanes 1 and 2. It estimates hold margins of about +0.8 ns at the
-slow corner and +1.2 ns at the fast one, about +3.7 ns of setup margin, and an
-insertion of about 1.3 ns.
+Lane clocks
+~~~~~~~~~~~
+
+Each lane clock runs from its north pin down the spine and along the band to
+its channel's lane pins beside its 13 data bits. Every net of the bundle gets
+a ``buf_4`` at the same stations, every 250 um, and the bundle is held
+against repair. In the channel the clock passes the mux to a small tree.
+Lane insertion is taken from the pin to the capture flops, and the spread is
+that of a lane's 13 bits at their capture flops against its own clock, at
+every corner, flat across both levels.
+
+==============  ========  ======================  ============================
+target          limit     measured at slow        run
+==============  ========  ======================  ============================
+lane insertion  4.6 ns    2.639 to 2.835 ns       top-route-2, channel-route-7
+lane spread     0.6 ns    0.267 to 0.400 ns       top-route-2, channel-route-7
+setup slack     positive  3.181 ns, lane 2        top-route-2, channel-route-7
+hold slack      positive  0.654 ns, lane 0        top-route-2, channel-route-7
+==============  ========  ======================  ============================
+
+Hold binds at the slow corner and is 1.172 ns at fast. The design review had
+estimated about +0.8 ns of hold at slow, +1.2 ns at fast, +3.7 ns of setup
+and 1.3 ns of insertion. The insertion came out about twice the estimate,
+still within its limit.
 
 Power
 -----
@@ -699,64 +838,223 @@ Power
 ===============  ===================  =========================================
 level            signal layers        grid
 ===============  ===================  =========================================
-``rdo_channel``  Metal1 to Metal5     Metal1 rails, Metal5 straps across each
-                                      SRAM's Metal4 supply stripes, TopMetal1
-                                      straps that are also the supply pins
-``rdo_top``      Metal1 to TopMetal1  Metal1 rails, TopMetal1 straps in the
-                                      band and spine, TopMetal2 straps over the
-                                      die joined to the channels' TopMetal1
-                                      pins
+``rdo_channel``  Metal1 to Metal5     Metal1 rails, TopMetal1 straps 2.2 um
+                                      wide at 50 um pitch that are also the
+                                      supply pins, Metal5 straps 2.0 um wide
+                                      at 10 um pitch across each SRAM's
+                                      Metal4 supply stripes
+``rdo_top``      Metal1 to TopMetal1  Metal1 rails, TopMetal1 straps 2.2 um
+                                      wide every 75.6 um over the top's rows,
+                                      Metal5 straps 2.0 um wide at 12 um
+                                      pitch across each bank, TopMetal2
+                                      straps 4 um wide over the die joined to
+                                      the channels' TopMetal1 pins
 ===============  ===================  =========================================
 
-Because the static IR drops of the two levels add, the limit of 3% per rail is
-shared as 2.0% for the channel and 1.0% for the top. TopMetal2 lines wider than
-5 um must keep 5 um to a parallel neighbour over a run of more than 50 um
-(TM2.bR). We keep all parallel TopMetal2 lines, in straps and rings alike, at
-least 5 um apart, which meets the rule whatever their widths. A script of ours
-measures it on the final layout.
+The TopMetal2 straps run east to west across the full width, at 40 um pitch
+for each net, with VDD and VSS 16 um apart. At 4 um they are narrower than
+the 5 um above which TM2.bR applies. Our TopMetal2 check on the final layout
+of top-route-2 found no line wider than 5 um among 93 shapes.
 
-The top's grid keeps its TopMetal1 straps 1 um clear of each channel, not
-10 um as the channel's placement halo would. At 10 um the straps stopped
-short of the band's first row, whose VDD rail then had no via except at the
-die's edges. The static drop of the top is measured with ideal supplies on its
-TopMetal2 pins.
+Because the static IR drops of the two levels add, the limit of 3% per rail
+is shared as 2.0% for the channel and 1.0% for the top. Each level is
+measured with ideal supplies on its own supply pins.
+
+The top's TopMetal1 straps keep 1 um clear of each channel instead of the
+channel's 10 um placement halo. With the halo the straps stopped above the
+band's first VDD rail (y = 835.38 um), which then had vias only at the die's
+edges, and its drop rose linearly to 23.9 mV near the centre.
+
+======  ===============  ===============  ==========================
+rail    channel          top              top before the grid change
+======  ===============  ===============  ==========================
+VDD     0.059%           0.09%            1.994%
+VSS     0.064%           0.12%            0.706%
+======  ===============  ===============  ==========================
+
+The figures are sign-off's static drop of channel-route-7, top-route-2 and
+top-route-1.
 
 Scan
 ----
 
 The block has full scan with clock gating throughout. Clock gates are
 ``sg13g2_slgcp_1`` behind ``rdo_clock_gate``, with the test enable on
-``scan_en``, and gated registers shift too. Chains follow clock domains, so no
-chain crosses between the lane tree and the core tree and no lock-up latch is
-needed.
+``scan_en``, and gated registers shift too. A gate in front of registers with
+a reset also opens while that reset is low (the NCO phase, the tone
+registers, the shot counts and the merge's drop counts). A reset that is low
+from power-up has no falling edge, and those registers would otherwise keep
+their power-up value. Chains follow clock domains, so no chain crosses
+between the lane tree and the core tree and no lock-up latch is needed.
 
-========================  ======  =============================================
-chain                     domain  ports
-========================  ======  =============================================
-channel c, chain 0        lane    ``scan_in[4c]``, ``scan_out[4c]``
-channel c, chains 1 to 3  core    ``scan_in[4c+3:4c+1]``,
-                                  ``scan_out[4c+3:4c+1]``
-top, chains 0 to 3        core    ``scan_in[19:16]``, ``scan_out[19:16]``
-========================  ======  =============================================
+========================  ======  ========================  ==========
+chain                     domain  input                     flops
+========================  ======  ========================  ==========
+channel c, chain 0        lane    ``scan_in[4c]``           242
+channel c, chains 1, 2    core    ``scan_in[4c+2:4c+1]``    1,343 each
+channel c, chain 3        core    ``scan_in[4c+3]``         1,341
+top, chains 16 to 18      core    ``scan_in[18:16]``        944 each
+top, chain 19             core    ``scan_in[19]``           943
+========================  ======  ========================  ==========
 
-The three core chains of a channel, and the four of the top, are balanced in
-length. No chain ends on a synchronizer's first stage, because the chain's end
-drives the long route to a west-edge pin, and that load would slow the stage's
-resolution in func. ``test_mode`` bypasses the reset synchronizers, and the
+Each chain ends on the ``scan_out`` bit of the same index. The lengths are
+from the scan chain reports of channel-route-7 and top-route-2. The longest
+chain needs 1,343 shift cycles, 53.7 us at 25 MHz.
+
+Chains are stitched by location after global placement. In the channel the
+flops are ordered in rows 40 um high, taken east and west in turn, and the
+core flops are cut into three stretches of equal length. In the top they are
+ordered in columns 40 um wide, up and down in turn, and cut into four chains
+that run east to west, so that each ends on a register near the west pins.
+Every chain starts behind an input buffer and ends on a ``buf_2`` beside its
+last flop. No chain ends on a synchronizer's first stage, so that a possibly
+metastable bit never reaches a scan output. The lane chain of channel-route-7
+ends on a FIFO word. ``test_mode`` bypasses the reset synchronizers, and the
 resets are then controlled from the pins.
 
 Outside test mode the top holds ``scan_out[15:0]`` low, by an AND with
 ``test_mode`` after each channel's chain ends. A far channel's chain would
 otherwise drive its west pin over about 3 mm of wire in every functional
-cycle, which missed the 3.2 ns output budget by 0.617 ns. The top's own four
-chains run east to west and end on a register beside the west pins, so
-``scan_out[19:16]`` stay timed in func.
+cycle, which missed the 3.2 ns output budget by 0.617 ns at ``scan_out[13]``
+(top-route-1). The top's own chains stay timed in func. ``test_mode`` now
+feeds the 16 AND gates as well as the channels and the reset synchronizer, so
+the route stage buffers its port and lifts its case analysis for the first
+electrical repair. Without that its net read 3.99 ns of slew at slow against
+2.51 ns (top-closure-1).
+
+In shift the lane chains' ports are bounded by a maximum delay rather than
+timed against ``clk_core``, because the channel's view times them against
+``lane_clk`` (interface specification, section Scan). In func the exceptions
+on the lane chains' outputs were removed, since ``test_mode`` holds those
+outputs low and the exceptions matched no path (top-route-2).
 
 In shift and capture the tester holds the lane inputs (``lane_data*`` and
 ``lane_frame*``) steady. The front-end launches them on its own forwarded
 clock, which scan test does not control, so a captured lane value would not
 be repeatable. The shift constraints therefore bound only the wire from these
 pins to the channels.
+
+The scan shift simulation passes through all 20 chains of top-route-2 (46
+items) and all four chains of channel-route-7.
+
+Repair and ECO
+--------------
+
+Both levels repair on placement estimates after placement and after the clock
+tree, then on global-route wires, then by an ECO on the extracted routed
+database. Electrical repair comes first and last at global route, with 20%
+margins on slew and capacitance for the detailed router's detours. Rebuffer
+chains of four or more cells that timing repair strings on side paths are
+taken out again. The ECO moves only new and resized cells, rebuilds the wires
+of every net whose pins changed or moved, and repairs antennas with diodes
+only, since a jumper on a routed net leaves wiring that the detailed router
+refuses.
+
+Wire estimates use per-layer RC fitted to the kit's extraction of 41,470 nets
+of the routed channel of channel-route-5. The platform's table had given
+Metal5 0.086 pF/mm against 0.221 pF/mm extracted and Metal2 2.54 ohm/um
+against 0.44 ohm/um, and vias 2 ohm against 20 ohm. The fitted values are
+scaled by 1.12 at slow and 0.88 at fast, as sign-off scales its loads. The
+ECO rounds, the top's finish and the channel's timing views read the
+extracted parasitics with the same scaling.
+
+The channel's ECO runs three rounds, each from the database and extraction
+of the one before. A full round applies the useful skew of the section Clock
+trees, sizes SRAM input drivers, clones clock buffers, and repairs
+electrical limits, setup with a 0.10 ns margin and hold with 0.03 ns. It then
+repairs electrical limits again, sizes up every single-strength driver whose
+load reads over 260 fF, and repairs hold once more. The last round only
+sizes cells and swaps pins for setup and adds hold buffers, so that the rest
+of the netlist and its wires stand as the round before left them.
+
+The top's ECO first balances the clock zones (section Clock trees). It then
+puts a ``buf_4`` beside every driver that carries more than 95% of its
+Liberty limit at slow and has loads farther than 40 um away, and moves those
+loads behind it. Last it resizes for setup without buffering and repairs hold
+with a 0.03 ns margin. A first ECO that also buffered for setup put a ``buf_1`` on a 0.25 pF net and
+fell from -0.423 to -0.820 ns (top-route-1).
+
+Closure decisions
+-----------------
+
+Each change below followed a run's reports. The RTL changes behave the same
+in every cycle outside reset, and the bench passes after each.
+
+=====================  =================================  ===============================
+change                 cause                              result
+=====================  =================================  ===============================
+ABC target 4,500 ps    setup -0.729 ns at placement,      -0.115 ns (channel-place-2)
+                       rebuffer chains up to 52 cells
+                       (channel-place-1)
+channel reshape        die 1.47:1 (top-place-1)           2.23:1 (top-place-2)
+timebase copy          32-bit ripple, -1.72 ns at         load added in two halves, the
+                       global route (channel-grt-1)       count still a 30-gate ripple
+                                                          (channel-route-3)
+registered selects     -2.587 ns at global route from     no longer among the worst paths
+                       ``grant_tone`` (channel-route-2)   (channel-route-3)
+Booth, Kogge-Stone     30-gate ripple and 40-gate         -0.022 ns at placement, 1.3%
+                       products (channel-route-3)         more area (channel-route-4)
+held outline           channel grew to 2,006.40 x         1,989.60 x 824.04 um, 53.7% at
+                       831.60 um (channel-route-4)        start (channel-route-5)
+repair at route        172 pins over 300 fF, -0.869 ns    57 pins, -0.383 ns at sign-off
+                       at sign-off (channel-route-1)      (channel-route-4)
+fitted wire RC         67 pins over capacitance           8 (channel-route-6), 0
+                       (channel-route-5)                  (channel-route-7)
+``early_valid``        1.7 ns of a 6.7 ns worst path      -0.455 to -0.152 ns at sign-off
+                       (channel-route-5)                  (channel-route-6)
+select copies          -0.734 ns at global route          -0.065 ns at sign-off
+                       (channel-route-6)                  (channel-route-7)
+bounded useful skew    0.938 ns channel spread            0.493 ns (channel-route-7)
+                       (channel-route-6)
+SRAM drivers, clones   1.54 ns slew, a 16-load clock      electrical passes
+                       buffer (channel-route-7, first     (channel-route-7)
+                       sign-off)
+gates open in reset    gate-level simulation failed       passes from every start
+                       from random starts                 (channel-route-7, top-route-2)
+                       (channel-route-5, top-route-1)
+zoned top tree         registers at 4.17 to 6.10 ns       spread 0.99 ns (top-cts-9)
+                       from one root (trial)
+views after the tree   tree balanced to a view without    insertion 4.70 to 5.69 ns to
+                       the channel's tree (top-cts-9)     3.70 ns (top-route-1)
+leaf trims, new view   skew 0.954 ns (top-route-1)        0.521 ns at the tree
+                                                          (top-closure-1), 0.914 ns
+                                                          extracted (top-route-2)
+grid 1 um clear        VDD drop 1.994% (top-route-1)      0.09% (top-route-2)
+merge count gate       -0.267 ns at the gate enables      +2.10 ns at global route
+                       (top-route-1)                      (top-closure-1)
+``scan_out`` AND       -0.617 ns at ``scan_out[13]``      constant in func
+                       (top-route-1)
+channel input buffers  33 pins over capacitance, 7        3 over capacitance, none over
+and clock split        over slew, 5 clock buffers with    slew or fanout (top-route-2)
+                       16 loads (top-route-1)
+reset wire budget      flat shift setup -0.114 ns         +0.940 ns (top-route-2)
+                       (top-route-1)
+``lengths_bad``        -0.999 ns at the shot schedulers'  setup +0.162 ns at sign-off
+                       gates (top-closure-1)              (top-route-2)
+top ECO sizing only    -0.820 ns after the first ECO      -0.245 ns after the second
+                       (top-route-1)                      (top-route-1)
+=====================  =================================  ===============================
+
+Four flow changes came after the last runs and have not been run: the
+scaled reading of extracted parasitics, the channel's sizing-only last ECO
+round with the added hold repair of the full rounds, the top ECO's
+capacitance split and its clock zone balance. channel-route-7 was made by
+three full rounds in an earlier order, in which the third round sized the SRAM
+drivers and cloned the clock buffer after timing repair.
+
+These misses are open at sign-off:
+
+- The channel misses setup by 0.065 ns at slow on 3 endpoints from
+  ``u_config.queue[76]`` into the decision unit's copy banks. A
+  single-strength queue register drives 123 fF there, behind a clock gate
+  that clocks it 0.4 ns after the leaves (channel-route-7).
+- Flat timing misses setup in func by 0.239 ns inside a channel on the same
+  path (top-route-2 with channel-route-7).
+- ``clk_core`` skew over both levels is 0.914 ns at slow (top-route-2).
+- At the top ``cfg_wdata[10]`` drives 712.5 fF and ``cfg_wdata[26]``
+  646.9 fF against 600 fF, and ``A_DOUT[42]`` 65.4 fF against 64 fF
+  (top-route-2).
+- The top's levels check needs a passing run of the channel.
 
 Verification
 ------------
@@ -800,6 +1098,8 @@ reset_lane         each lane reset alone at its minimum length in mid-shot and
                    counts, centroids and histograms untouched, the next shot at
                    a frame bit
 reset_all          all resets together at their minimum length, then traffic
+reset_first        a window that starts at the first lane sample after each
+                   lane, core and full reset, decided against the model
 r2_centroid_load   centroid loads in the cycles around prefetch, decision and
                    update write of a repeated shot on both tones of every
                    channel, bit 49, read-back of the loaded values
@@ -809,8 +1109,8 @@ r5_bank_collision  ``res_ready`` patterns that give even and odd occupancy,
                    every channel's words meet at the merge at every spacing,
                    with no word dropped or repeated
 r6_table_write     table writes during long shots while other channels decide,
-                   the table flag, a lane clock stopped, a SHOT to a full queue
-                   (reason 1)
+                   the table flag, short stops of every lane clock, a SHOT to
+                   a full queue (reason 1)
 commands           registers of all tones, refused commands, table packets
                    that wrap, histogram reads with clear and centroid reads
                    while updates run
@@ -819,11 +1119,13 @@ commands           registers of all tones, refused commands, table packets
 The reset runs check by properties rather than word for word, and the gate
 level runs of the sign-off repeat all runs from random start states. The
 goals are ``bench_decisions_per_16_cycles`` (at least 8) and
-``bench_decision_latency_cycles`` (at most 17).
+``bench_decision_latency_cycles`` (at most 17). ``scripts/bench_jitter.sh``
+runs the lane and full reset runs with random synchronizer latency, outside
+CI.
 
 Sign-off is the installed ``signoff`` command, run on each level with its
-configuration in signoff/. Our own scripts cover what it does not measure.
-They run in ``make signoff``, and the floorplan rules also run in CI.
+configuration in signoff/. Our own scripts cover what it does not measure, and
+each is shown failing on a planted fault.
 
 ===========================  ==================================================
 script                       checks
@@ -845,7 +1147,14 @@ scan shift simulation        a pattern through each of the 20 chains
 four-state reset simulation  in Icarus, no control output unknown after reset
 ===========================  ==================================================
 
-CI also runs the model tests, ``signoff run --only lock,design,bench`` with
-mutants, the flow through global placement of the channel, and
-``signoff run --early`` on each level. ``make signoff`` rebuilds both levels
-from a clean checkout and runs the command and the scripts above.
+CI runs the model tests, ``signoff run --only lock,design,bench,coverage,mutants``
+on the top and ``--only lock,design,bench`` on the channel, the four-state
+reset simulation and its failing-input test, and the test of the stage
+records. It runs the channel's flow through global placement with the
+channel's floorplan rules and their failing-input test, and
+``signoff run --early`` on the channel's placed database and on the top's
+synthesized netlist. ``make signoff`` rebuilds both levels from a clean
+checkout and runs the command, flat timing, the lane capture and clock
+reports, the TopMetal2 check and the scan shift simulation. The four-state
+reset simulation runs in CI on the RTL. The top's floorplan rules run in
+neither CI nor ``make signoff``.
