@@ -207,15 +207,27 @@ clean-rdo_channel:
 # Both levels from the committed sources to GDS, the routed channel's ECO
 # included, then the sign-off command on each level and the project's own
 # checks on the final databases. It takes hours and runs outside CI. Every
-# part runs, and the target fails if any of them fails.
-.PHONY: signoff
-signoff: rdo_channel-final rdo_top-gds
+# part runs, and the target fails if any of them fails. The top's sign-off
+# reads the channel's report, so it follows the channel's; with make -j2 the
+# channel is signed off while the top is built. Each part leaves its exit
+# status in build/signoff/LEVEL.status.
+.PHONY: signoff signoff-rdo_channel signoff-rdo_top
+signoff: signoff-rdo_channel signoff-rdo_top
 	status=0; \
-	signoff run signoff/rdo_channel.toml --out build/signoff/rdo_channel || status=1; \
-	signoff run signoff/rdo_top.toml --out build/signoff/rdo_top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	for level in rdo_channel rdo_top; do \
+	  [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo pass || echo fail)"; \
 	exit $$status
+
+signoff-rdo_channel: rdo_channel-final
+	@mkdir -p build/signoff
+	signoff run signoff/rdo_channel.toml --out build/signoff/rdo_channel; echo $$? > build/signoff/rdo_channel.status
+
+signoff-rdo_top: rdo_top-gds signoff-rdo_channel
+	@mkdir -p build/signoff
+	signoff run signoff/rdo_top.toml --out build/signoff/rdo_top; echo $$? > build/signoff/rdo_top.status
 
 # CI
 # The channel through global placement. Each stage stops on an unconstrained

@@ -19,7 +19,8 @@ FLAT_INPUTS = FLAT_TOP_DB=$(call check_db,rdo_top) FLAT_CHANNEL_DB=$(call check_
 SCAN_SHIFT := scan-shift-rdo_channel scan-shift-rdo_top
 CLOCK_REPORT := clock-report-rdo_channel clock-report-rdo_top
 LANE_CAPTURE := lane-capture-rdo_channel lane-capture-rdo_top
-OWN_CHECKS := $(SCAN_SHIFT) $(CLOCK_REPORT) $(LANE_CAPTURE) flat-timing tm2-spacing
+OWN_CHECKS := $(SCAN_SHIFT) $(CLOCK_REPORT) $(LANE_CAPTURE) flat-timing tm2-spacing \
+  check-floorplan-channel check-floorplan-top
 
 .PHONY: scan-shift clock-report lane-capture flat-timing tm2-spacing own-checks own-checks-bad $(OWN_CHECKS)
 
