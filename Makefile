@@ -210,7 +210,9 @@ clean-rdo_channel:
 # part runs, and the target fails if any of them fails. The top's sign-off
 # reads the channel's report, so it follows the channel's; with make -j2 the
 # channel is signed off while the top is built. Each part leaves its exit
-# status in build/signoff/LEVEL.status.
+# status in build/signoff/LEVEL.status. SIGNOFF_ARGS passes options such as
+# --release or --record to both runs.
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-rdo_channel signoff-rdo_top
 signoff: signoff-rdo_channel signoff-rdo_top
 	status=0; \
@@ -223,11 +225,11 @@ signoff: signoff-rdo_channel signoff-rdo_top
 
 signoff-rdo_channel: rdo_channel-final
 	@mkdir -p build/signoff
-	signoff run signoff/rdo_channel.toml --out build/signoff/rdo_channel; echo $$? > build/signoff/rdo_channel.status
+	signoff run signoff/rdo_channel.toml --out build/signoff/rdo_channel $(SIGNOFF_ARGS); echo $$? > build/signoff/rdo_channel.status
 
 signoff-rdo_top: rdo_top-gds signoff-rdo_channel
 	@mkdir -p build/signoff
-	signoff run signoff/rdo_top.toml --out build/signoff/rdo_top; echo $$? > build/signoff/rdo_top.status
+	signoff run signoff/rdo_top.toml --out build/signoff/rdo_top $(SIGNOFF_ARGS); echo $$? > build/signoff/rdo_top.status
 
 # CI
 # The channel through global placement. Each stage stops on an unconstrained
