@@ -106,6 +106,14 @@ dict for {zone arrivals} $zone_arrivals {
     $zone [llength $arrivals] $mean $balance_target $count]
 }
 
+# The port budgets count from the mean clock arrival, which the delay
+# buffers move, so the modes are read again before any repair. Without it,
+# hold repair in top-route-3 put a 0.8 ns delay cell on res_ready against the
+# old budget, and setup read -0.282 ns once the modes were read again.
+if {$balance_buffers > 0} {
+  reload_top_modes
+}
+
 # CAPACITANCE SPLIT
 # repair_design cannot split a routed net, and the configuration write-data
 # registers drive one net to all four channels' pins and input buffers (712 fF
