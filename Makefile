@@ -118,10 +118,11 @@ $(CHANNEL)/5_route.spef: $(CHANNEL)/5_extract.inputs
 $(CHANNEL)/5_extract.inputs: $(CHANNEL)/5_route.odb flow/stages/extract.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad)
 
-# Three ECO rounds, each on the routed database and its extraction, the last
-# one sizing cells and adding hold buffers only. Each
-# round's extraction, written with its database, feeds the next, for the few
-# misses that the previous round's reroute leaves.
+# Three ECO rounds, each on the routed database and its extraction. Each
+# round's extraction, written with its database, feeds the next. The first
+# round repairs electrical limits, setup and hold; the other two only size
+# cells and add hold buffers, since a full round on the scaled loads made
+# setup worse twice (channel-eco-1 and the first round of channel-route-8).
 $(CHANNEL)/6_eco1.odb: $(CHANNEL)/6_eco1.inputs
 	$(call run_stage,rdo_channel,6_eco1,FINISH_TO=6_eco1 $(OPENROAD) flow/stages/finish.tcl)
 $(CHANNEL)/6_eco1.inputs: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/stages/finish.tcl flow/common/spef.tcl flow/rdo_channel/eco.tcl \
@@ -129,7 +130,7 @@ $(CHANNEL)/6_eco1.inputs: $(CHANNEL)/5_route.odb $(CHANNEL)/5_route.spef flow/st
 	$(call check_inputs,openroad)
 
 $(CHANNEL)/6_eco2.odb: $(CHANNEL)/6_eco2.inputs
-	$(call run_stage,rdo_channel,6_eco2,FINISH_FROM=6_eco1 FINISH_TO=6_eco2 $(OPENROAD) flow/stages/finish.tcl)
+	$(call run_stage,rdo_channel,6_eco2,FINISH_FROM=6_eco1 FINISH_TO=6_eco2 ECO_SCOPE=sizing $(OPENROAD) flow/stages/finish.tcl)
 $(CHANNEL)/6_eco2.inputs: $(CHANNEL)/6_eco1.odb flow/stages/finish.tcl flow/common/spef.tcl flow/rdo_channel/eco.tcl \
     flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad,$(CHANNEL)/6_eco1.spef)
