@@ -55,12 +55,11 @@ global_route -start_incremental
 
 # REPAIR
 # A full round moves clock gates, strengthens drivers, and repairs
-# electrical limits, setup and hold. A sizing round sizes cells and swaps
+# electrical limits, setup and hold. The last round sizes cells and swaps
 # pins for setup and adds hold buffers only, so that the rest of the
 # netlist and its wires stand as the previous round left them: a fourth full
-# round on channel-route-7 (channel-eco-1) rebuffered 65 nets, undid hold
-# buffers at the NCO tables (-0.218 ns at fast) and moved setup from -0.239
-# to -0.334 ns.
+# round on channel-route-7 rebuffered 65 nets, undid hold buffers at the NCO
+# tables (-0.218 ns at fast) and moved setup to -0.334 ns.
 set eco_scope [expr {[info exists ::env(ECO_SCOPE)] ? $::env(ECO_SCOPE) : "full"}]
 if {$eco_scope eq "sizing"} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -match_cell_footprint \
