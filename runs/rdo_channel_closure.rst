@@ -279,3 +279,48 @@ behind a clock gate that clocks it 0.4 ns after the leaves. Hold is met
 (+0.054 ns). The own checks pass on it: scan shift through all four chains,
 clock insertion and skew (0.493 ns at slow) and lane capture (0.061 ns
 spread at slow).
+
+channel-eco-1 and channel-eco-2 (flow f3ce38c, on channel-route-7)
+------------------------------------------------------------------
+
+Sign-off extracts one SPEF and times it with ``*C_UNIT`` scaled to 1.12 pF
+at slow and 0.88 pF at fast, while the ECO read the flow's own extraction
+unscaled. That is where the 12% of load between the two came from. The
+finish stage and the timing views now read the extraction with the same
+scale (flow/common/spef.tcl). Read that way, channel-route-7's final
+database gave -0.239 ns at slow on 87 endpoints, on the same path that
+flat timing gave -0.239 ns.
+
+channel-eco-1 ran a fourth full round on it. Setup repair reached its
+margin, but electrical repair on the scaled loads rebuffered 65 nets after
+hold repair, among them the NCO tables' data nets, and the reroute left the
+flow's extraction worse than before::
+
+  6_eco2 (channel-route-7)  func_slow setup WNS -0.239  func_fast hold WNS 0.024
+  6_final (channel-eco-1)   func_slow setup WNS -0.334  func_fast hold WNS -0.218
+
+The database was set aside. The last ECO round now only sizes cells and
+swaps pins for setup, then adds hold buffers (``ECO_SCOPE=sizing``), and a
+full round repairs hold once more after its second electrical repair.
+
+channel-eco-2 is that sizing round on channel-route-7: 43 cells sized up,
+pins swapped on 87, 5 hold buffers, 314 nets rerouted. The flow's own
+extraction still reads -0.210 ns at slow, on ``operand_select_copy_projection``
+into ``u_products.high_q[22]``. Sign-off reads +0.030 ns on that path, since
+its data path is 0.19 ns shorter (6.407 against 6.596 ns) on the same loads
+and cells, each stage 1 to 4% faster. The cause of that difference was not
+found; it errs on the safe side.
+
+========================  ================  ================
+sign-off at slow, func    channel-route-7   channel-eco-2
+========================  ================  ================
+setup WNS (ns)            -0.065            +0.030
+failing endpoints         3                 0
+hold WNS at fast (ns)     +0.054            +0.054
+pins over a limit         0                 0
+verdict                   SIGNOFF OPEN      SIGNOFF PASS
+========================  ================  ================
+
+channel-eco-2 gives SIGNOFF PASS, 30 checks passed: DRC, LVS, equivalence,
+gate-level simulation, IR drop and power (21.87 mW) among them. Its views
+and GDS are those of top-route-3.
