@@ -258,3 +258,11 @@ xcheck-bad:
 
 xcheck-netlist: build/rdo_top/1_synth.v build/rdo_channel/1_synth.v
 	scripts/xcheck.sh netlist $^
+
+# RESET RUNS WITH RANDOM SYNCHRONIZER LATENCY
+.PHONY: bench-jitter bench-jitter-bad
+bench-jitter:
+	scripts/bench_jitter.sh
+
+bench-jitter-bad:
+	tests/jitter/reset_race_bad.sh

@@ -155,11 +155,9 @@ covered is marked open, with what is missing.
      - medium
      - The synchronized write pointer is delayed one core cycle more than the
        status, and the status blocks pops in the cycle in which it arrives.
-     - Open. reset_lane and reset_all pass, also with ``RDO_SYNC_JITTER``
-       defined (scripts/bench_jitter.sh, outside CI), where the pointer
-       reaches the core side before the status 2 to 4 times a channel. They
-       pass with the status guard removed too, so a test that fails without
-       the guard is missing.
+     - reset_race with ``RDO_SYNC_JITTER`` (scripts/bench_jitter.sh,
+       outside CI), which fails on each of seeds 1 to 16 with the status guard
+       removed
    * - S4
      - With a small alpha the rounded step is 0 until a centroid lags by
        128/alpha LSB, so the centroids stop following a slow drift.

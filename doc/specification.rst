@@ -466,13 +466,31 @@ asynchronous assertion. In the worst case the status loses an edge to a
 metastable first stage and the pointer does not. Both then arrive in the same
 cycle, in which the status already blocks the pop. While the status shows the
 lane in reset, pops stay blocked and the read pointer is held at zero, so no
-pointer value from the reset is used. RTL simulation with ideal synchronizers
-cannot show this race, and the fix rests on this structure. The reset runs check
-that it changes nothing in normal operation. With ``RDO_SYNC_JITTER`` defined,
-each synchronizer's first stage may miss an edge at random, and the pointer
-then arrives before the status 2 to 4 times a channel. The reset runs pass
-with it, but they also pass with the status guard removed, so no test catches
-a broken guard.
+pointer value from the reset is used.
+
+RTL simulation with ideal synchronizers cannot show this race, because the
+pointer and the status then always arrive in the same cycle. With
+``RDO_SYNC_JITTER`` defined, each synchronizer's first stage may miss an edge
+at random, and the reset_race run makes the race harmful when it happens:
+
+- The lane clock stops just after the capture of a window's last sample, and
+  the core side pops every entry written before it. With the clock running,
+  the entry before is usually still unread when the status arrives, and an
+  extra pop then takes a real sample.
+- The lane reset then asserts, so that sample is lost with the capture
+  register, while its FIFO slot still holds the sample of 16 positions before.
+- A pointer that arrives first makes that slot look written. Without the
+  guard, the old sample is popped as the window's last sample and the window
+  is decided.
+
+The run asserts 24 lane resets in this way, one lane at a time, and requires
+every window that ends on a lost sample to end aborted. Every decided window
+must also match the model. With the guard, the run passes on seeds 1 to 16,
+and in seeds 1 to 8 the pointer arrived first with the FIFO drained 2 to 13
+times per run. With the guard removed from a copy of the RTL, it fails on
+every one of seeds 1 to 16. reset_lane and reset_all pass without the guard
+too, since none of their resets meets a window's last sample with the FIFO
+drained.
 
 Centroid load just before a decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1100,6 +1118,9 @@ reset_lane         each lane reset alone at its minimum length in mid-shot and
 reset_all          all resets together at their minimum length, then traffic
 reset_first        a window that starts at the first lane sample after each
                    lane, core and full reset, decided against the model
+reset_race         lane resets just after a window's last capture with the FIFO
+                   drained, the window aborted and never decided with a stale
+                   entry (only with random synchronizer latency)
 r2_centroid_load   centroid loads in the cycles around prefetch, decision and
                    update write of a repeated shot on both tones of every
                    channel, bit 49, read-back of the loaded values
@@ -1120,8 +1141,11 @@ The reset runs check by properties rather than word for word, and the gate
 level runs of the sign-off repeat all runs from random start states. The
 goals are ``bench_decisions_per_16_cycles`` (at least 8) and
 ``bench_decision_latency_cycles`` (at most 17). ``scripts/bench_jitter.sh``
-runs the lane and full reset runs with random synchronizer latency, outside
-CI.
+(``make bench-jitter``) runs reset_lane, reset_all and reset_race with random
+synchronizer latency on seeds 1 to 8, outside CI, and
+``make bench-jitter-bad`` shows reset_race failing with the status guard
+removed. reset_race fails at once without ``RDO_SYNC_JITTER`` and
+``+jitter_seed``, because it cannot show the race there.
 
 Sign-off is the installed ``signoff`` command, run on each level with its
 configuration in signoff/. Our own scripts cover what it does not measure, and

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 first_seed=${1:-1}
 last_seed=${2:-8}
 work=${JITTER_WORK:-build/bench_jitter}
-runs=${JITTER_RUNS:-"reset_lane reset_all"}
+runs=${JITTER_RUNS:-"reset_lane reset_all reset_race"}
 jobs=${JITTER_JOBS:-4}
 status=0
 
@@ -37,7 +37,7 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-  -DRDO_SYNC_JITTER --top-module rdo_top_tb -Itb -I"$rtl_dir" --Mdir "$work/obj" -o bench -j 4 \
+  -DRDO_SYNC_JITTER --top-module rdo_top_tb -Itb -I"$rtl_dir" --Mdir "$work/obj" -o bench -j "$jobs" \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   $models $rtl $bench > "$work/build.log" 2>&1
 if [ ! -x "$work/obj/bench" ]; then

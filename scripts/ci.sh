@@ -40,6 +40,10 @@ step model python3 -m pytest -q model
 step top-bench signoff_ok top-bench run signoff/rdo_top.toml --only lock,design,bench,coverage,mutants
 step channel-bench signoff_ok channel-bench run signoff/rdo_channel.toml --only lock,design,bench
 
+# LANE RESET RACE
+step bench-jitter make bench-jitter
+step bench-jitter-bad-input make bench-jitter-bad
+
 # FOUR-STATE RESET CHECK
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-bad

@@ -54,6 +54,8 @@ Closed:
   also from random start states (gate-level simulation passes all 24 items
   at both levels); coverage 100% of lines and 99.4% of branches; mutants 29
   of 30 (bar 26) and 16 of 20 in control logic (bar 14), in CI;
+- `reset_race`, which needs the synchronizer jitter option, passing on
+  seeds 1 to 16, and failing on every seed with the status guard removed;
 - constraints for both levels in both modes, every exception with its
   reason;
 - the flow from RTL to GDS at both levels, with wire RC fitted to the kit's
@@ -97,10 +99,9 @@ Known weaknesses:
   then ran 20 minutes without a result on a loaded machine, and timed out at
   300 s in CI. An undecided proof is no proof, so that mutant counts as
   unproved and the proof is out of CI; its failing-input variant does fail.
-- The synchronizer jitter option shows the lane-reset race happen (the
-  write pointer arrives before the reset status 2 to 4 times a channel) and
-  the runs pass, but they pass with the status guard removed too, so the
-  bench does not catch a broken guard.
+- The lane-reset race (design review S3) shows only with the synchronizer
+  jitter option, so `reset_race` runs in `scripts/bench_jitter.sh`, in CI
+  but not in sign-off, whose bench is built without the option.
 - No reset clears a memory. The interface specification requires every
   table, centroid and histogram bin to be written before it is read, and the
   bench obeys that rule; the RTL has no initialization sweep.
@@ -149,9 +150,11 @@ The test command is `make ci`. It runs the model tests, the testbench through
 failing-input test, the stage-record test (a two-stage flow through the same
 rules), the channel's flow through global placement with the floorplan and
 scan rule check (and its failing-input test), and `signoff run --early` at
-both levels. It takes 15 to 20 minutes. `scripts/bench_jitter.sh` runs the
-lane and full reset runs with random synchronizer latency (about two
-minutes, outside CI).
+both levels. It takes 15 to 20 minutes. Among them, `make bench-jitter`
+(`scripts/bench_jitter.sh`) runs `reset_lane`, `reset_all` and `reset_race`
+with random synchronizer latency on eight seeds, in about two and a half
+minutes on two cores (`JITTER_JOBS=2`), and `make bench-jitter-bad` shows
+`reset_race` failing with the status guard removed.
 
 `make all` builds both levels to GDS; each stage saves a database under
 `build/`. `make signoff` does the same, then runs `signoff run` on each level
