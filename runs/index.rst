@@ -232,6 +232,28 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 761,841 um2 cells, 59.4%
      - `channel closure`_
+   * - channel-eco-1
+     - rdo_channel
+     - c7f7bfb, a fourth full ECO round on channel-route-7
+     - ECO (set aside)
+     - -0.334 (flow)
+     - -1.98 (flow)
+     - -0.218 (flow)
+     -
+     -
+     -
+     - `channel closure`_
+   * - channel-eco-2
+     - rdo_channel
+     - 41fd659, a sizing ECO round on channel-route-7
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +0.030 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 762,120 um2 cells
+     - `channel closure`_
    * - top-route-2
      - rdo_top
      - 676c1bd (channel views of channel-route-6), sign-off at e8c849a on channel-route-7

@@ -280,8 +280,8 @@ behind a clock gate that clocks it 0.4 ns after the leaves. Hold is met
 clock insertion and skew (0.493 ns at slow) and lane capture (0.061 ns
 spread at slow).
 
-channel-eco-1 and channel-eco-2 (flow f3ce38c, on channel-route-7)
-------------------------------------------------------------------
+channel-eco-1 and channel-eco-2 (flow c7f7bfb and 41fd659, on channel-route-7)
+------------------------------------------------------------------------------
 
 Sign-off extracts one SPEF and times it with ``*C_UNIT`` scaled to 1.12 pF
 at slow and 0.88 pF at fast, while the ECO read the flow's own extraction
