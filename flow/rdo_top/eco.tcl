@@ -106,14 +106,6 @@ dict for {zone arrivals} $zone_arrivals {
     $zone [llength $arrivals] $mean $balance_target $count]
 }
 
-# The port budgets count from the mean clock arrival, which the delay
-# buffers move, so the modes are read again before any repair. Without it,
-# hold repair in top-route-3 put a 0.8 ns delay cell on res_ready against the
-# old budget, and setup read -0.282 ns once the modes were read again.
-if {$balance_buffers > 0} {
-  reload_top_modes
-}
-
 # CAPACITANCE SPLIT
 # repair_design cannot split a routed net, and the configuration write-data
 # registers drive one net to all four channels' pins and input buffers (712 fF
@@ -196,6 +188,51 @@ foreach net [$design getNets] {
   incr split_nets
 }
 utl::info FLW 83 "$split_nets nets split at their drivers"
+
+# CLOCK LEAF DRIVERS
+# A leaf trim is a chain of buf_4 at the centre of its register group. In
+# top-route-3 one group spread over 620 um (u_shot_scheduler2 and the result
+# bank's address registers) and its clock pins saw 169 ps of slew at typical
+# against 150. The last buffer of each chain takes a strength that follows
+# the span of the net that it drives.
+set dbu [$design getDbUnitsPerMicron]
+set leaf_drivers 0
+foreach inst [$design getInsts] {
+  if {![string match clock_leaf*_trim_buffer_* [$inst getName]] || [[$inst getMaster] getName] ne $delay_buffer} continue
+  set net [[$inst findITerm X] getNet]
+  set xs {}
+  set ys {}
+  set chained 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isInputSignal] && [string match clock_leaf*_trim_buffer_* [[$iterm getInst] getName]]} {
+      set chained 1
+    }
+  }
+  if {$chained} continue
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > 400} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+  } elseif {$span > 150} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  } else {
+    continue
+  }
+  incr leaf_drivers
+}
+utl::info FLW 86 "$leaf_drivers clock leaf drivers sized by span"
+
+# The port budgets count from the mean clock arrival, which the delay
+# buffers and the leaf drivers move, so the modes are read again before any
+# repair. Without it, hold repair in top-route-3 put a 0.8 ns delay cell on
+# res_ready against the old budget, and setup read -0.282 ns once the modes
+# were read again.
+if {$balance_buffers > 0 || $leaf_drivers > 0} {
+  reload_top_modes
+}
 
 # REPAIR
 # Sizing only for setup. A first ECO let repair_design put a buf_1 on a
