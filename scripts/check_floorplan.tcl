@@ -505,6 +505,16 @@ foreach {index kind} $scan_chains {
     expr {[string match {SCD} [[$iterm getMTerm] getName]] || [string match {scan_in*} [[$iterm getMTerm] getName]] ? $iterm : [continue]}
   }]
   set tail [driver_of $output]
+  # In func, test_mode holds the top's scan outputs low through an AND gate,
+  # so the chain ends on the gate's other input.
+  if {$tail ne "NULL" && ![string match port:* $tail] &&
+      [string match sg13g2_and2_* [[[$tail getInst] getMaster] getName]]} {
+    set inputs [lmap pin {A B} {[$tail getInst] findITerm $pin}]
+    set gated [lmap iterm $inputs {expr {[driver_of [$iterm getNet]] eq "port:test_mode" ? [continue] : $iterm}}]
+    if {[llength $gated] == 1} {
+      set tail [driver_of [[lindex $gated 0] getNet]]
+    }
+  }
   if {![llength $head]} {
     lappend problems "scan_in\[$index\] reaches no scan input"
   }
