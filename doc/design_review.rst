@@ -87,9 +87,9 @@ covered is marked open, with what is missing.
        reshaped channel. The band is 203.02 um and the spine 170.08 um in a
        die of 4,169.28 x 1,871.10 um, and the top region starts at 54.0%
        (top-place-2).
-     - Open. The channel's floorplan rules run in CI and hold its
-       utilization. The top's rules (``make check-floorplan-top``) run in
-       neither CI nor ``make signoff``, and no run records their result.
+     - The channel's floorplan rules run in CI and hold its utilization.
+       The top's rules (``make check-floorplan-top``) run among the own
+       checks of ``make signoff`` and pass on top-route-4.
    * - R9
      - The 64x64 macro (784 um) and two 256x32 macros exceed the 1,560 um
        outer edge, and a rotated 256x32 has its Metal4 stripes parallel to
@@ -111,10 +111,11 @@ covered is marked open, with what is missing.
        keep their full widths in a 203.02 um band, and the banks stand in the
        outer halves of the arms. Metal3 keeps 0.2 of its tracks back, since
        the band's centre overflowed 548 times at 0.5 (top-place-2).
-     - Open. The global route of top-route-2 has no overflow (39 at the
-       spine's foot on its first try, before the Metal2 and Metal4
-       adjustments). No congestion map is kept with the runs, and the top's
-       floorplan rules that check the band and spine sizes are not run.
+     - The global routes of top-route-2 and top-route-3 have no overflow
+       (39 at the spine's foot on top-route-2's first try, before the Metal2
+       and Metal4 adjustments). The usage table of top-route-3 is in the top
+       closure record, and the top's floorplan rules, which hold the band
+       and spine sizes, pass on top-route-4. No congestion picture is kept.
    * - R11
      - The SRAM Liberty gives 5.23 ns clock to output at slow and input holds
        of 0.97 to 1.05 ns (slow) and 0.36 to 0.41 ns (fast), not the plan's

@@ -265,6 +265,28 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 433,039 um2 cells
      - `top closure`_
+   * - top-route-3
+     - rdo_top
+     - 50ce855 to 47c756a, on channel-eco-2's views
+     - synthesis to GDS, full sign-off
+     - +0.147 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 429,144 um2 cells
+     - `top closure`_
+   * - top-route-4
+     - rdo_top
+     - c68e6ef, top-route-3's route with the leaf-driver ECO
+     - ECO, GDS, full sign-off
+     - +0.086 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - see the record
+     -
+     - `top closure`_
 
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst

@@ -359,3 +359,69 @@ channel's own worst path, hold +0.006 ns at fast, shift setup +0.940 ns.
 A second full run of the top, with the rows that nothing failed under taken
 out of signoff/pending, gave SIGNOFF OPEN: 28 checks passed, electrical and
 levels open, with the same figures.
+
+top-route-3 and top-route-4 (flow 50ce855 to c68e6ef, on channel-eco-2)
+--------------------------------------------------------------------------
+
+The top was built again from synthesis on channel-eco-2's views, each
+written in a session of its own. The finish stage now reads the extraction
+with sign-off's corner scale, as the channel's does, and its ECO gained three
+steps ahead of timing repair:
+
+- clock balance: each zone's tree root gets delay buffers until the zone's
+  mean arrival at slow on the extracted wires reaches the channels' pin
+  arrival plus the middle of their view's latency (on top-route-2 the top's
+  registers came out 0.3 ns early, mean 4.22 ns against 4.50);
+- capacitance split: a driver over its Liberty limit less 5% at slow keeps
+  its loads within 40 um and a buf_4 beside it takes the rest;
+- clock leaf drivers: the last buffer of a leaf trim takes buf_8 over a
+  150 um span and buf_16 over 400 um.
+
+The tree stage already balanced the new views better (0.589 ns over both
+levels at slow on placement parasitics), so the ECO added two delay buffers,
+in zones 2 and 4, and no net needed a split. Its first run put a 0.8 ns
+delay cell on ``res_ready`` for hold against port budgets read before the
+delay buffers moved the mean clock arrival, and once the modes were read
+again setup stood at -0.282 ns on ``res_ready`` into the result buffer. The
+ECO now reads the modes again after any clock change, and the second run
+met +0.106 ns.
+
+Sign-off of top-route-3 gave 29 checks passed, among them electrical (the
+capacitance misses of top-route-2 are gone), slack (+0.147 ns setup, +0.053
+ns hold), DRC, LVS, IR drop and levels, and one failure::
+
+  fail slew/func/typ_1p20V_25C: 168.63 ps (at most 150), u_shot_scheduler2.tail[4]$_DFFE_PN0P_/CLK; 10 of 3775 pins over
+
+That leaf's trim chain of buf_4 stood at the centre of five registers spread
+over 620 um. top-route-4 is top-route-3's routed database through the ECO
+with the leaf-driver step, which sized 17 leaf drivers. Its clocks, slack and
+electrical checks pass (setup +0.086 ns, hold +0.054 ns).
+
+===============================  ============  ============  ============
+own checks at slow               top-route-2   top-route-4   limit
+===============================  ============  ============  ============
+clk_core skew, both levels (ns)  0.914         0.616         0.8
+clk_core insertion (ns)          4.717         4.589         5.1
+lane clock insertion (ns)        2.64 to 2.84  2.62 to 2.97  4.6
+lane spread, flat (ns)           0.267-0.400   0.309-0.427   0.6
+flat setup, func (ns)            -0.239        -0.183        0
+===============================  ============  ============  ============
+
+Skew is 0.397 ns at typical and 0.305 ns at fast. Scan shift passes all 46
+items, the floorplan rules pass once the rule traces the chains through the
+``test_mode`` gates, and TopMetal2 spacing passes. Flat timing still fails
+inside a channel on the products path. Sign-off reads that path at
++0.030 ns, but it times the cells with the flow platform's Liberty (revision
+0.1.3), while the flow and the flat check read the kit's (revision 0.1.4),
+whose delays are 1 to 4% longer a stage.
+
+Global route of top-route-3, the route that top-route-4 keeps (first pass,
+from its log; the congestion report lists no tile over capacity)::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          119844         44773           37.36%             0 /  0 /  0
+  Metal3          271110        100336           37.01%             0 /  0 /  0
+  Metal4          279959         36262           12.95%             0 /  0 /  0
+  Metal5          320633         84937           26.49%             0 /  0 /  0
+  TopMetal1        27358           427            1.56%             0 /  0 /  0
+  Total          1018904        266735           26.18%             0 /  0 /  0

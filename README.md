@@ -15,22 +15,33 @@ schedulers, result merge and a 512-word result buffer. It holds 18 SRAMs.
 
 ![top, routed](runs/rdo_top_routed.png)
 
-The picture is the routed top (4,169.28 x 1,871.10 um) with its four channel
-copies, the spine at the top centre and the band with the two result banks.
+The picture is the routed top of top-route-4 (4,169.28 x 1,871.10 um) with
+its four channel copies, the spine at the top centre and the band with the
+two result banks.
 
 ## Status
 
-The design is not signed off. Both levels are routed, streamed to GDS and
-have had a full sign-off run in both modes at every corner. The channel
-misses setup by 0.065 ns on three endpoints and passes every other check
-(SIGNOFF OPEN: 28 passed, slack open).
-The top meets setup and hold and passes DRC, LVS, IR drop and gate-level
-simulation; it misses three capacitance limits, and its levels check waits
-on the channel (SIGNOFF OPEN: 28 passed, electrical and levels open). Figures come from the sign-off runs recorded in
-runs/signoff.csv: the channel of channel-route-7 (RTL and flow up to commit
-`a89a91e`) and the top of top-route-2 (commit `e8c849a`), unless a row
-names another run. The top was placed and routed on channel-route-6's views
-and signed off with channel-route-7's (same pins and outline).
+Release 1.0 is the commit tagged `release-1.0`, the first on main to carry
+this section. Its sign-off databases are the channel of channel-eco-2 and the
+top of top-route-4, and `signoff run --release` gives SIGNOFF PASS on both,
+the channel at commit `c68e6ef` with 30 checks passed and the top at
+`47caad3` with 31, the levels check included (runs/rdo_channel_closure.rst and
+runs/rdo_top_closure.rst). Figures in this file come from those runs and the
+own checks on the same databases, unless a row names another run.
+
+The design is not signed off in full, for two reasons:
+
+- The project's flat timing check fails by 0.183 ns at slow inside a
+  channel, on a path that sign-off passes at +0.030 ns. Sign-off times cells
+  with the flow platform's Liberty (revision 0.1.3), the flat check and the
+  flow with the kit's (revision 0.1.4), whose delays are 1 to 4% longer a
+  stage.
+- The signed-off channel is channel-route-7's database through four ECO
+  rounds, the first three made while the flow still changed and the fourth a
+  sizing round by the committed script. One `make signoff` from a clean
+  checkout (channel-route-8 and top-route-5, whose stage records match the
+  release commit) gives SIGNOFF FAIL for the channel: every check but setup
+  passes, and setup misses by 0.206 ns at slow (runs/index.rst).
 
 RTL freeze: the RTL was frozen at commit `a409a2b` with the die outline
 4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1) and each channel at 1,989.60 x
@@ -45,6 +56,9 @@ limits hold them as goals.
 
 Closed:
 
+- sign-off of both levels in both modes at every corner, release bars
+  included: setup, hold, electrical, clocks, DRC, LVS, IR drop, equivalence,
+  crossings, gate-level simulation from random starts, coverage and mutants;
 - the specification, interface specification (with what each reset leaves
   in every register and memory), design review, integration notes
   (doc/integration.rst) and the per-lane capture report
@@ -52,44 +66,42 @@ Closed:
 - the reference model and the full-size RTL (TONES = 2, all 18 SRAMs);
 - the self-checking testbench: twelve runs and `reset_first`, all passing,
   also from random start states (gate-level simulation passes all 24 items
-  at both levels); coverage 100% of lines and 99.4% of branches; mutants 29
-  of 30 (bar 26) and 16 of 20 in control logic (bar 14), in CI;
+  at both levels); coverage 100% of lines and 99.6% of branches in the
+  channel, 99.7% in the top; mutants 28 of 30 (bar 26) and 14 of 20 in the
+  channel's control logic, 16 of 20 in the top's (bar 14);
 - `reset_race`, which needs the synchronizer jitter option, passing on
   seeds 1 to 16, and failing on every seed with the status guard removed;
 - constraints for both levels in both modes, every exception with its
   reason;
 - the flow from RTL to GDS at both levels, with wire RC fitted to the kit's
   extraction, scan chains stitched by location, clock trees balanced across
-  both levels, repair at global route, antenna repair, fill and a scripted
-  two-round ECO on the routed channel; a stage is redone when its inputs'
-  content changes; `make all`, `make signoff`, `make handoff`;
-- channel sign-off: every check but setup passes, among them DRC, LVS,
-  equivalence, RTL match, crossings, electrical, IR drop (0.064%) and
-  gate-level simulation;
-- top sign-off: setup (+0.162 ns) and hold (+0.057 ns) met, DRC, LVS,
-  IR drop (0.09% on VDD, 0.12% on VSS, from 1.994%), gate-level simulation,
-  equivalence, crossings and clocks among the passing checks;
-- the project's own checks, each shown failing on a planted fault, pass
-  except the two listed below.
+  both levels, repair at global route, antenna repair, fill, three scripted
+  ECO rounds on the routed channel and one on the top, each reading the
+  extraction with sign-off's corner scale; a stage is redone when its
+  inputs' content changes; `make all`, `make signoff`, `make handoff`;
+- the project's own checks, each shown failing on a planted fault: scan
+  shift (9 of 9 and 46 of 46), clock report, lane capture, TopMetal2
+  spacing and the floorplan rules of both levels pass; flat timing fails.
 
-Open (each in signoff/pending with its figure, cause and attempts):
+Open (in signoff/pending with figure, cause and attempts):
 
-- channel setup at slow: -0.065 ns on three endpoints from
-  `u_config.queue[76]` into the decision unit's copy banks, where a
-  single-strength queue register drives 123 fF into the copy decode;
-- the top's capacitance limit on three pins at slow: two configuration
-  write-data registers that drive all four channels (worst `cfg_wdata[10]`
-  at 712.5 fF against 600) and one result-bank output (65.4 fF against the
-  SRAM's 64 fF);
-- the top's levels check, which needs a passing channel run;
-- clk_core skew over both levels: 0.914 ns at slow against 0.8 ns (typical
-  and fast pass), widened by the channel's useful skew at its products'
-  clock gate;
-- flat timing: setup -0.239 ns at slow in func inside a channel, on the same
-  path as the channel's own miss; hold and shift now pass.
+- flat timing: setup -0.183 ns at slow in func inside a channel, from
+  `u_decision.operand_select_copy_projection[6]` into
+  `u_decision.u_products.high_q[22]`, which sign-off reads at +0.030 ns on
+  the older Liberty; hold (+0.033 ns at fast) and shift pass.
+
+Also open, outside the pending list, since the signed-off channel passes:
+
+- the clean rebuild's channel setup, -0.206 ns at slow on the same products
+  path (channel-route-8). Its route read -0.456 ns on the flow's timing, and
+  two sizing rounds after one full round reached -0.453 ns.
 
 Known weaknesses:
 
+- Sign-off and the flow read different revisions of the kit's cell Liberty
+  (above), so the flow's slack reads about 0.2 ns below sign-off's on the
+  channel's worst path. The project has not changed sign-off's choice of
+  Liberty.
 - Four control mutants and one mutant survive without a proof: the order of
   two boundary recomputes (30, 105), a read-busy flag that the decoder never
   tests (100), a register without reset that every reset reloads (102) and
@@ -105,16 +117,6 @@ Known weaknesses:
 - No reset clears a memory. The interface specification requires every
   table, centroid and histogram bin to be written before it is read, and the
   bench obeys that rule; the RTL has no initialization sweep.
-- The top was placed, routed and repaired on channel-route-6's views and
-  relinked to channel-route-7's abstract for sign-off. The abstracts differ
-  only in one obstruction edge, 0.6 um smaller in channel-route-7.
-- The final channel database took three ECO rounds (the third added the
-  SRAM-driver, clock-clone and margin steps, after timing repair), while the
-  committed flow runs two rounds with those steps ahead of timing repair. No
-  clean `make all` has been run with the final scripts.
-- The ECO's capacitance and setup margins (20% and 0.10 ns) stand for
-  sign-off reading slow-corner loads 12% above the flow's extraction; the
-  flow does not itself scale its extraction by corner.
 
 ## Targets against results
 
@@ -123,20 +125,20 @@ Known weaknesses:
 | decisions per 16 core cycles | at least 8 | 8 | bench `throughput` |
 | decision latency without contention | at most 17 cycles | 15 | bench `latency` |
 | centroids and boundary updated before the next 16-sample window | every window | every window of both tones, checked word for word | bench `update_order`, `throughput` |
-| outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 (channel 1,989.60 x 824.04 um) | top-route-2, channel-route-7 |
+| outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 (channel 1,989.60 x 824.04 um) | top-route-4, channel-eco-2 |
 | channel utilization at start | 53% | 54.0% of a 1,616,630 um2 core with the floorplan's 22% allowance for growth (46.5% of cells and SRAMs alone), 59.4% at the end | channel-route-7 |
 | top region utilization at start | 55% | 54.0% | top-place-2 |
-| setup and hold, both modes, every corner | no violation | channel: setup -0.065 ns at slow (3 endpoints, open), hold +0.054 ns; top: setup +0.162 ns, hold +0.057 ns | sign-off, channel-route-7 and top-route-2 |
-| lane capture spread | at most 0.6 ns | 0.267 to 0.400 ns at slow over the four lanes (flat, both levels with their own parasitics), 0.061 ns in the channel alone | own check lane-capture, runs/rdo_lane_capture.rpt |
-| lane clock insertion | at most 4.6 ns | 2.64 to 2.84 ns at slow, top pin to the channel's lane sinks | own check clock-report |
-| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 4.72 ns at slow; skew 0.914 ns at slow (open), 0.627 ns at typical, 0.475 ns at fast over every sink of both levels; 0.493 ns at slow inside the channel | own check clock-report |
-| static IR drop | at most 2.0% (channel), 1.0% (top) | channel 0.059% (VDD), 0.064% (VSS); top 0.09% (VDD), 0.12% (VSS) | sign-off ir |
-| DRC and LVS | clean | channel: no DRC marker, LVS clean; top: no DRC marker (19 minutes, the channels taken from their own clean run, density not checked), LVS clean with the channel as a checked black box | sign-off drc, lvs |
-| TopMetal2 spacing | 5 um between wide lines over 50 um | no wide line on TopMetal2 (93 shapes, none wider than 5 um) | own check tm2-spacing |
-| flat timing across both levels | no violation | func: setup -0.239 ns at slow (open), hold +0.006 ns at fast; shift: setup +0.940 ns, hold met | own check flat-timing |
-| power on the workload | no limit set | channel 21.9 mW; the whole block 104.8 mW (each channel counted with its own run) at typical | sign-off power |
+| setup and hold, both modes, every corner | no violation | channel: setup +0.030 ns at slow, hold +0.054 ns at fast; top: setup +0.086 ns, hold +0.054 ns | sign-off, channel-eco-2 and top-route-4 |
+| lane capture spread | at most 0.6 ns | 0.309 to 0.427 ns at slow over the four lanes (flat, both levels with their own parasitics), 0.061 ns in the channel alone | own check lane-capture, runs/rdo_lane_capture.rpt |
+| lane clock insertion | at most 4.6 ns | 2.62 to 2.97 ns at slow, top pin to the channel's lane sinks | own check clock-report |
+| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 4.59 ns at slow; skew 0.616 ns at slow, 0.397 ns at typical, 0.305 ns at fast over every sink of both levels; 0.490 ns at slow inside the channel | own check clock-report |
+| static IR drop | at most 2.0% (channel), 1.0% (top) | channel 0.059% (VDD), 0.064% (VSS); top 0.096% (VDD), 0.112% (VSS) | sign-off ir |
+| DRC and LVS | clean | channel: no DRC marker, LVS clean; top: no DRC marker (the channels taken from their own clean run, density not checked), LVS clean with the channel as a checked black box | sign-off drc, lvs |
+| TopMetal2 spacing | 5 um between wide lines over 50 um | no wide line on TopMetal2 | own check tm2-spacing |
+| flat timing across both levels | no violation | func: setup -0.183 ns at slow (open), hold +0.033 ns at fast; shift: setup +0.996 ns, hold +0.033 ns | own check flat-timing |
+| power on the workload | no limit set | channel 21.87 mW; the whole block 103.9 mW (each channel counted with its own run) at typical | sign-off power |
 | channel cells | estimate 18,000 | 35,801 flat after synthesis | channel-route-7 |
-| top cells | estimate 11,000 | 9,386 after synthesis | top-route-2 |
+| top cells | estimate 11,000 | 9,386 after synthesis | top-route-4 |
 
 The channel is twice the estimate, mostly in the decision unit and the
 mixers (runs/rdo_channel_placement.rst); the function was not cut to reach
