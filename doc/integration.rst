@@ -48,7 +48,7 @@ Pins
 North-edge pins are on Metal4 at a 0.96 um pitch, in the front-end's and
 sequencer's order from west to east. Within a group the bits ascend from west
 to east. West-edge pins are on Metal3 at a 1.26 um pitch, listed from north to
-south. Positions are pin centres in the final DEF of top-route-2 (*release*).
+south. Positions are pin centres in the final DEF of top-route-4 (*release*).
 
 =====  ================================================================  ===================
 edge   group, in edge order                                              position (um)
@@ -83,7 +83,7 @@ VSS     47       4 um   40 um  y = 10 um + 40 um k, up to 1,850 um
 VDD     46       4 um   40 um  y = 30 um + 40 um k, up to 1,830 um
 ======  =======  =====  =====  ==========================================
 
-The straps are from the final DEF of top-route-2 (*release*). They are
+The straps are from the final DEF of top-route-4 (*release*). They are
 narrower than 5 um, so TM2.bR does not bind inside the block. A chip strap
 wider than 5 um that runs beside one of them for more than 50 um must keep
 5 um to it.
@@ -95,20 +95,20 @@ gets what the block leaves:
 rail    channel (limit    top (limit        block        left to the chip
         2.0%)             1.0%)
 ======  ================  ================  ===========  ==========================
-VDD     0.059% (0.7 mV)   0.091% (1.1 mV)   0.150%       2.850% (34.2 mV at 1.2 V)
-VSS     0.064% (0.8 mV)   0.123% (1.5 mV)   0.187%       2.813% (33.8 mV at 1.2 V)
+VDD     0.059% (0.7 mV)   0.096% (1.2 mV)   0.155%       2.845% (34.1 mV at 1.2 V)
+VSS     0.064% (0.8 mV)   0.112% (1.4 mV)   0.176%       2.824% (33.9 mV at 1.2 V)
 ======  ================  ================  ===========  ==========================
 
-The drops are from sign-off ``ir`` of channel-route-7 and top-route-2 in
+The drops are from sign-off ``ir`` of channel-eco-2 and top-route-4 in
 build/signoff/rdo_channel and build/signoff/rdo_top (*release*), static with
 ideal supplies on each level's supply pins. Both levels are within their own
 limits, 2.0% for the channel and 1.0% for the top.
 
 Sign-off ``power`` measured the workload run at the typical corner with every
-clock at its specified period: 21.87 mW for one channel in channel-route-7 and
-104.8 mW for the whole block in top-route-2, which counts each ``rdo_channel``
+clock at its specified period: 21.87 mW for one channel in channel-eco-2 and
+103.9 mW for the whole block in top-route-4, which counts each ``rdo_channel``
 with the 21.87 mW of its own run (*release*). The top's own cells and banks
-take about 17.4 mW of it. The total is an estimate, since the channels' share
+take about 16.4 mW of it. The total is an estimate, since the channels' share
 comes from the channel's run and not from the top's workload.
 
 Clocks and port timing
@@ -123,30 +123,31 @@ sequencer's flops to that arrival.
 corner  mean arrival at port   earliest core sink   latest core sink
         registers (ns)         (ns)                 (ns)
 ======  =====================  ===================  ==================
-slow    3.989                  3.803                4.717
-typ     2.515                  2.402                3.030
-fast    1.705                  1.627                2.102
+slow    4.124                  3.973                4.589
+typ     2.601                  2.531                2.929
+fast    1.766                  1.714                2.019
 ======  =====================  ===================  ==================
 
 All arrivals count from the ``clk_core`` pin. The mean is sign-off's
 ``clock_arrival_clk_core_func`` figure of build/signoff/rdo_top for
-top-route-2, and the earliest and latest sinks over both levels are from the
+top-route-4, and the earliest and latest sinks over both levels are from the
 own check clock-report in build/own/clock_report/rdo_top (*release*). The
-latest sink is ``u_channel2``'s, its pin plus the channel view's latency.
+latest sink is ``u_channel2``'s and the earliest at slow ``u_channel3``'s,
+each its pin plus the channel view's latency.
 Scan ports are budgeted 10 ns of the 40 ns shift period.
 
 Each lane clock is the lane's own timing reference. Its insertion from the pin
 to the lane's capture flops, with the lane's capture margins, is taken flat
-across both levels by runs/rdo_lane_capture.rpt, from channel-route-7 and
-top-route-2 (*release*):
+across both levels by runs/rdo_lane_capture.rpt, from channel-eco-2 and
+top-route-4 (*release*):
 
 ======  ======  ======  ======  ======  ===========  ===========  ==========
 corner  lane 0  lane 1  lane 2  lane 3  worst setup  worst hold   worst
         (ns)    (ns)    (ns)    (ns)    (ns)         (ns)         spread (ns)
 ======  ======  ======  ======  ======  ===========  ===========  ==========
-slow    2.718   2.820   2.835   2.639   3.181 (2)    0.654 (0)    0.400 (1)
-typ     1.678   1.738   1.746   1.630   3.270 (2)    0.991 (0)    0.236 (1)
-fast    1.102   1.142   1.147   1.072   3.305 (2)    1.172 (0)    0.147 (1)
+slow    2.560   2.914   2.862   2.622   3.176 (2)    0.582 (1)    0.426 (1)
+typ     1.584   1.792   1.764   1.619   3.268 (2)    0.953 (1)    0.254 (1)
+fast    1.046   1.171   1.156   1.064   3.304 (2)    1.150 (1)    0.161 (1)
 ======  ======  ======  ======  ======  ===========  ===========  ==========
 
 The lane with the worst figure is in parentheses. The limits are 4.6 ns of
@@ -166,7 +167,7 @@ group and lane 1 east of the result group, so both cross under the spine in
 the band to reach the southern channels on the far side (``u_channel2`` in
 the south-east, ``u_channel1`` in the south-west), with their clocks in the
 same bundle. The window then holds with the margins above. The chip may let
-a lane's data arrive up to 0.65 ns earlier or 3.18 ns later against its
+a lane's data arrive up to 0.58 ns earlier or 3.17 ns later against its
 clock at our pins than the stated window, taken over every lane and corner.
 It should keep its own margin out of these figures.
 
@@ -222,8 +223,9 @@ chains                       domain  ports                             flops eac
 ===========================  ======  ================================  ==========
 
 Each chain ends on the ``scan_out`` bit of the same index. The lengths are
-from the scan chain reports of channel-route-7 and top-route-2 and from the
-own check scan-shift-rdo_top on the final databases, which shifted a pattern
+from the scan chain reports of channel-route-7 and top-route-3 and from the
+own check scan-shift-rdo_top on the final databases of channel-eco-2 and
+top-route-4, which shifted a pattern
 through every chain (build/own/scan_shift/rdo_top, *release*). The longest
 chain needs 1,343 shift cycles, 53.7 us at 25 MHz.
 
@@ -248,21 +250,16 @@ stream, as the interface specification describes.
 Not signed off
 --------------
 
-These items stand in signoff/pending with their figures (*release*):
+Sign-off passes at both levels with the release bars, on channel-eco-2 and
+top-route-4. One item stands in signoff/pending (*release*):
 
-- setup at the slow corner in func: the channel misses by 0.065 ns on 3 of
-  8,823 endpoints in channel-route-7, from ``u_config.queue[76]`` into the
-  copy banks; flat across both levels the worst is -0.239 ns on the same path
-  inside ``u_channel1``. The top on its own meets setup by 0.162 ns at slow
-  and hold by 0.057 ns at fast in top-route-2;
-- electrical: at the top 3 pins over their capacitance limit at slow,
-  ``cfg_wdata[10]`` at 712.5 fF and ``cfg_wdata[26]`` at 646.9 fF against
-  600 fF, and the result bank's ``A_DOUT[42]`` at 65.4 fF against 64 fF;
-- the top's levels check, which waits for a passing sign-off run of the
-  channel;
-- ``clk_core`` skew over both levels, 0.914 ns at slow against 0.8 ns
-  (0.627 ns at typical and 0.475 ns at fast pass).
+- flat timing across both levels: setup -0.183 ns at slow in func inside
+  ``u_channel1``, from ``u_decision.operand_select_copy_projection[6]`` into
+  ``u_decision.u_products.high_q[22]``. Sign-off reads the same path in the
+  channel at +0.030 ns. The flat check times the cells with the kit's
+  Liberty (revision 0.1.4), which is 1 to 4% slower a stage than the flow
+  platform's copy (revision 0.1.3) that sign-off reads. Flat hold (+0.033 ns
+  at fast) and flat shift pass.
 
-The top's setup, the channel's electrical limits and the top's slew and
-fanout, the top's static IR drop, gate-level simulation at both levels, the
-top's LVS, flat hold and flat shift setup have passed since the earlier runs.
+A chip that times the block with the kit's newer Liberty should expect the
+channel's worst internal path to read about 0.2 ns short at the slow corner.
