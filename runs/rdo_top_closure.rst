@@ -425,3 +425,6 @@ from its log; the congestion report lists no tile over capacity)::
   Metal5          320633         84937           26.49%             0 /  0 /  0
   TopMetal1        27358           427            1.56%             0 /  0 /  0
   Total          1018904        266735           26.18%             0 /  0 /  0
+
+The worst paths in runs/worst_paths.txt come from the sign-off runs of
+channel-eco-2 and top-route-4.
