@@ -287,6 +287,17 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - see the record
      -
      - `top closure`_
+   * - channel-route-8
+     - rdo_channel
+     - c68e6ef (stage records of ac712d8 and later), from a clean checkout by make -j2 signoff
+     - synthesis to GDS, three ECO rounds, full sign-off (SIGNOFF FAIL)
+     - -0.206 (sign-off)
+     - -0.64
+     - +0.054 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 762,620 um2 cells
+     - `channel closure`_
 
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst

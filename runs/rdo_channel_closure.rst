@@ -324,3 +324,25 @@ verdict                   SIGNOFF OPEN      SIGNOFF PASS
 channel-eco-2 gives SIGNOFF PASS, 30 checks passed: DRC, LVS, equivalence,
 gate-level simulation, IR drop and power (21.87 mW) among them. Its views
 and GDS are those of top-route-3.
+
+channel-route-8 (clean rebuild, commit c68e6ef)
+------------------------------------------------
+
+``make -j2 signoff NUM_THREADS=8`` from an empty build folder, with the
+committed scripts: one full ECO round and two sizing rounds on the routed
+channel. It is the channel of the clean ``make signoff`` at the release
+commit, whose stage records match every commit since ac712d8. The flow read
+the routed database at -0.456 ns at slow on sign-off's scaled loads; the full
+round left -0.515 ns, again worse, and the sizing rounds -0.453 and
+-0.440 ns, each sizing about 20 cells and swapping pins on some 200.
+
+Sign-off: SIGNOFF FAIL, 29 checks passed, setup failed::
+
+  fail setup/func/slow_1p08V_125C: -0.20605 ns (at least 0), u_decision.operand_select_copy_projection[6]$_DFF_PN0_/Q to u_decision.u_products.high_q[22]$_DFF_P_/D; 7 of 8823 endpoints miss, by 0.6395 ns in all
+
+The miss is on the same products path that channel-eco-2 passes at
++0.030 ns. channel-route-7's lineage reached it through three full rounds
+made while the flow still changed; the committed flow's routed database
+starts 0.2 ns further behind on this path. The products' clock gate was not
+moved by the bounded useful skew, since the group's outputs kept only
+0.144 ns of room against a 0.10 ns margin.

@@ -40,8 +40,10 @@ The design is not signed off in full, for two reasons:
   rounds, the first three made while the flow still changed and the fourth a
   sizing round by the committed script. One `make signoff` from a clean
   checkout (channel-route-8 and top-route-5, whose stage records match the
-  release commit) gives SIGNOFF FAIL for the channel: every check but setup
-  passes, and setup misses by 0.206 ns at slow (runs/index.rst).
+  release commit) gives SIGNOFF FAIL for the channel: 29 checks pass, and
+  setup misses by 0.206 ns at slow (runs/rdo_channel_closure.rst). The top
+  of that run, top-route-5, was still in detailed routing when this release
+  was made, so its sign-off and the run's own checks are not recorded.
 
 RTL freeze: the RTL was frozen at commit `a409a2b` with the die outline
 4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1) and each channel at 1,989.60 x
