@@ -163,7 +163,9 @@ minutes on two cores (`JITTER_JOBS=2`), and `make bench-jitter-bad` shows
 `make all` builds both levels to GDS; each stage saves a database under
 `build/`. `make signoff` does the same, then runs `signoff run` on each level
 (into build/signoff/LEVEL) and the project's own checks on the final
-databases. It takes several hours. `make own-checks` runs the own checks
+databases. It takes several hours; with `make -j2 signoff` the channel is
+signed off while the top is built, and `SIGNOFF_ARGS=--release` applies the
+release bars. `make own-checks` runs the own checks
 alone, once sign-off has extracted the parasitics, and `make own-checks-bad`
 shows each failing on a planted fault. `make lane-report` writes the
 per-lane capture report and `make handoff` the views that chip integration
