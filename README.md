@@ -21,8 +21,7 @@ two result banks.
 
 ## Status
 
-Release 1.0 is the commit tagged `release-1.0`, the first on main to carry
-this section. Its sign-off databases are the channel of channel-eco-2 and the
+Release 1.0 is commit `d3f74a3`, tagged `release-1.0`, on which CI passed. Its sign-off databases are the channel of channel-eco-2 and the
 top of top-route-4, and `signoff run --release` gives SIGNOFF PASS on both,
 the channel at commit `c68e6ef` with 30 checks passed and the top at
 `47caad3` with 31, the levels check included (runs/rdo_channel_closure.rst and
