@@ -298,6 +298,17 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 762,620 um2 cells
      - `channel closure`_
+   * - top-route-5
+     - rdo_top
+     - c68e6ef, on channel-route-8's views, from a clean checkout by make -j2 signoff
+     - synthesis to GDS, ECO, full sign-off (SIGNOFF FAIL: levels, record)
+     - +0.098 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 430,640 um2 cells
+     - `top closure`_
 
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst

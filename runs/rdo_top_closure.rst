@@ -428,3 +428,25 @@ from its log; the congestion report lists no tile over capacity)::
 
 The worst paths in runs/worst_paths.txt come from the sign-off runs of
 channel-eco-2 and top-route-4.
+
+top-route-5 (clean rebuild, commit c68e6ef)
+--------------------------------------------
+
+The top of the clean ``make -j2 signoff``, built on channel-route-8's views.
+Its ECO added one delay buffer (zone 0), split one net (a result bank's
+``A_DOUT`` at 66.4 fF against 64) and sized 14 clock leaf drivers. Detailed
+routing took about an hour, against 11 minutes for top-route-3.
+
+Sign-off: SIGNOFF FAIL, 29 checks passed, among them slack (+0.098 ns setup,
++0.051 ns hold), electrical, clocks, DRC, LVS and IR drop. Two failed::
+
+  fail rdo_channel: build/signoff/rdo_channel/report.json says FAIL
+  fail core_area_um2: 7.8011e+06, recorded as 4.3182e+06 (within 8.64e+04)
+  fail excepted_endpoints: 1090, recorded as 1082 (within 0.02)
+
+The levels check follows channel-route-8's failed setup. The record check
+compared with runs/signoff.csv as the run's checkout held it, before
+top-route-3's figures were recorded; against the release commit's record
+the core area matches and the excepted endpoints (1,090 against top-route-4's
+1,082) still differ, since the exceptions cover a few more endpoints in this
+build.

@@ -40,9 +40,11 @@ The design is not signed off in full, for two reasons:
   sizing round by the committed script. One `make signoff` from a clean
   checkout (channel-route-8 and top-route-5, whose stage records match the
   release commit) gives SIGNOFF FAIL for the channel: 29 checks pass, and
-  setup misses by 0.206 ns at slow (runs/rdo_channel_closure.rst). The top
-  of that run, top-route-5, was still in detailed routing when this release
-  was made, so its sign-off and the run's own checks are not recorded.
+  setup misses by 0.206 ns at slow (runs/rdo_channel_closure.rst). Its top,
+  top-route-5, gives SIGNOFF FAIL with 29 checks passed: levels fails on
+  that channel, and record on the excepted endpoints (1,090 against 1,082)
+  and on a core area recorded before top-route-3 (runs/rdo_top_closure.rst).
+  The run's own checks had not ended when these results were recorded.
 
 RTL freeze: the RTL was frozen at commit `a409a2b` with the die outline
 4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1) and each channel at 1,989.60 x
