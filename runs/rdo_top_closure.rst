@@ -450,3 +450,11 @@ top-route-3's figures were recorded; against the release commit's record
 the core area matches and the excepted endpoints (1,090 against top-route-4's
 1,082) still differ, since the exceptions cover a few more endpoints in this
 build.
+
+The run's own checks: scan shift (9 of 9 and 46 of 46), clock report
+(clk_core skew 0.701 ns at slow over both levels), lane capture, TopMetal2
+spacing and the channel's floorplan rules pass. Flat timing fails at
+-0.412 ns at slow on the channel's products path, and the top's floorplan
+rules failed on the scan chains' ``test_mode`` gates, because the run's
+checkout predates the rule that traces through them (47caad3). ``make
+signoff`` ended with ``make signoff: fail``.

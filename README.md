@@ -44,7 +44,11 @@ The design is not signed off in full, for two reasons:
   top-route-5, gives SIGNOFF FAIL with 29 checks passed: levels fails on
   that channel, and record on the excepted endpoints (1,090 against 1,082)
   and on a core area recorded before top-route-3 (runs/rdo_top_closure.rst).
-  The run's own checks had not ended when these results were recorded.
+  Its own checks: scan shift, clock report (clk_core skew 0.701 ns at slow),
+  lane capture, TopMetal2 spacing and the channel's floorplan rules pass;
+  flat timing fails (-0.412 ns on the same products path), and the top's
+  floorplan rules failed on the chains' `test_mode` gates, since that
+  checkout predates the rule's fix (`47caad3`).
 
 RTL freeze: the RTL was frozen at commit `a409a2b` with the die outline
 4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1) and each channel at 1,989.60 x
