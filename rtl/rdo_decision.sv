@@ -202,6 +202,11 @@ module rdo_decision
   logic [TONES-1:0]   boundary_grant;
   logic               grant_taken;
   logic               grant_tone;
+  logic               issue_taken;
+  logic               issue_projection;
+  logic               issue_update;
+  logic               issue_boundary;
+  logic               issue_tone;
   logic               stage_projection;
   logic               stage_update;
   logic               stage_boundary;
@@ -312,10 +317,19 @@ module rdo_decision
     right_q = $signed(selected_right_q);
   end
 
-  // A boundary whose copy changes in its first stage is dropped, since the
-  // change has already raised a new request.
+  // ISSUE AND PRODUCT STAGES
+  // A granted operation has its operands registered in the issue stage and
+  // multiplied in the product stage (issue_*), and its products stand in
+  // low_i, low_q and total in the stage after (stage_*). A boundary whose copy
+  // changes in the issue or product stage is dropped, since the change has
+  // already raised a new request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      issue_taken <= 1'b0;
+      issue_projection <= 1'b0;
+      issue_update <= 1'b0;
+      issue_boundary <= 1'b0;
+      issue_tone <= 1'b0;
       stage_projection <= 1'b0;
       stage_update <= 1'b0;
       stage_boundary <= 1'b0;
@@ -330,10 +344,15 @@ module rdo_decision
       grant_taken <= 1'b0;
       grant_tone <= 1'b0;
     end else begin
-      stage_projection <= |projection_grant;
-      stage_update <= |update_grant;
-      stage_boundary <= |(boundary_grant & ~copy_load);
-      stage_tone <= grant_tone;
+      issue_taken <= grant_taken;
+      issue_projection <= |projection_grant;
+      issue_update <= |update_grant;
+      issue_boundary <= |(boundary_grant & ~copy_load);
+      issue_tone <= grant_tone;
+      stage_projection <= issue_projection;
+      stage_update <= issue_update;
+      stage_boundary <= issue_boundary && !copy_load[issue_tone];
+      stage_tone <= issue_tone;
       boundary_turn <= boundary_turn_next;
       projection_pending <= projection_pending_next;
       update_request <= update_request_next;
@@ -352,6 +371,7 @@ module rdo_decision
     .clk         (clk),
     .test_enable (test_enable),
     .issue       (grant_taken),
+    .multiply    (issue_taken),
     .left_i      (left_i),
     .right_i     (right_i),
     .left_q      (left_q),
