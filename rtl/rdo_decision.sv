@@ -84,6 +84,7 @@ module rdo_decision
   logic [TONES-1:0]       update_request;
   logic [TONES-1:0]       update_writing;
   logic [TONES-1:0]       update_skip;
+  logic [TONES-1:0]       update_settle;       // the cycle after window_valid
   logic [TONES-1:0]       update_triplet;
   logic [TONES-1:0][4:0]  update_context;
   logic [TONES-1:0][63:0] update_word;
@@ -501,6 +502,7 @@ module rdo_decision
     logic        copy_clk;
     logic        boundary_clk;
     logic        load_clk;
+    logic        settle_clk;
     logic        word_clk;
     logic        delta_clk;
     logic [63:0] copy_word_bank;
@@ -562,6 +564,7 @@ module rdo_decision
         update_deciding[t] <= 1'b0;
         update_writing[t] <= 1'b0;
         update_skip[t] <= 1'b0;
+        update_settle[t] <= 1'b0;
         dither[t] <= 8'h01;
       end else begin
         if (window_new) begin
@@ -602,9 +605,14 @@ module rdo_decision
 
         update_writing[t] <= compute;
 
-        // With 16-sample windows only a command write can leave the boundary stale here.
+        // The boundary is taken a cycle after the window ends, so that one
+        // completed in the window's last cycle still counts. With 16-sample
+        // windows only a command write can leave it stale here.
+        update_settle[t] <= window_valid[t];
         if (window_valid[t]) begin
-          update_skip[t] <= !boundary_current[t] || hit_copy;
+          update_skip[t] <= hit_copy;
+        end else if (update_settle[t]) begin
+          update_skip[t] <= update_skip[t] || !boundary_current[t] || hit_update[t];
         end else if (hit_update[t]) begin
           update_skip[t] <= 1'b1;
         end
@@ -661,11 +669,21 @@ module rdo_decision
 
     always_ff @(posedge load_clk) begin
       update_context_bank <= copy_context[t];
+      update_table_flag_bank <= window_table_flag[t];
+      update_timestamp_bank <= window_timestamp[t];
+    end
+
+    rdo_clock_gate u_settle_gate (
+      .clk         (clk),
+      .enable      (update_settle[t]),
+      .test_enable (test_enable),
+      .gated_clk   (settle_clk)
+    );
+
+    always_ff @(posedge settle_clk) begin
       update_n_i_bank <= boundary_n_i_bank;
       update_n_q_bank <= boundary_n_q_bank;
       update_b_bank <= boundary_b_bank;
-      update_table_flag_bank <= window_table_flag[t];
-      update_timestamp_bank <= window_timestamp[t];
     end
 
     assign update_context[t] = update_context_bank;
