@@ -361,9 +361,9 @@ Latency and throughput
 
 Decision latency counts from the cycle in which the last sample of a window
 leaves the FIFO (cycle 0) to the cycle in which its decision word is valid at
-``res_data``. Without contention it is 15 cycles, within the limit of 17. The
-bench's latency run measures 15 at both levels, in the sign-off of
-channel-route-7 and top-route-2.
+``res_data``. Without contention it is 16 cycles, within the limit of 17. The
+bench's latency run measures 16 (the bench of the sign-off runs of
+channel-route-9 and top-route-6).
 Contention adds cycles when the two tones of a channel end windows in the same
 cycle (tone 0 goes first), when words of several sources meet in the merge,
 and when ``res_ready`` is low.

@@ -253,8 +253,13 @@ specification, section Signal processing.
   ``rdo_integrator``) is decoded a cycle early from stage 3 of the position
   pipeline and leaves a register.
 - Projection, update and boundary share two signed 17 x 17 multipliers with
-  two pipeline stages. Each of these operations starts one product on each
-  multiplier in the same cycle.
+  three register stages: the selected operands, the products of the operand
+  halves, and their sum. Each of these operations starts one product on each
+  multiplier in the same cycle. The operand stage was added in closure: with
+  the select and the products in one stage, the path took 6.4 ns of the
+  7.14 ns cycle at the slow corner and missed setup by 0.206 ns in the clean
+  rebuild of the channel (channel-route-8), with 30 logic stages behind the
+  select register.
 - The operand selects of the pair are decoded a cycle early from the same
   terms as the grant and registered one-hot, so the operand multiplexer is a
   flat AND-OR. Each of the four operands has its own copy of the selects
@@ -354,7 +359,7 @@ Pipeline and latency
 Decision latency is counted from the cycle in which the last sample of a
 window leaves the FIFO (cycle 0) to the cycle in which its decision word is
 valid at ``res_data``. The limit is 17 cycles without contention. The RTL is
-built to the stages below, which give 15.
+built to the stages below, which give 16.
 
 =====  ======================  ================================================
 cycle  unit                    stage
@@ -365,61 +370,82 @@ cycle  unit                    stage
 5      ``rdo_integrator``      last accumulation, sub-sums final
 6      ``rdo_decision``        late sum plus the weighted early sum
 7      ``rdo_decision``        shift and saturation to 16-bit x
-8-9    ``rdo_decision``        projection products on the shared pair
-10     ``rdo_decision``        sum, subtraction of b, sign, Pr and bin
-11     ``rdo_channel_result``  result word formed
-12     ``rdo_channel_result``  channel output register
-13     ``rdo_result_merge``    top input register
-14     ``rdo_result_merge``    merge
-15     ``rdo_result_buffer``   output register, bypassing the banks when empty
+8      ``rdo_decision``        projection operands selected and registered
+9-10   ``rdo_decision``        projection products on the shared pair
+11     ``rdo_decision``        sum, subtraction of b, sign, Pr and bin
+12     ``rdo_channel_result``  result word formed
+13     ``rdo_channel_result``  channel output register
+14     ``rdo_result_merge``    top input register
+15     ``rdo_result_merge``    merge
+16     ``rdo_result_buffer``   output register, bypassing the banks when empty
 =====  ======================  ================================================
 
-The 2 cycles left under the limit are kept for one more register on a long
-wire, for example across the band. Contention adds cycles when both tones of
-a channel end windows in the same cycle, when several sources meet in the
-merge, and when ``res_ready`` is low. The latency run measures 15 cycles from
-the timestamps, and the throughput run 8 decisions per 16 cycles, at both
-levels (``bench_decision_latency_cycles`` and
-``bench_decisions_per_16_cycles`` in the sign-off of channel-route-7 and
-top-route-2).
+Of the 2 cycles that the first build left under the limit, the operand
+register of the shared pair took one (section Decision unit). The last is
+kept for one more register on a long wire, for example across the band.
+Contention adds cycles when both tones of a channel end windows in the same
+cycle, when several sources meet in the merge, and when ``res_ready`` is low.
+The latency run measures 16 cycles from the timestamps, and the throughput run
+8 decisions per 16 cycles (``bench_decision_latency_cycles`` and
+``bench_decisions_per_16_cycles``, in the bench of the sign-off runs).
 
 Centroid updates
 ----------------
 
 A tone's centroids and boundary must reflect window n before window n+1 is
-decided, with 16-sample windows. Window n+1 ends at the earliest 16 cycles
-after window n, so its projection starts at cycle 24 of window n. By then the
-update of window n must be in the tone's copy and written to the SRAM, and the
-new boundary must be complete. The schedule, in cycles of window n:
+decided, with 16-sample windows. The integrator marks a window's end
+(``window_valid``) at cycle 6, and window n+1 ends at the earliest 16 cycles
+after window n, at cycle 22. The decision of window n+1 takes the tone's
+boundary into its own registers in the cycle after its end, cycle 23, and its
+projection starts at cycle 24. By then the update of window n must be in the
+tone's copy and written to the SRAM, and the new boundary must be stored,
+which it is at the end of the cycle in which b is summed. The schedule, in
+cycles of window n, as the bench's latency and update_order runs show it:
 
 =====  ======================================================================
 cycle  work
 =====  ======================================================================
-8      projection products started (pair slot 1)
-10     decision
-11     update products ``alpha * (x - C)`` for I and Q started (pair slot 2)
-13     dither added, shift, new centroid in the tone's copy
-14     SRAM write requested, n and s formed from the new copy
-15     boundary products ``n_I * s_I`` and ``n_Q * s_Q`` started (pair slot 3)
-17     b summed, boundary complete
+6      window n ends (``window_valid``)
+8      projection operands registered (pair slot 1)
+9      projection products
+10     sum, subtraction of b, sign
+11     decision
+12     update operands ``x - C`` and ``alpha`` registered (pair slot 2)
+13     update products ``alpha * (x - C)`` for I and Q
+14     dither added, shift, new centroid in the tone's update word
+15     SRAM write requested, new centroid in the tone's copy
+16     boundary operands n and s registered (pair slot 3)
+17     boundary products ``n_I * s_I`` and ``n_Q * s_Q``
+18     b summed, boundary stored at the end of the cycle
+22     window n+1 ends
+23     the boundary taken into window n+1's decision
 24     projection of window n+1 starts
 =====  ======================================================================
 
-Without contention the boundary is complete 7 cycles ahead of need. Each tone
-uses three cycles of the pair per window, which is 6 of the 32
-multiplier slots in 16 cycles, and two tones use 12. The operations of one
-tone's windows are at least three cycles apart (cycles 8, 11, 15 and 24), so
-at most one of them competes in any two consecutive cycles. Under contention a
-projection therefore waits at most one cycle and an update at most one. A
-boundary recompute waits at most two, one for the other tone's projection or
-update and one for an alternating recompute of the other tone. The boundary is
-then complete at cycle 21, still 3 cycles ahead.
+Without contention the boundary is stored 4 cycles ahead of need (the
+bench's runs without contention show 4 to 7). Each tone uses three cycles of
+the pair per window, which is 6 of the 32 multiplier slots in 16 cycles, and
+two tones use 12. The operations of one tone's windows are at least four
+cycles apart (cycles 8, 12, 16 and 24), so at most one of them competes in any
+two consecutive cycles. Under contention a projection therefore waits at most
+one cycle and an update at most one. A boundary recompute waits at most two,
+one for the other tone's projection or update and one for an alternating
+recompute of the other tone. The boundary is then stored at the end of cycle
+22, in time for cycle 23. The throughput run, in which both tones of each
+channel end windows together, shows 4 cycles ahead at the least.
+
+Until the operand stage was added, the boundary was taken in the window's
+last cycle (cycle 22 here). The operand register made each operation on the
+pair a cycle longer, three cycles on the path from a decision to its
+boundary, which would have left the worst contention a cycle short; taking
+the boundary a cycle later restores that cycle. A command write that loads
+the copy in cycle 22 or 23 still marks the window's update as skipped.
 
 The SRAM write is the only SRAM access on this path, because the next window of
 the same shot takes its copy from the bypass. Update writes have the SRAM port
 first, then the reads that arm a shot, then command accesses. A command write
 to the same context waits only while an update of that context lies between
-decision and SRAM write (cycles 11 to 14), so no load is lost (design review
+decision and SRAM write (cycles 11 to 15), so no load is lost (design review
 R2).
 
 Hazards and their fixes
@@ -995,8 +1021,10 @@ fell from -0.423 to -0.820 ns (top-route-1).
 Closure decisions
 -----------------
 
-Each change below followed a run's reports. The RTL changes behave the same
-in every cycle outside reset, and the bench passes after each.
+Each change below followed a run's reports, and the bench passes after each.
+The RTL changes behave the same in every cycle outside reset, but for the
+last two, which add a cycle to the decision latency (16 of 17) and move the
+cycle in which a window takes its boundary.
 
 =====================  =================================  ===============================
 change                 cause                              result
@@ -1051,6 +1079,13 @@ reset wire budget      flat shift setup -0.114 ns         +0.940 ns (top-route-2
                        gates (top-closure-1)              (top-route-2)
 top ECO sizing only    -0.820 ns after the first ECO      -0.245 ns after the second
                        (top-route-1)                      (top-route-1)
+operand register       select and products 6.4 ns of      see channel-route-9
+                       7.14, -0.206 ns at sign-off in
+                       the clean rebuild
+                       (channel-route-8)
+boundary a cycle       the operand register takes 3       worst contention 1 cycle
+later                  cycles from the boundary's         ahead again; bench shows 4
+                       schedule                           at the least
 =====================  =================================  ===============================
 
 Four flow changes came after the last runs and have not been run: the
@@ -1101,7 +1136,7 @@ throughput         16-sample windows on all tones with the lanes at the core
                    (at least 8) in steady state
 latency            one tone without contention, prints ``FIGURE
                    decision_latency_cycles`` from the timestamps (at most 17,
-                   built to 15)
+                   built to 16)
 update_order       back-to-back 16-sample windows on one context for both tones
                    of a channel with a large alpha, each decided with the
                    centroids left by the one before, update values and dither
