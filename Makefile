@@ -267,6 +267,14 @@ bench-jitter:
 bench-jitter-bad:
 	tests/jitter/reset_race_bad.sh
 
+# CHANNEL CONFIGURATION PORT
+.PHONY: bench-cfg bench-cfg-bad
+bench-cfg:
+	tests/cfg_order/cfg_order.sh good
+
+bench-cfg-bad:
+	tests/cfg_order/cfg_order.sh bad
+
 # PROOFS ON SURVIVING MUTANTS
 # The tail's y_valid needs no reset, and the timebase copy matches the top's
 # count when the two reset synchronizers release on adjacent edges.

@@ -44,6 +44,10 @@ step channel-bench signoff_ok channel-bench run signoff/rdo_channel.toml --only 
 step bench-jitter make bench-jitter
 step bench-jitter-bad-input make bench-jitter-bad
 
+# CHANNEL CONFIGURATION PORT
+step bench-cfg make bench-cfg
+step bench-cfg-bad-input make bench-cfg-bad
+
 # PROOFS ON SURVIVING MUTANTS
 step formal make formal
 step formal-bad-input make formal-bad

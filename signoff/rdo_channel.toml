@@ -125,3 +125,12 @@ reason = "scan mode drives the resets straight to the registers, which the teste
 what = "constant_output"
 names = ["res_data[48]", "res_data[62]", "res_data[63]"]
 reason = "result word bits that no channel word type sets"
+
+# CONFIGURATION PORT BENCH
+# The top's decoder never sends a read while read-back words of an earlier
+# one are due, so this bench drives the channel's cfg port alone, with reads
+# back to back and a few cycles apart.
+[[extra_bench]]
+top = "rdo_channel_cfg_tb"
+files = ["tb/rdo_channel_cfg_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
