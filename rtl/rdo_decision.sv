@@ -84,7 +84,6 @@ module rdo_decision
   logic [TONES-1:0]       update_request;
   logic [TONES-1:0]       update_writing;
   logic [TONES-1:0]       update_skip;
-  logic [TONES-1:0]       update_settle;       // the cycle after window_valid
   logic [TONES-1:0]       update_triplet;
   logic [TONES-1:0][4:0]  update_context;
   logic [TONES-1:0][63:0] update_word;
@@ -564,7 +563,6 @@ module rdo_decision
         update_deciding[t] <= 1'b0;
         update_writing[t] <= 1'b0;
         update_skip[t] <= 1'b0;
-        update_settle[t] <= 1'b0;
         dither[t] <= 8'h01;
       end else begin
         if (window_new) begin
@@ -605,13 +603,12 @@ module rdo_decision
 
         update_writing[t] <= compute;
 
-        // The boundary is taken a cycle after the window ends, so that one
-        // completed in the window's last cycle still counts. With 16-sample
-        // windows only a command write can leave it stale here.
-        update_settle[t] <= window_valid[t];
+        // The boundary is taken a cycle after the window ends, with x_load,
+        // so that one completed in the window's last cycle still counts. With
+        // 16-sample windows only a command write can leave it stale here.
         if (window_valid[t]) begin
           update_skip[t] <= hit_copy;
-        end else if (update_settle[t]) begin
+        end else if (x_load[t]) begin
           update_skip[t] <= update_skip[t] || !boundary_current[t] || hit_update[t];
         end else if (hit_update[t]) begin
           update_skip[t] <= 1'b1;
@@ -675,7 +672,7 @@ module rdo_decision
 
     rdo_clock_gate u_settle_gate (
       .clk         (clk),
-      .enable      (update_settle[t]),
+      .enable      (x_load[t]),
       .test_enable (test_enable),
       .gated_clk   (settle_clk)
     );
