@@ -275,6 +275,14 @@ bench-cfg:
 bench-cfg-bad:
 	tests/cfg_order/cfg_order.sh bad
 
+# CORE RESET RELEASE SKEW
+.PHONY: bench-skew bench-skew-bad
+bench-skew:
+	tests/reset_skew/reset_skew.sh good
+
+bench-skew-bad:
+	tests/reset_skew/reset_skew.sh bad
+
 # PROOFS ON SURVIVING MUTANTS
 # The tail's y_valid needs no reset, and the timebase copy matches the top's
 # count when the two reset synchronizers release on adjacent edges.

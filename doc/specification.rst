@@ -1156,6 +1156,9 @@ reset_first        a window that starts at the first lane sample after each
 reset_race         lane resets just after a window's last capture with the FIFO
                    drained, the window aborted and never decided with a stale
                    entry (only with random synchronizer latency)
+reset_skew         core resets with the top's synchronizer forced one edge
+                   ahead of the channels and then one edge behind them, every
+                   decision of each channel due 16 cycles after its timestamp
 r2_centroid_load   centroid loads in the cycles around prefetch, decision and
                    update write of a repeated shot on both tones of every
                    channel, bit 49, read-back of the loaded values
@@ -1181,6 +1184,15 @@ synchronizer latency on seeds 1 to 8, outside CI, and
 ``make bench-jitter-bad`` shows reset_race failing with the status guard
 removed. reset_race fails at once without ``RDO_SYNC_JITTER`` and
 ``+jitter_seed``, because it cannot show the race there.
+
+reset_skew runs only with ``RDO_RESET_SKEW``, which lets the testbench force
+the top's synchronizer, so it runs in CI through
+``tests/reset_skew/reset_skew.sh`` and not in sign-off, whose mutation run
+flattens the synchronizer away. The top and each
+channel synchronize ``rst_core_n`` on their own, so they can leave reset on
+adjacent edges, and the channel's copy of the timebase is right only because
+it takes the top's value. With ``bad`` the same script shows the run
+failing on a timestamp when the copy never takes that value.
 
 Sign-off is the installed ``signoff`` command, run on each level with its
 configuration in signoff/. Our own scripts cover what it does not measure, and

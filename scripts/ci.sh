@@ -48,6 +48,10 @@ step bench-jitter-bad-input make bench-jitter-bad
 step bench-cfg make bench-cfg
 step bench-cfg-bad-input make bench-cfg-bad
 
+# CORE RESET RELEASE SKEW
+step bench-skew make bench-skew
+step bench-skew-bad-input make bench-skew-bad
+
 # PROOFS ON SURVIVING MUTANTS
 step formal make formal
 step formal-bad-input make formal-bad
