@@ -431,8 +431,12 @@ two consecutive cycles. Under contention a projection therefore waits at most
 one cycle and an update at most one. A boundary recompute waits at most two,
 one for the other tone's projection or update and one for an alternating
 recompute of the other tone. The boundary is then stored at the end of cycle
-22, in time for cycle 23. The throughput run, in which both tones of each
-channel end windows together, shows 4 cycles ahead at the least.
+22, in time for cycle 23. That bound is not reached, because whatever delays
+a tone's projection or update also moves the other tone's work out of the way
+of its boundary. The throughput run, in which both tones of each channel end
+windows together, leaves at least 3 cycles between the cycle in which the
+boundary is stored and the cycle in which it is taken, and the
+boundary_contention run, built for the worst case found, leaves 2.
 
 Until the operand stage was added, the boundary was taken in the window's
 last cycle (cycle 22 here). The operand register made each operation on the
@@ -1120,67 +1124,72 @@ without bias. ``model/make_cases.py`` writes the inputs and expected words of
 the testbench runs into tests/cases/.
 
 The self-checking top-level testbench is written from the interface
-specification by an engineer other than the RTL's author. It checks each
+specification, not from the RTL. It checks each
 result word against the model's words, per source in order, and the channel is
 tested where it stands. Its runs:
 
-=================  ============================================================
-run                what it checks
-=================  ============================================================
-workload           all eight tones busy with mixed windows, contexts and table
-                   packets, refused and read-back commands, all clocks at their
-                   specified periods, no decision dropped at 125 MS/s, and the
-                   activity for power
-throughput         16-sample windows on all tones with the lanes at the core
-                   clock's period, prints ``FIGURE decisions_per_16_cycles``
-                   (at least 8) in steady state
-latency            one tone without contention, prints ``FIGURE
-                   decision_latency_cycles`` from the timestamps (at most 17,
-                   built to 16)
-update_order       back-to-back 16-sample windows on one context for both tones
-                   of a channel with a large alpha, each decided with the
-                   centroids left by the one before, update values and dither
-                   against the model
-r1_full_scale      4,096-sample windows at full scale, in phase and at several
-                   offsets
-reset_core         core reset alone at its minimum length in mid-traffic and in
-                   each cycle of a crossing, ports quiet during reset, a
-                   command in the first cycle after it
-reset_lane         each lane reset alone at its minimum length in mid-shot and
-                   in each cycle of a crossing, aborted words with their
-                   counts, centroids and histograms untouched, the next shot at
-                   a frame bit
-reset_all          all resets together at their minimum length, then traffic
-reset_first        a window that starts at the first lane sample after each
-                   lane, core and full reset, decided against the model
-reset_race         lane resets just after a window's last capture with the FIFO
-                   drained, the window aborted and never decided with a stale
-                   entry (only with random synchronizer latency)
-reset_skew         core resets with the top's synchronizer forced one edge
-                   ahead of the channels and then one edge behind them, every
-                   decision of each channel due 16 cycles after its timestamp
-r2_centroid_load   centroid loads in the cycles around prefetch, decision and
-                   update write of a repeated shot on both tones of every
-                   channel, bit 49, read-back of the loaded values
-r5_bank_collision  ``res_ready`` patterns that give even and odd occupancy,
-                   with bursts of eight decisions, order and content, then
-                   windows of 16 and 17 samples on the two tones so that
-                   every channel's words meet at the merge at every spacing,
-                   with no word dropped or repeated
-r6_table_write     table writes during long shots while other channels decide,
-                   the table flag, short stops of every lane clock, a SHOT to
-                   a full queue (reason 1)
-commands           registers of all tones, refused commands, table packets
-                   that wrap, histogram reads with clear and centroid reads
-                   while updates run
-=================  ============================================================
+=====================  ============================================================
+run                    what it checks
+=====================  ============================================================
+workload               all eight tones busy with mixed windows, contexts and table
+                       packets, refused and read-back commands, all clocks at their
+                       specified periods, no decision dropped at 125 MS/s, and the
+                       activity for power
+throughput             16-sample windows on all tones with the lanes at the core
+                       clock's period, prints ``FIGURE decisions_per_16_cycles``
+                       (at least 8) in steady state
+latency                one tone without contention, prints ``FIGURE
+                       decision_latency_cycles`` from the timestamps (at most 17,
+                       built to 16)
+update_order           back-to-back 16-sample windows on one context for both tones
+                       of a channel with a large alpha, each decided with the
+                       centroids left by the one before, update values and dither
+                       against the model
+r1_full_scale          4,096-sample windows at full scale, in phase and at several
+                       offsets
+reset_core             core reset alone at its minimum length in mid-traffic and in
+                       each cycle of a crossing, ports quiet during reset, a
+                       command in the first cycle after it
+reset_lane             each lane reset alone at its minimum length in mid-shot and
+                       in each cycle of a crossing, aborted words with their
+                       counts, centroids and histograms untouched, the next shot at
+                       a frame bit
+reset_all              all resets together at their minimum length, then traffic
+reset_first            a window that starts at the first lane sample after each
+                       lane, core and full reset, decided against the model
+reset_race             lane resets just after a window's last capture with the FIFO
+                       drained, the window aborted and never decided with a stale
+                       entry (only with random synchronizer latency)
+boundary_contention    both tones of every channel at the lanes' fastest rate,
+                       one with back-to-back 16-sample windows, the other with
+                       one-window shots on alternating contexts that take the pair
+                       just ahead of the first one's boundary recompute; every
+                       word, so a stale boundary fails it
+reset_skew             core resets with the top's synchronizer forced one edge
+                       ahead of the channels and then one edge behind them, every
+                       decision of each channel due 16 cycles after its timestamp
+r2_centroid_load       centroid loads in the cycles around prefetch, decision and
+                       update write of a repeated shot on both tones of every
+                       channel, bit 49, read-back of the loaded values
+r5_bank_collision      ``res_ready`` patterns that give even and odd occupancy,
+                       with bursts of eight decisions, order and content, then
+                       windows of 16 and 17 samples on the two tones so that
+                       every channel's words meet at the merge at every spacing,
+                       with no word dropped or repeated
+r6_table_write         table writes during long shots while other channels decide,
+                       the table flag, short stops of every lane clock, a SHOT to
+                       a full queue (reason 1)
+commands               registers of all tones, refused commands, table packets
+                       that wrap, histogram reads with clear and centroid reads
+                       while updates run
+=====================  ============================================================
 
 The reset runs check by properties rather than word for word, and the gate
 level runs of the sign-off repeat all runs from random start states. The
 goals are ``bench_decisions_per_16_cycles`` (at least 8) and
 ``bench_decision_latency_cycles`` (at most 17). ``scripts/bench_jitter.sh``
 (``make bench-jitter``) runs reset_lane, reset_all and reset_race with random
-synchronizer latency on seeds 1 to 8, outside CI, and
+synchronizer latency on seeds 1 to 8, in CI, and
 ``make bench-jitter-bad`` shows reset_race failing with the status guard
 removed. reset_race fails at once without ``RDO_SYNC_JITTER`` and
 ``+jitter_seed``, because it cannot show the race there.

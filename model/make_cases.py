@@ -400,6 +400,52 @@ def update_order():
     return case
 
 
+def boundary_contention():
+    case = Case("boundary_contention", seed=6, period_ps=CORE_PERIOD_PS)
+    first_frame = 4
+
+    # The other tone's windows end 5 samples after the long shot's, and each
+    # of its shots changes context. Its fetch then asks for a boundary in the
+    # cycle in which the long shot's update write does, and its own update
+    # takes the next cycle, so the long shot's recompute waits two cycles.
+    # The other tone wins the first of them only if its previous recompute
+    # came before the long shot's. With the long shot on tone 0 that needs a
+    # window ending 4 samples ahead of the long shot's.
+    starts = {0: (0, 28, 53, 69, 85, 101), 1: (0, 37, 53, 69, 85, 101)}
+    contexts = {0: (2, 2, 2, 3, 2, 3), 1: (2, 3, 2, 3, 2, 3)}
+    increments = (0x0A3D70A4, 0x2D0E5604, 0x147AE148, 0x3851EB85,
+                  0x1EB851EC, 0x051EB852, 0x23D70A3D, 0xC28F5C29)
+    others = []
+    for channel in range(model.CHANNELS):
+        victim = channel % 2
+        other = 1 - victim
+        early = (0, 4, 8, 12)[channel]
+        long_shot = case.add(Readout(channel, victim, increments[2 * channel + victim],
+                                     256 + 48 * channel, 255 - 8 * channel,
+                                     [(1, 16, early, 10)], (500, 0.12 * channel),
+                                     (620, 0.12 * channel + 0.2), triplet_share=0.5))
+        shots = [(context, 16, 12 - early, 1) for context in contexts[victim]]
+        others.append(case.add(Readout(channel, other, increments[2 * channel + other],
+                                       320, 96, shots, (480, 0.5), (600, 0.62))))
+        case.frames[channel] = [first_frame + start for start in starts[victim]]
+        case.setup += long_shot.setup_words() + others[-1].setup_words()
+        case.final += long_shot.readback_words() + others[-1].readback_words()
+    case.build_lanes(noise=90)
+
+    # Six shots per tone fit when the first two have moved into the channel,
+    # which the padding gives them time for.
+    for readout in case.readouts[0::2]:
+        case.setup += readout.shot_words(readout.shots[0])
+    for index in range(6):
+        for readout in others:
+            case.setup += readout.shot_words(readout.shots[index])
+        if index < 2:
+            for readout in others:
+                case.setup += model.reg_write(readout.channel, readout.tone, model.ALPHA,
+                                              readout.alpha) * 2
+    return case
+
+
 def r1_full_scale():
     case = Case("r1_full_scale", seed=5)
     length = 8210
@@ -449,6 +495,7 @@ CASE_BUILDERS = [
     latency,
     update_order,
     r1_full_scale,
+    boundary_contention,
 ]
 
 

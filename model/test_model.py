@@ -389,17 +389,17 @@ def test_lane_reset_aborts_active_and_armed_shots():
 
 # CASE FILES
 
-def test_update_order_case_needs_every_update():
-    # Replay each tone and decide every window again with the centroids from one update earlier.
-    case = make_cases.update_order()
+def stale_decisions(case, tone_of_channel):
+    """Decide every window of the given tones again with the centroids from one update earlier."""
     block = model.Block()
     block.command(case.setup)
-    initial = [list(tone.centroids) for tone in block.tones[1]]
+    tones = [block.tones[channel][tone] for channel, tone in tone_of_channel]
+    initial = [list(tone.centroids) for tone in tones]
     block.run(case.lanes)
 
     windows = 0
     stale_differs = 0
-    for tone, centroids in zip(block.tones[1], initial):
+    for tone, centroids in zip(tones, initial):
         history = {}
         dither = model.DITHER_RESET
         for item in tone.trace:
@@ -417,7 +417,20 @@ def test_update_order_case_needs_every_update():
             dither = model.next_dither(dither)
         for context, states in history.items():
             assert tone.centroids[context] == states[-1]
+    return windows, stale_differs
+
+
+def test_update_order_case_needs_every_update():
+    windows, stale_differs = stale_decisions(make_cases.update_order(), [(1, 0), (1, 1)])
     assert stale_differs > windows * 3 // 4
+
+
+def test_boundary_contention_case_needs_every_update():
+    # Only the first window of each long shot decides on loaded centroids.
+    case = make_cases.boundary_contention()
+    windows, stale_differs = stale_decisions(case, [(channel, channel % 2)
+                                                    for channel in range(model.CHANNELS)])
+    assert stale_differs == windows - model.CHANNELS
 
 
 def test_full_scale_case_would_wrap_without_product_rounding():
@@ -447,7 +460,7 @@ def test_case_files_agree_with_their_counts():
     committed = os.path.join(make_cases.ROOT, "tests", "cases")
     names = [name for name in sorted(os.listdir(committed))
              if os.path.isdir(os.path.join(committed, name))]
-    assert len(names) == 5
+    assert len(names) == 6
     for name in names:
         values = {}
         for file_name in sorted(os.listdir(os.path.join(committed, name))):

@@ -84,3 +84,9 @@ top = "rdo_top_tb"
 files = ["tb/rdo_top_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=reset_first"]
+
+[[extra_bench]]
+top = "rdo_top_tb"
+files = ["tb/rdo_top_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=boundary_contention"]
