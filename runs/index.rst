@@ -309,6 +309,17 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 430,640 um2 cells
      - `top closure`_
+   * - channel-route-9
+     - rdo_channel
+     - 3a95b24, from a clean checkout by make -j2 signoff (stopped after the channel's sign-off)
+     - synthesis to GDS, three ECO rounds, full sign-off (SIGNOFF FAIL: rtl, record)
+     - +0.218 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 724,686 um2 cells
+     - `channel closure`_
 
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst

@@ -346,3 +346,57 @@ made while the flow still changed; the committed flow's routed database
 starts 0.2 ns further behind on this path. The products' clock gate was not
 moved by the bounded useful skew, since the group's outputs kept only
 0.144 ns of room against a 0.10 ns margin.
+
+channel-route-9 (operand register, commit 3a95b24)
+--------------------------------------------------
+
+channel-route-8's miss was one path family: 30 logic stages from a select
+register through the operand AND-OR and the Booth product into
+``u_products.high_q``, 6.39 ns of data path in a 7.14 ns cycle, with the
+launching register clocked 0.34 ns after the products' gate::
+
+  2.3066 ^ u_decision.operand_select_copy_projection[6]$_DFF_PN0_/CLK
+  3.6595 v _36267_/Y (sg13g2_nand2b_2)      end of the operand select
+  8.6965 v u_decision.u_products.high_q[22]$_DFF_P_/D
+  -0.2061   slack (VIOLATED)
+
+The three sizing and useful-skew attempts before it had each moved the path
+by tenths of a nanosecond in one lineage and lost it again in the next, so
+the cause is depth, not wire. The pair now registers its selected operands
+(``rdo_decision_products``), which takes the select's 1.2 ns out of the
+product stage and adds a cycle to the decision latency (16 of 17). The extra
+stage lengthens the boundary recompute by three cycles, so a window now takes
+its boundary in the cycle after its end (specification, Centroid updates).
+
+The run is ``make -j2 signoff NUM_THREADS=8`` from a clean checkout, stopped
+after the channel's sign-off.
+
+=================================  ================  ================
+flow WNS at slow (ns)              channel-route-8   channel-route-9
+=================================  ================  ================
+detailed placement                 -0.033            +0.001
+clock tree and repair              -0.376            -0.083
+global route, after repair         -0.740            -0.875
+routed, scaled loads, before ECO   -0.456            -0.070
+after the three ECO rounds         -0.440            +0.021
+sign-off setup at slow             -0.206            +0.218
+sign-off hold at fast              +0.054            +0.044
+=================================  ================  ================
+
+The worst path at global route moved to the tone-1 mixer
+(``g_tone[1].quadrant[0]`` into ``u_mixer``), which the ECO rounds closed.
+Sign-off passed 27 checks, setup, hold, DRC, LVS, equivalence and gate-level
+simulation among them, and failed two:
+
+- rtl: synthesis had merged the new ``update_settle`` registers into the
+  tail's ``y_valid``, which loads the same value. The RTL match then found no
+  partner for them or for the gate behind them, and failed on 389 registers
+  and the NCO table's data inputs. The boundary is now taken on the tail's
+  ``x_load`` (which is ``y_valid``), and the same check on the floorplan of a
+  fresh synthesis passes, with the 265 points on random cycles that it always
+  had.
+- record: the figures of the changed design (latency 16, cell area, excepted
+  endpoints) against the record.
+
+The RTL change of the first item restarted the run from synthesis
+(channel-route-10).
