@@ -1,19 +1,19 @@
 name,figure,value
-rdo_channel,bench_decision_latency_cycles,15
+rdo_channel,bench_decision_latency_cycles,16
 rdo_channel,bench_decisions_per_16_cycles,8
-rdo_channel,cell_area_um2,762117
+rdo_channel,cell_area_um2,726404
 rdo_channel,core_area_um2,1.61663e+06
 rdo_channel,die_area_um2,1.63951e+06
-rdo_channel,excepted_endpoints,1136
+rdo_channel,excepted_endpoints,1144
 rdo_channel,exceptions,11
-rdo_channel,hold_slack_ns,0.053677
+rdo_channel,hold_slack_ns,0.056772
 rdo_channel,max_delays_ns,6
 rdo_channel,period_ns,7.1428
-rdo_channel,power_mw,21.8701
-rdo_channel,setup_slack_ns,0.03029
-rdo_channel,synth_cells,35801
-rdo_channel,timed_endpoints,23207
-rdo_channel,wire_length_um,3.5648e+06
+rdo_channel,power_mw,21.057
+rdo_channel,setup_slack_ns,0.313962
+rdo_channel,synth_cells,34921
+rdo_channel,timed_endpoints,23590
+rdo_channel,wire_length_um,3.44168e+06
 rdo_top,bench_decision_latency_cycles,15
 rdo_top,bench_decisions_per_16_cycles,8
 rdo_top,cell_area_um2,429381
