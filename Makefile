@@ -284,13 +284,16 @@ bench-skew-bad:
 	tests/reset_skew/reset_skew.sh bad
 
 # PROOFS ON SURVIVING MUTANTS
-# The tail's y_valid needs no reset, and the timebase copy matches the top's
-# count when the two reset synchronizers release on adjacent edges.
+# Four survivors of the mutation run are equivalent. The timebase copy's
+# load is not, and the copy is also proved to match the top's count when the
+# two reset synchronizers release on adjacent edges.
 .PHONY: formal formal-bad
 formal:
 	tests/formal/tail_valid_reset/prove.sh good
 	tests/formal/timebase_load/prove.sh original
 	tests/formal/timebase_load/prove.sh good
+	tests/formal/early_clear/prove.sh good
+	tests/formal/projection_tone_reset/prove.sh good
 
 # Each planted fault must end in a failed proof, not in a tool or set-up error.
 proof_fails = out=$$($(1) 2>&1); echo "$$out"; for proof in $(2); do echo "$$out" | grep -q "^$$proof: DONE (FAIL" || exit 1; done
@@ -299,3 +302,5 @@ formal-bad:
 	$(call proof_fails,tests/formal/tail_valid_reset/prove.sh bad,tail_valid_reset.bad decision_reads.bad)
 	$(call proof_fails,tests/formal/timebase_load/prove.sh bad,timebase_load.bad)
 	$(call proof_fails,tests/formal/timebase_load/prove.sh skew,timebase_load.skew)
+	$(call proof_fails,tests/formal/early_clear/prove.sh bad,early_clear.bad tail_reads.bad)
+	$(call proof_fails,tests/formal/projection_tone_reset/prove.sh bad,projection_tone_reset.bad)
