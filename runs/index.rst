@@ -320,6 +320,17 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 724,686 um2 cells
      - `channel closure`_
+   * - channel-route-10
+     - rdo_channel
+     - 99ae702, from a clean checkout by make -j2 signoff
+     - synthesis to GDS, three ECO rounds, full sign-off (SIGNOFF PASS, 29 checks)
+     - +0.314 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 726,404 um2 cells
+     - `channel closure`_
 
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst

@@ -400,3 +400,49 @@ simulation among them, and failed two:
 
 The RTL change of the first item restarted the run from synthesis
 (channel-route-10).
+
+channel-route-10 (commit 99ae702)
+---------------------------------
+
+The same flow on the RTL with the boundary taken on ``x_load``, again by
+``make -j2 signoff NUM_THREADS=8`` from a clean checkout. Its stage records
+match every later commit, which change tests, records and documents only.
+
+=================================  ================  =================
+flow WNS at slow (ns)              channel-route-9   channel-route-10
+=================================  ================  =================
+detailed placement                 +0.001            +0.001
+clock tree and repair              -0.083            -0.044
+global route, before repair        -0.900            -0.996
+global route, after repair         -0.875            -0.265
+routed, scaled loads, before ECO   -0.070            -0.051
+after the three ECO rounds         +0.021            +0.135
+=================================  ================  =================
+
+The flow times the cells with the kit's Liberty, so its +0.135 ns is the
+figure that the flat check should see inside a channel. The first ECO round
+did all the work (7 cells sized, one pin swap, one hold buffer); the two
+sizing rounds found nothing left.
+
+Sign-off gives SIGNOFF PASS with 29 checks::
+
+  pass setup/func/slow_1p08V_125C 0.31396 ns, shot_valid to g_tone[1].u_shot_control.armed_state[2]$_DFF_PN0_/D
+  pass hold/func/fast_1p32V_m40C 0.056772 ns, u_histogram.u_histogram_ram.address_q[1]$_DFF_P_/Q to u_histogram.u_histogram_ram.u_macro/A_ADDR[1]
+  SIGNOFF PASS rdo_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+==============================  ================  ================
+sign-off                        channel-eco-2     channel-route-10
+==============================  ================  ================
+setup WNS at slow (ns)          +0.030            +0.314
+hold WNS at fast (ns)           +0.054            +0.057
+cell area (um2)                 762,117           726,404
+clk_core skew at slow (ns)      0.490             0.447
+static IR drop                  0.059%            0.059%
+power on the workload (mW)      21.87             21.06
+mutants, control mutants        28/30, 14/20      28/30, 15/20
+==============================  ================  ================
+
+The worst setup path is now a port budget into a shot's armed state, and the
+products path no longer appears among the worst. The run's record check
+passed on figures written by a ``signoff --record`` run on the same database
+while the full run went on (commit 0b0a480).
