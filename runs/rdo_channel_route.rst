@@ -60,4 +60,8 @@ The next round takes the new RTL through the flow, repairs timing at global
 route with a wire-length limit, repairs antennas after detailed route, and
 fixes the last violations by ECO.
 
+The picture is the final layout of channel-route-10, the channel of the clean
+``make signoff`` at 99ae702, as the flow's picture stage writes it
+(build/rdo_channel/6_final.png).
+
 .. image:: rdo_channel_routed.png
