@@ -331,6 +331,17 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 726,404 um2 cells
      - `channel closure`_
+   * - top-route-6
+     - rdo_top
+     - 99ae702, on channel-route-10's views, from a clean checkout by make -j2 signoff
+     - synthesis to GDS, ECO, full sign-off (SIGNOFF FAIL: antenna, clocks)
+     - +0.184 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 429,690 um2 cells
+     - `top closure`_
 
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst

@@ -426,8 +426,8 @@ from its log; the congestion report lists no tile over capacity)::
   TopMetal1        27358           427            1.56%             0 /  0 /  0
   Total          1018904        266735           26.18%             0 /  0 /  0
 
-The worst paths in runs/worst_paths.txt come from the sign-off runs of
-channel-eco-2 and top-route-4.
+The worst paths of each mode and corner, in runs/worst_paths.txt, come from
+the sign-off runs of channel-route-10 and top-route-6.
 
 top-route-5 (clean rebuild, commit c68e6ef)
 --------------------------------------------
@@ -458,3 +458,64 @@ spacing and the channel's floorplan rules pass. Flat timing fails at
 rules failed on the scan chains' ``test_mode`` gates, because the run's
 checkout predates the rule that traces through them (47caad3). ``make
 signoff`` ended with ``make signoff: fail``.
+
+top-route-6 (clean rebuild, commit 99ae702)
+--------------------------------------------
+
+The top of the clean ``make -j2 signoff`` that made channel-route-10, on
+that channel's views. The flow's timing at slow in func:
+
+=================================  ================  ================
+flow WNS at slow (ns)              top-route-5       top-route-6
+=================================  ================  ================
+detailed placement                 +0.007            +0.052
+clock tree, before repair          -2.081            -2.046
+clock tree and repair              -0.555            -0.624
+global route                       +0.025            -0.082
+final, after the ECO               +0.070            +0.145
+=================================  ================  ================
+
+The ECO added a delay buffer to clock zones 2 and 4, split no net, sized 18
+clock leaf drivers by span, sized 3 cells for setup and added 4 hold buffers,
+and rerouted 55 nets. Detailed routing took 9 minutes.
+
+Sign-off: SIGNOFF FAIL, 28 checks passed, among them slack (+0.184 ns setup
+at slow, +0.060 ns hold at fast), levels (on channel-route-10's PASS),
+electrical, DRC, LVS, IR drop and record. Two failed::
+
+  fail nets: 2 nets break an antenna rule: net11392 on Metal3 at place11391/A (ratio 1024.53, at most 200.00), net11420 on Metal3 at place11419/A (ratio 577.35, at most 200.00)
+  fail port_skew/func/slow_1p08V_125C/clk_core: 0.58384 ns (at most 0.5), u_command_decoder.first_word[7]$_DFF_P_/CLK at 4.394, mean 3.811; 1 of 307 port registers over
+
+- The two nets run about 1 mm along the band, each from a ``buf_2`` to a
+  ``buf_1``. The ECO's reroute left them on Metal3, and its antenna loop
+  after the reroute ran its two rounds, inserting two diodes in each,
+  without clearing them: its report ends with 2 violating nets. The loop
+  does not stop the stage when violations remain, so the finish stage
+  wrote the database. The routed database before the ECO was clean.
+- The command decoder's ``first_word`` registers (32) and ``lengths_bad``
+  sit behind one clock gate at 4.40 ns at slow, against a median of
+  3.81 ns over the 3,775 top sinks. The ECO's zone balance moves the mean
+  of each zone and does not look at gated branches. The same check passed
+  in top-route-4 and top-route-5.
+
+Both items stand in signoff/pending, with no fix tried yet. The
+``--release`` run on the same database fails on the same two checks.
+
+Own checks on channel-route-10 and top-route-6, run once sign-off had
+extracted both levels: scan shift (9 of 9 and 46 of 46), clock report
+(clk_core skew 0.757 ns at slow over both levels, 0.440 at typical and
+0.272 at fast; 0.378 ns inside the channel), lane capture (36 of 36),
+TopMetal2 spacing and flat timing pass. Flat timing passes 24 of 24 items:
+setup +0.137 ns at slow in func (inside ``u_channel0`` on the centroid
+update word) and hold +0.038 ns at fast, with the kit's Liberty; the
+products path that failed it before is gone.
+
+The floorplan rule checks of both levels did not complete on this build.
+A second ``make -k own-checks``, started by hand with ``NUM_THREADS=4``
+while the run went on, found the channel's early stage records out of date
+for that setting and began to redo them; the stages before the clock tree
+were overwritten before both makes were stopped. The final databases and
+the sign-off runs above predate that and are unchanged, but the build's
+stage records no longer match its channel, so a later ``make signoff`` in
+that folder would rebuild the channel. The floorplan rules pass in CI on
+the channel's flow through global placement at the same commit.
