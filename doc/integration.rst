@@ -48,7 +48,7 @@ Pins
 North-edge pins are on Metal4 at a 0.96 um pitch, in the front-end's and
 sequencer's order from west to east. Within a group the bits ascend from west
 to east. West-edge pins are on Metal3 at a 1.26 um pitch, listed from north to
-south. Positions are pin centres in the final DEF of top-route-4 (*release*).
+south. Positions are pin centres in the final DEF of top-route-6 (*release*).
 
 =====  ================================================================  ===================
 edge   group, in edge order                                              position (um)
@@ -83,7 +83,7 @@ VSS     47       4 um   40 um  y = 10 um + 40 um k, up to 1,850 um
 VDD     46       4 um   40 um  y = 30 um + 40 um k, up to 1,830 um
 ======  =======  =====  =====  ==========================================
 
-The straps are from the final DEF of top-route-4 (*release*). They are
+The straps are from the final DEF of top-route-6 (*release*). They are
 narrower than 5 um, so TM2.bR does not bind inside the block. A chip strap
 wider than 5 um that runs beside one of them for more than 50 um must keep
 5 um to it.
@@ -95,21 +95,21 @@ gets what the block leaves:
 rail    channel (limit    top (limit        block        left to the chip
         2.0%)             1.0%)
 ======  ================  ================  ===========  ==========================
-VDD     0.059% (0.7 mV)   0.096% (1.2 mV)   0.155%       2.845% (34.1 mV at 1.2 V)
-VSS     0.064% (0.8 mV)   0.112% (1.4 mV)   0.176%       2.824% (33.9 mV at 1.2 V)
+VDD     0.052% (0.6 mV)   0.117% (1.4 mV)   0.169%       2.831% (34.0 mV at 1.2 V)
+VSS     0.059% (0.7 mV)   0.106% (1.3 mV)   0.165%       2.835% (34.0 mV at 1.2 V)
 ======  ================  ================  ===========  ==========================
 
-The drops are from sign-off ``ir`` of channel-eco-2 and top-route-4 in
+The drops are from sign-off ``ir`` of channel-route-10 and top-route-6 in
 build/signoff/rdo_channel and build/signoff/rdo_top (*release*), static with
 ideal supplies on each level's supply pins. Both levels are within their own
 limits, 2.0% for the channel and 1.0% for the top.
 
 Sign-off ``power`` measured the workload run at the typical corner with every
-clock at its specified period: 21.87 mW for one channel in channel-eco-2 and
-103.9 mW for the whole block in top-route-4, which counts each ``rdo_channel``
-with the 21.87 mW of its own run (*release*). The top's own cells and banks
-take about 16.4 mW of it. The total is an estimate, since the channels' share
-comes from the channel's run and not from the top's workload.
+clock at its specified period: 21.06 mW for one channel in channel-route-10
+and 101.3 mW for the whole block in top-route-6, which counts each
+``rdo_channel`` with the 21.06 mW of its own run (*release*). The top's own
+cells and banks take about 17.1 mW of it. The total is an estimate, since the
+channels' share comes from the channel's run and not from the top's workload.
 
 Clocks and port timing
 ----------------------
@@ -123,31 +123,32 @@ sequencer's flops to that arrival.
 corner  mean arrival at port   earliest core sink   latest core sink
         registers (ns)         (ns)                 (ns)
 ======  =====================  ===================  ==================
-slow    4.124                  3.973                4.589
-typ     2.601                  2.531                2.929
-fast    1.766                  1.714                2.019
+slow    3.811                  3.677                4.434
+typ     2.405                  2.328                2.769
+fast    1.632                  1.578                1.850
 ======  =====================  ===================  ==================
 
 All arrivals count from the ``clk_core`` pin. The mean is sign-off's
 ``clock_arrival_clk_core_func`` figure of build/signoff/rdo_top for
-top-route-4, and the earliest and latest sinks over both levels are from the
-own check clock-report in build/own/clock_report/rdo_top (*release*). The
-latest sink is ``u_channel2``'s and the earliest at slow ``u_channel3``'s,
-each its pin plus the channel view's latency.
+top-route-6 (*release*), and the earliest and latest sinks over both levels
+are from the own check clock-report in build/own/clock_report/rdo_top. The
+earliest sink is a register of the top at every corner. The latest is the
+top's ``u_command_decoder.first_word[9]`` at slow and typ, and at fast it is
+``u_channel3``'s pin plus the channel view's latency.
 Scan ports are budgeted 10 ns of the 40 ns shift period.
 
 Each lane clock is the lane's own timing reference. Its insertion from the pin
 to the lane's capture flops, with the lane's capture margins, is taken flat
-across both levels by runs/rdo_lane_capture.rpt, from channel-eco-2 and
-top-route-4 (*release*):
+across both levels by runs/rdo_lane_capture.rpt, from channel-route-10 and
+top-route-6:
 
 ======  ======  ======  ======  ======  ===========  ===========  ==========
 corner  lane 0  lane 1  lane 2  lane 3  worst setup  worst hold   worst
         (ns)    (ns)    (ns)    (ns)    (ns)         (ns)         spread (ns)
 ======  ======  ======  ======  ======  ===========  ===========  ==========
-slow    2.560   2.914   2.862   2.622   3.176 (2)    0.582 (1)    0.426 (1)
-typ     1.584   1.792   1.764   1.619   3.268 (2)    0.953 (1)    0.254 (1)
-fast    1.046   1.171   1.156   1.064   3.304 (2)    1.150 (1)    0.161 (1)
+slow    2.505   2.816   2.806   2.594   3.040 (2)    0.690 (1)    0.450 (2)
+typ     1.559   1.744   1.739   1.611   3.201 (2)    1.003 (1)    0.263 (2)
+fast    1.038   1.150   1.150   1.067   3.276 (2)    1.171 (1)    0.161 (2)
 ======  ======  ======  ======  ======  ===========  ===========  ==========
 
 The lane with the worst figure is in parentheses. The limits are 4.6 ns of
@@ -167,7 +168,7 @@ group and lane 1 east of the result group, so both cross under the spine in
 the band to reach the southern channels on the far side (``u_channel2`` in
 the south-east, ``u_channel1`` in the south-west), with their clocks in the
 same bundle. The window then holds with the margins above. The chip may let
-a lane's data arrive up to 0.58 ns earlier or 3.17 ns later against its
+a lane's data arrive up to 0.69 ns earlier or 3.04 ns later against its
 clock at our pins than the stated window, taken over every lane and corner.
 It should keep its own margin out of these figures.
 
@@ -216,18 +217,17 @@ test enable from ``scan_en``.
 chains                       domain  ports                             flops each
 ===========================  ======  ================================  ==========
 4c, channel c = 0 to 3       lane    ``scan_in[4c]``                   242
-4c+1 and 4c+2                core    ``scan_in[4c+1]``, ``[4c+2]``     1,343
-4c+3                         core    ``scan_in[4c+3]``                 1,341
+4c+1 and 4c+2                core    ``scan_in[4c+1]``, ``[4c+2]``     1,367
+4c+3                         core    ``scan_in[4c+3]``                 1,366
 16, 17, 18 (top)             core    ``scan_in[16:18]``                944
 19 (top)                     core    ``scan_in[19]``                   943
 ===========================  ======  ================================  ==========
 
 Each chain ends on the ``scan_out`` bit of the same index. The lengths are
-from the scan chain reports of channel-route-7 and top-route-3 and from the
-own check scan-shift-rdo_top on the final databases of channel-eco-2 and
-top-route-4, which shifted a pattern
-through every chain (build/own/scan_shift/rdo_top, *release*). The longest
-chain needs 1,343 shift cycles, 53.7 us at 25 MHz.
+from the scan chain reports of channel-route-10 and top-route-6 and from the
+own check scan-shift-rdo_top on their final databases, which shifted a
+pattern through every chain (build/own/scan_shift/rdo_top). The longest
+chain needs 1,367 shift cycles, 54.7 us at 25 MHz.
 
 SRAMs
 -----
@@ -250,16 +250,19 @@ stream, as the interface specification describes.
 Not signed off
 --------------
 
-Sign-off passes at both levels with the release bars, on channel-eco-2 and
-top-route-4. One item stands in signoff/pending (*release*):
+The channel passes sign-off with the release bars (channel-route-10). The
+top, top-route-6, meets setup and hold and fails two checks, with and
+without the release bars, which stand in signoff/pending:
 
-- flat timing across both levels: setup -0.183 ns at slow in func inside
-  ``u_channel1``, from ``u_decision.operand_select_copy_projection[6]`` into
-  ``u_decision.u_products.high_q[22]``. Sign-off reads the same path in the
-  channel at +0.030 ns. The flat check times the cells with the kit's
-  Liberty (revision 0.1.4), which is 1 to 4% slower a stage than the flow
-  platform's copy (revision 0.1.3) that sign-off reads. Flat hold (+0.033 ns
-  at fast) and flat shift pass.
+- the antenna rule on two 1 mm nets in the band (``net11392`` and
+  ``net11420``), each from a ``buf_2`` to a ``buf_1`` repeater, with
+  Metal3 ratios of 1024.5 and 577.4 against 200 at the ``buf_1`` inputs;
+- port skew of ``clk_core`` at slow: the command decoder's ``first_word``
+  registers are clocked 0.584 ns after the mean arrival of the port
+  registers, against 0.5 ns. Typical (0.334 ns) and fast (0.181 ns) pass.
+  The command stream's budget counts from that mean, so at the slow corner
+  these registers capture up to 0.58 ns later than the budget assumes.
 
-A chip that times the block with the kit's newer Liberty should expect the
-channel's worst internal path to read about 0.2 ns short at the slow corner.
+Flat timing across both levels passes (setup +0.137 ns at slow, hold
++0.038 ns at fast), on the kit's Liberty, which is 1 to 4% slower a stage
+than the flow platform's copy that sign-off reads.

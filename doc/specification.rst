@@ -1083,35 +1083,29 @@ reset wire budget      flat shift setup -0.114 ns         +0.940 ns (top-route-2
                        gates (top-closure-1)              (top-route-2)
 top ECO sizing only    -0.820 ns after the first ECO      -0.245 ns after the second
                        (top-route-1)                      (top-route-1)
-operand register       select and products 6.4 ns of      see channel-route-9
-                       7.14, -0.206 ns at sign-off in
-                       the clean rebuild
+operand register       select and products 6.4 ns of      +0.218 ns at sign-off
+                       7.14, -0.206 ns at sign-off in     (channel-route-9), +0.314 ns
+                       the clean rebuild                  (channel-route-10)
                        (channel-route-8)
-boundary a cycle       the operand register takes 3       worst contention 1 cycle
-later                  cycles from the boundary's         ahead again; bench shows 4
-                       schedule                           at the least
+boundary a cycle       the operand register takes 3       the worst case found leaves 2
+later                  cycles from the boundary's         cycles (boundary_contention)
+                       schedule
+boundary on            synthesis merged the settle        RTL match passes
+``x_load``             registers into the tail's          (channel-route-10)
+                       ``y_valid``, RTL match failed
+                       (channel-route-9)
 =====================  =================================  ===============================
 
-Four flow changes came after the last runs and have not been run: the
-scaled reading of extracted parasitics, the channel's sizing-only last ECO
-round with the added hold repair of the full rounds, the top ECO's
-capacitance split and its clock zone balance. channel-route-7 was made by
-three full rounds in an earlier order, in which the third round sized the SRAM
-drivers and cloned the clock buffer after timing repair.
-
-These misses are open at sign-off:
-
-- The channel misses setup by 0.065 ns at slow on 3 endpoints from
-  ``u_config.queue[76]`` into the decision unit's copy banks. A
-  single-strength queue register drives 123 fF there, behind a clock gate
-  that clocks it 0.4 ns after the leaves (channel-route-7).
-- Flat timing misses setup in func by 0.239 ns inside a channel on the same
-  path (top-route-2 with channel-route-7).
-- ``clk_core`` skew over both levels is 0.914 ns at slow (top-route-2).
-- At the top ``cfg_wdata[10]`` drives 712.5 fF and ``cfg_wdata[26]``
-  646.9 fF against 600 fF, and ``A_DOUT[42]`` 65.4 fF against 64 fF
-  (top-route-2).
-- The top's levels check needs a passing run of the channel.
+The committed flow made channel-route-10 and top-route-6 from a clean
+checkout, by ``make -j2 signoff NUM_THREADS=8`` at commit 99ae702. The channel
+passes sign-off with +0.314 ns of setup at slow and +0.057 ns of hold at fast.
+The top meets setup (+0.184 ns) and hold (+0.060 ns) but fails two checks:
+the antenna rule on two long nets in the band that its ECO's reroute left on
+Metal3, and port skew at slow (0.584 ns against 0.5) at the command decoder's
+gated ``first_word`` registers (runs/rdo_channel_closure.rst and
+runs/rdo_top_closure.rst). Flat timing passes with +0.137 ns. The channel's
+flow, which times the cells with the kit's slower Liberty, ends at
++0.135 ns. What is still open stands in signoff/pending and in the README.
 
 Verification
 ------------

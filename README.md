@@ -15,69 +15,93 @@ schedulers, result merge and a 512-word result buffer. It holds 18 SRAMs.
 
 ![top, routed](runs/rdo_top_routed.png)
 
-The picture is the routed top of top-route-4 (4,169.28 x 1,871.10 um) with
+The picture is the routed top of top-route-6 (4,169.28 x 1,871.10 um) with
 its four channel copies, the spine at the top centre and the band with the
-two result banks.
+two result banks, as the flow's picture stage writes it
+(build/rdo_top/6_final.png).
 
 ## Status
 
-Release 1.0 is commit `d3f74a3`, tagged `release-1.0`, on which CI passed. Its sign-off databases are the channel of channel-eco-2 and the
-top of top-route-4, and `signoff run --release` gives SIGNOFF PASS on both,
-the channel at commit `c68e6ef` with 30 checks passed and the top at
-`47caad3` with 31, the levels check included (runs/rdo_channel_closure.rst and
-runs/rdo_top_closure.rst). Figures in this file come from those runs and the
-own checks on the same databases, unless a row names another run.
+The figures in this file come from one `make -j2 signoff NUM_THREADS=8`
+from a clean checkout of commit `99ae702` (channel-route-10 and
+top-route-6), unless a row names another run. Later commits change tests,
+records and documents only, none of them an input of a flow stage.
 
-The design is not signed off in full, for two reasons:
+- Channel, channel-route-10: SIGNOFF PASS with 29 checks, and
+  `signoff run --release` PASS. Setup +0.314 ns at slow, hold +0.057 ns at
+  fast.
+- Top, top-route-6: SIGNOFF FAIL with 28 checks passed. Setup +0.184 ns at
+  slow and hold +0.060 ns at fast pass, and so do levels (on the channel's
+  PASS), DRC, LVS, IR drop and record. Two checks fail: the antenna rule on
+  two 1 mm nets in the band that the top ECO's reroute left on Metal3
+  (ratios 1024.5 and 577.4 against 200), and port skew at slow (0.584 ns
+  against 0.5) at the command decoder's gated `first_word` registers. The
+  `--release` run fails on the same two. Both stand in signoff/pending.
+- Own checks on the same databases: scan shift (9 of 9 and 46 of 46), clock report, lane
+  capture, TopMetal2 spacing and flat timing pass. Flat timing, which failed
+  by 0.183 ns at release 1.0, now passes with +0.137 ns of setup at slow and
+  +0.038 ns of hold at fast on the kit's Liberty. The floorplan rules did not
+  complete on this build: a second `make own-checks` with another
+  `NUM_THREADS`, started by hand, began to redo the channel's early stages
+  and was stopped (runs/rdo_top_closure.rst); they pass in CI at the same
+  commit.
 
-- The project's flat timing check fails by 0.183 ns at slow inside a
-  channel, on a path that sign-off passes at +0.030 ns. Sign-off times cells
-  with the flow platform's Liberty (revision 0.1.3), the flat check and the
-  flow with the kit's (revision 0.1.4), whose delays are 1 to 4% longer a
-  stage.
-- The signed-off channel is channel-route-7's database through four ECO
-  rounds, the first three made while the flow still changed and the fourth a
-  sizing round by the committed script. One `make signoff` from a clean
-  checkout (channel-route-8 and top-route-5, whose stage records match the
-  release commit) gives SIGNOFF FAIL for the channel: 29 checks pass, and
-  setup misses by 0.206 ns at slow (runs/rdo_channel_closure.rst). Its top,
-  top-route-5, gives SIGNOFF FAIL with 29 checks passed: levels fails on
-  that channel, and record on the excepted endpoints (1,090 against 1,082)
-  and on a core area recorded before top-route-3 (runs/rdo_top_closure.rst).
-  Its own checks: scan shift, clock report (clk_core skew 0.701 ns at slow),
-  lane capture, TopMetal2 spacing and the channel's floorplan rules pass;
-  flat timing fails (-0.412 ns on the same products path), and the top's
-  floorplan rules failed on the chains' `test_mode` gates, since that
-  checkout predates the rule's fix (`47caad3`).
+The record check of each level compares the run with runs/signoff.csv. The
+figures of the changed design were written there by a `signoff --record` run
+on the same database while the full run went on (commits `0b0a480` and
+`93fbbd1`), and the full runs read them at their end.
+
+Release 1.0 is commit `d3f74a3`, tagged `release-1.0`: the channel of
+channel-eco-2 and the top of top-route-4, each SIGNOFF PASS with
+`--release`, with flat timing open (-0.183 ns) and a clean rebuild at that
+commit failing the channel's setup by 0.206 ns (channel-route-8). Since
+then:
+
+- the decision unit registers the selected operands of its shared
+  multipliers, which took the products path from -0.206 ns to the channel's
+  +0.314 ns and made the clean rebuild close. Decision latency is now 16 of
+  the 17 cycles allowed (specification, Pipeline and latency);
+- a window takes its boundary in the cycle after it ends (on the tail's
+  `x_load`), which keeps the worst contention within schedule with the
+  longer pipeline; `boundary_contention` runs the worst case found, with
+  2 cycles to spare;
+- new tests: the channel's configuration port alone (`bench-cfg`), core
+  reset release skew between the top and the channels (`bench-skew`), and
+  SBY proofs on five survivors of the mutation runs (`make formal`), each in
+  CI with its planted fault.
 
 RTL freeze: the RTL was frozen at commit `a409a2b` with the die outline
 4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1) and each channel at 1,989.60 x
 824.04 um (216 rows). Closure changed it where the reports called for it,
-each change the same in every cycle outside reset and each with its bench
-run: clock gates that also open in reset (so that registers behind them
-reset from any power-up state), the tail multiplier's operand select and a
-shot's length checks registered a cycle early, one copy of the decision
-unit's operand selects for each operand, and the result merge's drop-count
-gate enabled from registers. Both outlines are unchanged, and the locked
-limits hold them as goals.
+each change with its bench run: clock gates that also open in reset (so that
+registers behind them reset from any power-up state), the tail multiplier's
+operand select and a shot's length checks registered a cycle early, one copy
+of the decision unit's operand selects for each operand, the result merge's
+drop-count gate enabled from registers, and the two changes above, which are
+the only ones that change behaviour outside reset. Both outlines are
+unchanged, and the locked limits hold them as goals.
 
 Closed:
 
 - sign-off of both levels in both modes at every corner, release bars
   included: setup, hold, electrical, clocks, DRC, LVS, IR drop, equivalence,
-  crossings, gate-level simulation from random starts, coverage and mutants;
+  RTL match, crossings, gate-level simulation from random starts, coverage
+  and mutants; the channel in full, the top but for the two checks
+  below;
 - the specification, interface specification (with what each reset leaves
   in every register and memory), design review, integration notes
   (doc/integration.rst) and the per-lane capture report
   (runs/rdo_lane_capture.rpt);
 - the reference model and the full-size RTL (TONES = 2, all 18 SRAMs);
-- the self-checking testbench: twelve runs and `reset_first`, all passing,
-  also from random start states (gate-level simulation passes all 24 items
-  at both levels); coverage 100% of lines and 99.6% of branches in the
-  channel, 99.7% in the top; mutants 28 of 30 (bar 26) and 14 of 20 in the
-  channel's control logic, 16 of 20 in the top's (bar 14);
-- `reset_race`, which needs the synchronizer jitter option, passing on
-  seeds 1 to 16, and failing on every seed with the status guard removed;
+- the self-checking testbench: twelve runs and `reset_first` and
+  `boundary_contention`, all passing, also from random start states
+  (gate-level simulation passes all 24 items at both levels); coverage 100%
+  of lines and 99.6% of branches in the channel; mutants 28 of 30 (bar 26)
+  and 15 of 20 in the channel's control logic (channel-route-10);
+- `reset_race` with the synchronizer jitter option, `reset_skew` with the
+  top's reset synchronizer forced a cycle early or late, and the channel
+  configuration bench, each passing on the design and failing on its
+  planted fault;
 - constraints for both levels in both modes, every exception with its
   reason;
 - the flow from RTL to GDS at both levels, with wire RC fitted to the kit's
@@ -86,66 +110,74 @@ Closed:
   ECO rounds on the routed channel and one on the top, each reading the
   extraction with sign-off's corner scale; a stage is redone when its
   inputs' content changes; `make all`, `make signoff`, `make handoff`;
-- the project's own checks, each shown failing on a planted fault: scan
-  shift (9 of 9 and 46 of 46), clock report, lane capture, TopMetal2
-  spacing and the floorplan rules of both levels pass; flat timing fails.
+- the project's own checks, each shown failing on a planted fault.
 
-Open (in signoff/pending with figure, cause and attempts):
+Open:
 
-- flat timing: setup -0.183 ns at slow in func inside a channel, from
-  `u_decision.operand_select_copy_projection[6]` into
-  `u_decision.u_products.high_q[22]`, which sign-off reads at +0.030 ns on
-  the older Liberty; hold (+0.033 ns at fast) and shift pass.
-
-Also open, outside the pending list, since the signed-off channel passes:
-
-- the clean rebuild's channel setup, -0.206 ns at slow on the same products
-  path (channel-route-8). Its route read -0.456 ns on the flow's timing, and
-  two sizing rounds after one full round reached -0.453 ns.
+- the top's antenna rule on two nets and its port skew at slow (above),
+  each in signoff/pending with its figure and cause; no fix has been tried;
+- flat timing's pending row is gone, since the check passes;
+- the build of the clean run no longer holds the channel's early stages
+  (above), so the one `make signoff` of 99ae702 that made these figures is
+  not repeatable in that folder without rebuilding the channel.
 
 Known weaknesses:
 
-- Sign-off and the flow read different revisions of the kit's cell Liberty
-  (above), so the flow's slack reads about 0.2 ns below sign-off's on the
-  channel's worst path. The project has not changed sign-off's choice of
-  Liberty.
-- Four control mutants and one mutant survive without a proof: the order of
-  two boundary recomputes (30, 105), a read-busy flag that the decoder never
-  tests (100), a register without reset that every reset reloads (102) and
-  the timebase copy's load (109). Each is argued, not proved.
-- The SBY proof that the result bank's idle read enable is equivalent
-  (tests/formal/result_bank_read) ended PASS in 75 and 83 s in two runs,
-  then ran 20 minutes without a result on a loaded machine, and timed out at
-  300 s in CI. An undecided proof is no proof, so that mutant counts as
-  unproved and the proof is out of CI; its failing-input variant does fail.
+- Sign-off and the flow read different revisions of the kit's cell Liberty:
+  sign-off the flow platform's copy (revision 0.1.3), the flow and the flat
+  check the kit's own (revision 0.1.4), whose delays are 1 to 4% longer a
+  stage. The flow therefore closes against the slower of the two. The
+  project has not changed sign-off's choice of Liberty.
+- Survivors of the mutation runs. At the top (the sample of the last
+  `make ci`): the projection tone's reset and the integrator's early clear
+  are proved equivalent, and so is the tail's `y_valid` reset (control);
+  the result bank's idle read enable has an SBY proof that timed out in CI
+  once and is kept out of it; two boundary-recompute mutants (one of them
+  control) change only which tone recomputes first, and no legal test found
+  in 600,000 random trials tells them apart; the read-busy and timebase-load
+  control mutants are killed by `bench-cfg` and `bench-skew`, which sign-off's
+  mutation run does not include (the first tests the channel alone, the
+  second forces a synchronizer that the mutation run flattens away). In the
+  channel's own sample (channel-route-10) two mutants and five control
+  mutants survive without a proof or a test: the reset synchronizer's test
+  bypass, the lane FIFO's full flag and half-full flag, the boundary turn,
+  a boundary request, and the missing resets of `cfg_rvalid` and
+  `second_pending`.
 - The lane-reset race (design review S3) shows only with the synchronizer
   jitter option, so `reset_race` runs in `scripts/bench_jitter.sh`, in CI
-  but not in sign-off, whose bench is built without the option.
+  but not in sign-off, whose bench is built without the option. The same
+  holds for `reset_skew`.
+- Sign-off's bench check runs only the design file's twelve runs; the
+  `[[extra_bench]]` runs (`reset_first`, `boundary_contention`, the channel
+  configuration bench) count for coverage and mutants only.
 - No reset clears a memory. The interface specification requires every
   table, centroid and histogram bin to be written before it is read, and the
   bench obeys that rule; the RTL has no initialization sweep.
+- The comment in `rdo_timebase` gives the channel's load offset as 3; the
+  copy adds 4, which `tests/formal/timebase_load` proves right.
 
 ## Targets against results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | decisions per 16 core cycles | at least 8 | 8 | bench `throughput` |
-| decision latency without contention | at most 17 cycles | 15 | bench `latency` |
-| centroids and boundary updated before the next 16-sample window | every window | every window of both tones, checked word for word | bench `update_order`, `throughput` |
-| outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 (channel 1,989.60 x 824.04 um) | top-route-4, channel-eco-2 |
-| channel utilization at start | 53% | 54.0% of a 1,616,630 um2 core with the floorplan's 22% allowance for growth (46.5% of cells and SRAMs alone), 59.4% at the end | channel-route-7 |
+| decision latency without contention | at most 17 cycles | 16 | bench `latency` |
+| centroids and boundary updated before the next 16-sample window | every window | every window of both tones, checked word for word; 2 cycles to spare in the worst contention found | bench `update_order`, `throughput`, `boundary_contention` |
+| outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 (channel 1,989.60 x 824.04 um) | top-route-6, channel-route-10 |
+| channel utilization at start | 53% | 54.0% of a 1,616,630 um2 core with the floorplan's 22% allowance for growth (46.5% of cells and SRAMs alone), 57.2% at the end | channel-route-7, channel-route-10 |
 | top region utilization at start | 55% | 54.0% | top-place-2 |
-| setup and hold, both modes, every corner | no violation | channel: setup +0.030 ns at slow, hold +0.054 ns at fast; top: setup +0.086 ns, hold +0.054 ns | sign-off, channel-eco-2 and top-route-4 |
-| lane capture spread | at most 0.6 ns | 0.309 to 0.427 ns at slow over the four lanes (flat, both levels with their own parasitics), 0.061 ns in the channel alone | own check lane-capture, runs/rdo_lane_capture.rpt |
-| lane clock insertion | at most 4.6 ns | 2.62 to 2.97 ns at slow, top pin to the channel's lane sinks | own check clock-report |
-| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 4.59 ns at slow; skew 0.616 ns at slow, 0.397 ns at typical, 0.305 ns at fast over every sink of both levels; 0.490 ns at slow inside the channel | own check clock-report |
-| static IR drop | at most 2.0% (channel), 1.0% (top) | channel 0.059% (VDD), 0.064% (VSS); top 0.096% (VDD), 0.112% (VSS) | sign-off ir |
-| DRC and LVS | clean | channel: no DRC marker, LVS clean; top: no DRC marker (the channels taken from their own clean run, density not checked), LVS clean with the channel as a checked black box | sign-off drc, lvs |
+| setup and hold, both modes, every corner | no violation | channel: setup +0.314 ns at slow, hold +0.057 ns at fast; top: setup +0.184 ns, hold +0.060 ns | sign-off, channel-route-10 and top-route-6 |
+| lane capture spread | at most 0.6 ns | 0.359 to 0.450 ns at slow over the four lanes (flat, both levels with their own parasitics) | runs/rdo_lane_capture.rpt, own check lane-capture |
+| lane clock insertion | at most 4.6 ns | 2.51 to 2.82 ns at slow, top pin to the channel's capture flops | runs/rdo_lane_capture.rpt |
+| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 4.43 ns at slow; skew 0.757 ns at slow, 0.440 ns at typical, 0.272 ns at fast over every sink of both levels; 0.378 ns at slow inside the channel | own check clock-report |
+| port skew of clk_core at the port registers | at most 0.5 ns | 0.584 ns at slow (open), 0.334 ns at typical, 0.181 ns at fast at the top; the channel passes | sign-off clocks |
+| static IR drop | at most 2.0% (channel), 1.0% (top) | channel 0.052% (VDD), 0.059% (VSS); top 0.117% (VDD), 0.106% (VSS) | sign-off ir |
+| DRC, LVS and antennas | clean | channel: no DRC marker, LVS clean, no antenna violation; top: no DRC marker, LVS clean with the channel as a checked black box, 2 nets over the antenna ratio (open) | sign-off drc, lvs, antenna |
 | TopMetal2 spacing | 5 um between wide lines over 50 um | no wide line on TopMetal2 | own check tm2-spacing |
-| flat timing across both levels | no violation | func: setup -0.183 ns at slow (open), hold +0.033 ns at fast; shift: setup +0.996 ns, hold +0.033 ns | own check flat-timing |
-| power on the workload | no limit set | channel 21.87 mW; the whole block 103.9 mW (each channel counted with its own run) at typical | sign-off power |
-| channel cells | estimate 18,000 | 35,801 flat after synthesis | channel-route-7 |
-| top cells | estimate 11,000 | 9,386 after synthesis | top-route-4 |
+| flat timing across both levels | no violation | func: setup +0.137 ns at slow, hold +0.038 ns at fast; shift: setup +0.794 ns at slow, hold +0.038 ns at fast | own check flat-timing |
+| power on the workload | no limit set | channel 21.06 mW; the whole block 101.3 mW (each channel counted with its own run) at typical | sign-off power |
+| channel cells | estimate 18,000 | 34,921 flat after synthesis | channel-route-10 |
+| top cells | estimate 11,000 | 9,386 after synthesis | top-route-6 |
 
 The channel is twice the estimate, mostly in the decision unit and the
 mixers (runs/rdo_channel_placement.rst); the function was not cut to reach
@@ -155,15 +187,18 @@ estimates.
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the testbench through
-`signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check and its
-failing-input test, the stage-record test (a two-stage flow through the same
+`signoff run --only lock,design,bench,coverage,mutants`, the four-state reset
+check, the synchronizer jitter runs (`make bench-jitter`: `reset_lane`,
+`reset_all` and `reset_race` with random synchronizer latency on eight
+seeds), the channel configuration bench (`make bench-cfg`), the reset
+release skew run (`make bench-skew`), the SBY proofs on mutation survivors
+(`make formal`), the stage-record test (a two-stage flow through the same
 rules), the channel's flow through global placement with the floorplan and
-scan rule check (and its failing-input test), and `signoff run --early` at
-both levels. It takes 15 to 20 minutes. Among them, `make bench-jitter`
-(`scripts/bench_jitter.sh`) runs `reset_lane`, `reset_all` and `reset_race`
-with random synchronizer latency on eight seeds, in about two and a half
-minutes on two cores (`JITTER_JOBS=2`), and `make bench-jitter-bad` shows
-`reset_race` failing with the status guard removed.
+scan rule check, and `signoff run --early` at both levels. Each of the
+project's own tests has a failing-input twin that CI runs too
+(`make bench-jitter-bad`, `bench-cfg-bad`, `bench-skew-bad`, `formal-bad`,
+`xcheck-bad`, `check-floorplan-bad`). CI took 24 minutes of steps on a clean
+checkout of `d1c15fc`.
 
 `make all` builds both levels to GDS; each stage saves a database under
 `build/`. `make signoff` does the same, then runs `signoff run` on each level
