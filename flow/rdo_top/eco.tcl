@@ -234,6 +234,85 @@ if {$balance_buffers > 0 || $leaf_drivers > 0} {
   reload_top_modes
 }
 
+# GATED BRANCHES
+# A clock gate hangs from a leaf of its zone and drives a tree of its own, so
+# its registers come out later than the zone's. In top-route-6 the command
+# decoder's first_word gate hung from a leaf 550 um away, and its registers,
+# port registers among them, were clocked 0.59 ns after the mean of the top's
+# registers at slow, against a port skew limit of 0.5 ns. A gate whose
+# latest register is more than gate_lead after that mean takes its clock one
+# buffer higher in its zone's tree for each delay_step of the excess.
+proc clock_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+
+set arrival_of [dict create]
+set total 0.0
+foreach pin [all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] eq $partition} continue
+  set inst [$design findInst [get_full_name [$pin instance]]]
+  if {$inst eq "NULL"} {
+    set inst [$design findInst [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]]]
+  }
+  set arrival [pin_arrival $pin $balance_scene]
+  dict set arrival_of [$inst getName] $arrival
+  set total [expr {$total + $arrival}]
+}
+set register_mean [expr {$total / [dict size $arrival_of]}]
+set moved_gates 0
+foreach gate [$design getInsts] {
+  if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+  set latest 0.0
+  foreach inst [clock_sinks [[$gate findITerm GCLK] getNet]] {
+    if {[dict exists $arrival_of [$inst getName]]} {
+      set latest [expr {max($latest, [dict get $arrival_of [$inst getName]])}]
+    }
+  }
+  set excess [expr {$latest - $register_mean - $gate_lead}]
+  if {$excess <= 0} continue
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} continue
+  set levels 0
+  while {$levels < int(ceil($excess / $delay_step))} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] ||
+        [[$driver findITerm A] getNet] eq "NULL"} break
+    set net [[$driver findITerm A] getNet]
+    incr levels
+  }
+  if {$levels == 0} continue
+  $clock_pin disconnect
+  $clock_pin connect $net
+  incr moved_gates
+  utl::info FLW 94 [format "%s: registers up to %.3f ns against a mean of %.3f ns, clock taken %d buffers higher" \
+    [$gate getName] $latest $register_mean $levels]
+}
+utl::info FLW 95 "$moved_gates clock gates moved up their zone's tree"
+if {$moved_gates > 0} {
+  reload_top_modes
+}
+
 # REPAIR
 # Sizing only for setup. A first ECO let repair_design put a buf_1 on a
 # 0.25 pF net, which the extracted parasitics of the other nets did not
@@ -317,3 +396,93 @@ while {[check_antennas] && $rounds < 2} {
   incr rounds
 }
 check_antennas -report_file $report_dir/6_eco_antennas.rpt
+
+# ANTENNA SINKS
+# Two 1 mm nets in the band of top-route-6 kept their Metal3 violations
+# through both rounds of diodes, each at the input of a buf_1. A buffer whose
+# input still breaks the rule takes the smallest buffer whose gate area
+# brings the ratio under the limit with a tenth to spare, and the nets on it
+# are routed again.
+set gate_area [dict create]
+set file [open $cell_lef]
+set master ""
+set pin_name ""
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^MACRO (\S+)} $line -> name]} {
+    set master $name
+    set pin_name ""
+  } elseif {[regexp {^\s+PIN (\S+)} $line -> name]} {
+    set pin_name $name
+  } elseif {$pin_name eq "A" && [regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area] && ![dict exists $gate_area $master]} {
+    dict set gate_area $master $area
+  }
+}
+close $file
+set worst_ratio [dict create]
+set file [open $report_dir/6_eco_antennas.rpt]
+set pin_inst ""
+set ratio 0.0
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s+Pin:\s+(\S+)/A \((sg13g2_buf_\d+)\)} $line -> name]} {
+    set pin_inst $name
+  } elseif {[regexp {^\s+Pin:} $line]} {
+    set pin_inst ""
+  } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+    set ratio $value
+  } elseif {$pin_inst ne "" && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\) \(VIOLATED\)} $line -> limit]} {
+    set need [expr {$ratio / ($limit / 1.1)}]
+    if {![dict exists $worst_ratio $pin_inst] || [dict get $worst_ratio $pin_inst] < $need} {
+      dict set worst_ratio $pin_inst $need
+    }
+  }
+}
+close $file
+set swapped {}
+dict for {name need} $worst_ratio {
+  set inst [$design findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$design findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  set old [[$inst getMaster] getName]
+  set wanted [expr {[dict get $gate_area $old] * $need}]
+  foreach strength {2 4 8 16} {
+    set candidate sg13g2_buf_$strength
+    if {[dict get $gate_area $candidate] >= $wanted} {
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      lappend swapped $inst
+      utl::info FLW 96 [format "%s: %s to %s for an antenna ratio %.2f times its limit" $name $old $candidate $need]
+      break
+    }
+  }
+}
+if {[llength $swapped]} {
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$design getInsts] {
+    if {[lsearch -exact $swapped $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+  check_antennas -report_file $report_dir/6_eco_antennas.rpt
+}
+if {[check_antennas]} {
+  utl::error FLW 97 "antenna violations remain after the ECO, see $report_dir/6_eco_antennas.rpt"
+}

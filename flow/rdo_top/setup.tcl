@@ -93,3 +93,4 @@ set eco_hold_margin 0.03
 set cap_split_margin 5             ;# percent under the Liberty limit, at sign-off's slow loads
 set cap_split_reach 40.0           ;# um; loads farther than this from an overloaded driver go behind a buffer
 set cap_split_buffer sg13g2_buf_4  ;# 1.2 pF limit
+set gate_lead 0.35                ;# ns after the top registers' mean at slow before a gated branch moves up
