@@ -16,16 +16,16 @@ rdo_channel,timed_endpoints,23590
 rdo_channel,wire_length_um,3.44168e+06
 rdo_top,bench_decision_latency_cycles,16
 rdo_top,bench_decisions_per_16_cycles,8
-rdo_top,cell_area_um2,429692
+rdo_top,cell_area_um2,429784
 rdo_top,core_area_um2,7.80114e+06
 rdo_top,die_area_um2,7.80114e+06
 rdo_top,excepted_endpoints,1082
 rdo_top,exceptions,19
-rdo_top,hold_slack_ns,0.059959
+rdo_top,hold_slack_ns,0.047582
 rdo_top,max_delays_ns,8
 rdo_top,period_ns,7.1428
-rdo_top,power_mw,101.314
-rdo_top,setup_slack_ns,0.184135
+rdo_top,power_mw,101.295
+rdo_top,setup_slack_ns,0.195103
 rdo_top,synth_cells,9386
 rdo_top,timed_endpoints,21764
-rdo_top,wire_length_um,1.9622e+06
+rdo_top,wire_length_um,1.96184e+06
