@@ -1094,18 +1094,25 @@ boundary on            synthesis merged the settle        RTL match passes
 ``x_load``             registers into the tail's          (channel-route-10)
                        ``y_valid``, RTL match failed
                        (channel-route-9)
+gated branches,        port skew 0.584 ns at slow and     port skew 0.196 ns, no antenna
+antenna sinks          2 antenna nets after the top ECO   violation (top-route-7)
+                       (top-route-6)
 =====================  =================================  ===============================
 
 The committed flow made channel-route-10 and top-route-6 from a clean
 checkout, by ``make -j2 signoff NUM_THREADS=8`` at commit 99ae702. The channel
 passes sign-off with +0.314 ns of setup at slow and +0.057 ns of hold at fast.
-The top meets setup (+0.184 ns) and hold (+0.060 ns) but fails two checks:
-the antenna rule on two long nets in the band that its ECO's reroute left on
+top-route-6 met setup and hold but failed two checks that its ECO caused: the
+antenna rule on two long nets in the band that the ECO's reroute left on
 Metal3, and port skew at slow (0.584 ns against 0.5) at the command decoder's
-gated ``first_word`` registers (runs/rdo_channel_closure.rst and
-runs/rdo_top_closure.rst). Flat timing passes with +0.137 ns. The channel's
-flow, which times the cells with the kit's slower Liberty, ends at
-+0.135 ns. What is still open stands in signoff/pending and in the README.
+gated ``first_word`` registers. The ECO now takes a late gate's clock higher in
+its zone's tree, gives a buffer still over the antenna ratio a larger input
+and stops on any antenna violation left. top-route-7, the finish stage run
+again on top-route-6's routed database, passes sign-off with +0.195 ns of
+setup and +0.048 ns of hold (runs/rdo_channel_closure.rst and
+runs/rdo_top_closure.rst). Flat timing passes with +0.122 ns of setup and
++0.011 ns of hold. The channel's flow, which times the cells with the kit's
+slower Liberty, ends at +0.135 ns.
 
 Verification
 ------------

@@ -342,6 +342,17 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 429,690 um2 cells
      - `top closure`_
+   * - top-route-7
+     - rdo_top
+     - 0c47c87, top-route-6's routed database through the finish stage with the gated-branch and antenna-sink steps
+     - ECO, GDS, full sign-off (SIGNOFF PASS, 30 checks)
+     - +0.195 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 429,784 um2 cells
+     - `top closure`_
 
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst

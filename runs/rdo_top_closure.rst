@@ -427,7 +427,7 @@ from its log; the congestion report lists no tile over capacity)::
   Total          1018904        266735           26.18%             0 /  0 /  0
 
 The worst paths of each mode and corner, in runs/worst_paths.txt, come from
-the sign-off runs of channel-route-10 and top-route-6.
+the sign-off runs of channel-route-10 and top-route-7.
 
 top-route-5 (clean rebuild, commit c68e6ef)
 --------------------------------------------
@@ -519,3 +519,61 @@ the sign-off runs above predate that and are unchanged, but the build's
 stage records no longer match its channel, so a later ``make signoff`` in
 that folder would rebuild the channel. The floorplan rules pass in CI on
 the channel's flow through global placement at the same commit.
+
+top-route-7 (finish stage on top-route-6's routed database)
+------------------------------------------------------------
+
+Both misses of top-route-6 came from the ECO of the finish stage, so the fix
+is two steps in it (flow/rdo_top/eco.tcl), and the finish stage, GDS and
+sign-off were run again on top-route-6's routed database and its extraction,
+with the channel of channel-route-10 unchanged. The stage ran through make
+with the earlier stages held as they were (``make -o``), since the build's
+channel records no longer match (above).
+
+- Gated branches. The command decoder's ``first_word`` gate took its clock
+  from a leaf 550 um away and fed a tree of its own, so its registers came
+  0.59 ns after the port registers' mean. A gate whose latest register is
+  more than ``gate_lead`` (0.35 ns) after the mean of the top's registers
+  at slow now takes its clock one buffer higher in its zone's tree for each
+  ``delay_step`` of the excess, ahead of timing repair::
+
+    [INFO FLW-0094] u_command_decoder.u_first_gate.u_cell: registers up to 4.710 ns against a mean of 4.064 ns, clock taken 3 buffers higher
+
+- Antenna sinks. A buffer whose input still breaks the antenna rule after
+  the diode rounds takes the smallest buffer whose gate area brings the
+  ratio under the limit, and the stage now stops on any violation left
+  (FLW-0097) instead of writing the database. In this run the ECO's route
+  left no violation, so the step changed nothing.
+
+=====================================  ===============  ===============
+sign-off, slow unless noted            top-route-6      top-route-7
+=====================================  ===============  ===============
+setup WNS (ns)                         +0.184           +0.195
+hold WNS at fast (ns)                  +0.060           +0.048
+port skew of clk_core (ns)             0.584 (fail)     within 0.5
+antenna violations                     2 nets (fail)    0
+hold buffers added by the ECO          4                11
+clk_core skew over both levels (ns)    0.757            0.517
+flat hold at fast (ns)                 +0.038           +0.011
+=====================================  ===============  ===============
+
+The gate's registers now capture earlier, which cost hold margin on the
+paths into them: the ECO added seven more hold buffers, and flat hold at
+fast fell to +0.011 ns (``u_shot_scheduler1``), still met.
+
+Sign-off: SIGNOFF PASS with 30 checks, DRC, LVS, antenna, clocks,
+levels and record among them::
+
+  pass port_skew/func/slow_1p08V_125C/clk_core 0.19591 ns (at most 0.5), u_command_decoder.queue_entry[101]$_DFF_P_/CLK at 4.047, mean 3.851
+  SIGNOFF PASS rdo_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+A first run of it failed only on the two pending rows, under which nothing
+failed any more; they were removed, and signoff/pending is empty. The
+record check passed on figures written by a ``signoff --record`` run on the
+same database while the full run went on (a6b9ee3).
+
+The own checks on top-route-7 with channel-route-10: scan shift (46 of 46), clock report (clk_core
+skew 0.517 ns at slow, 0.347 ns at typical and 0.298 ns at fast over both
+levels), lane capture (36 of 36), flat timing (24 of 24), TopMetal2 spacing
+and the top's floorplan rules pass. The per-lane capture report was written
+again from these databases.
