@@ -39,7 +39,7 @@ reference register pin and no helper script is needed to read them. The top's
 Liberty links against the channel's, so a chip-level timing run reads both.
 Each view was read back once by its consumer in the hand-off run (OpenROAD
 for the LEF files, OpenSTA for Liberty, netlist, SPEF and SDC, KLayout for
-GDS). The top's SPEF leaves 143 drivers without parasitics, as in the flat
+GDS). The top's SPEF leaves 142 drivers without parasitics, as in the flat
 timing run.
 
 Pins

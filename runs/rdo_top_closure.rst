@@ -570,7 +570,9 @@ levels and record among them::
 A first run of it failed only on the two pending rows, under which nothing
 failed any more; they were removed, and signoff/pending is empty. The
 record check passed on figures written by a ``signoff --record`` run on the
-same database while the full run went on (a6b9ee3).
+same database while the full run went on (a6b9ee3). ``signoff run
+--release`` on the same database gives SIGNOFF PASS with 30 checks, and
+``make handoff`` wrote and read back the 22 views of both levels.
 
 The own checks on top-route-7 with channel-route-10: scan shift (46 of 46), clock report (clk_core
 skew 0.517 ns at slow, 0.347 ns at typical and 0.298 ns at fast over both

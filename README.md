@@ -15,41 +15,50 @@ schedulers, result merge and a 512-word result buffer. It holds 18 SRAMs.
 
 ![top, routed](runs/rdo_top_routed.png)
 
-The picture is the routed top of top-route-6 (4,169.28 x 1,871.10 um) with
+The picture is the routed top of top-route-7 (4,169.28 x 1,871.10 um) with
 its four channel copies, the spine at the top centre and the band with the
 two result banks, as the flow's picture stage writes it
 (build/rdo_top/6_final.png).
 
 ## Status
 
-The figures in this file come from one `make -j2 signoff NUM_THREADS=8`
-from a clean checkout of commit `99ae702` (channel-route-10 and
-top-route-6), unless a row names another run. Later commits change tests,
-records and documents only, none of them an input of a flow stage.
+The channel's figures come from one `make -j2 signoff NUM_THREADS=8` from a
+clean checkout of commit `99ae702` (channel-route-10, and its top
+top-route-6). The top's come from top-route-7: top-route-6's routed database
+through the finish stage of commit `0c47c87`, whose ECO was changed for the
+two misses of top-route-6, then its GDS and sign-off. Other commits after
+`99ae702` change tests, records and documents only, none of them an input of
+a flow stage. A row that names another run says so.
 
 - Channel, channel-route-10: SIGNOFF PASS with 29 checks, and
   `signoff run --release` PASS. Setup +0.314 ns at slow, hold +0.057 ns at
   fast.
-- Top, top-route-6: SIGNOFF FAIL with 28 checks passed. Setup +0.184 ns at
-  slow and hold +0.060 ns at fast pass, and so do levels (on the channel's
-  PASS), DRC, LVS, IR drop and record. Two checks fail: the antenna rule on
-  two 1 mm nets in the band that the top ECO's reroute left on Metal3
-  (ratios 1024.5 and 577.4 against 200), and port skew at slow (0.584 ns
-  against 0.5) at the command decoder's gated `first_word` registers. The
-  `--release` run fails on the same two. Both stand in signoff/pending.
-- Own checks on the same databases: scan shift (9 of 9 and 46 of 46), clock report, lane
-  capture, TopMetal2 spacing and flat timing pass. Flat timing, which failed
-  by 0.183 ns at release 1.0, now passes with +0.137 ns of setup at slow and
-  +0.038 ns of hold at fast on the kit's Liberty. The floorplan rules did not
-  complete on this build: a second `make own-checks` with another
-  `NUM_THREADS`, started by hand, began to redo the channel's early stages
-  and was stopped (runs/rdo_top_closure.rst); they pass in CI at the same
-  commit.
+- Top, top-route-7: SIGNOFF PASS with 30 checks, levels included (on
+  channel-route-10's PASS), and `signoff run --release` PASS. Setup +0.195 ns at slow, hold
+  +0.048 ns at fast, port skew 0.196 ns at slow. top-route-6, the top of the
+  clean run, had failed two checks that its ECO caused: the antenna rule on
+  two 1 mm nets left on Metal3 by the ECO's reroute, and port skew at slow
+  (0.584 ns against 0.5) at the command decoder's gated `first_word`
+  registers. The ECO now moves a late clock gate up its zone's tree, gives a
+  buffer that still breaks the antenna rule a larger input, and stops on any
+  antenna violation left (runs/rdo_top_closure.rst).
+- `make handoff` on these databases wrote the 22 views of both levels with
+  their manifest and read each back (commit `0c47c87`).
+- Own checks on channel-route-10 and top-route-7: scan shift, clock report
+  (clk_core skew 0.517 ns at slow over both levels), lane capture, TopMetal2
+  spacing, the top's floorplan rules and flat timing pass. Flat timing,
+  which failed by 0.183 ns at release 1.0, passes with +0.122 ns of setup at
+  slow and +0.011 ns of hold at fast on the kit's Liberty. The channel's
+  floorplan rules were not run on the final build: a second `make
+  own-checks` with another `NUM_THREADS`, started by hand during the clean
+  run, began to redo the channel's early stages and was stopped
+  (runs/rdo_top_closure.rst); they pass in CI at the same commit.
 
 The record check of each level compares the run with runs/signoff.csv. The
 figures of the changed design were written there by a `signoff --record` run
-on the same database while the full run went on (commits `0b0a480` and
-`93fbbd1`), and the full runs read them at their end.
+on the same database while the full run went on (commits `0b0a480` for the
+channel and `a6b9ee3` for top-route-7), and the full runs read them at
+their end.
 
 Release 1.0 is commit `d3f74a3`, tagged `release-1.0`: the channel of
 channel-eco-2 and the top of top-route-4, each SIGNOFF PASS with
@@ -114,12 +123,13 @@ Closed:
 
 Open:
 
-- the top's antenna rule on two nets and its port skew at slow (above),
-  each in signoff/pending with its figure and cause; no fix has been tried;
-- flat timing's pending row is gone, since the check passes;
-- the build of the clean run no longer holds the channel's early stages
-  (above), so the one `make signoff` of 99ae702 that made these figures is
-  not repeatable in that folder without rebuilding the channel.
+- Nothing in signoff/pending. The one `make signoff` that would give both
+  levels' figures from a clean checkout has not been run at `0c47c87`: the
+  channel's clean run is at `99ae702` (the same channel inputs), and the
+  top's finish stage was run again on the clean run's routed top. The
+  clean run's build no longer holds the channel's early stages (above), so
+  `make signoff` there would rebuild the channel.
+- Flat hold at fast is +0.011 ns, met but thin.
 
 Known weaknesses:
 
@@ -166,18 +176,18 @@ Known weaknesses:
 | outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 (channel 1,989.60 x 824.04 um) | top-route-6, channel-route-10 |
 | channel utilization at start | 53% | 54.0% of a 1,616,630 um2 core with the floorplan's 22% allowance for growth (46.5% of cells and SRAMs alone), 57.2% at the end | channel-route-7, channel-route-10 |
 | top region utilization at start | 55% | 54.0% | top-place-2 |
-| setup and hold, both modes, every corner | no violation | channel: setup +0.314 ns at slow, hold +0.057 ns at fast; top: setup +0.184 ns, hold +0.060 ns | sign-off, channel-route-10 and top-route-6 |
-| lane capture spread | at most 0.6 ns | 0.359 to 0.450 ns at slow over the four lanes (flat, both levels with their own parasitics) | runs/rdo_lane_capture.rpt, own check lane-capture |
+| setup and hold, both modes, every corner | no violation | channel: setup +0.314 ns at slow, hold +0.057 ns at fast; top: setup +0.195 ns, hold +0.048 ns | sign-off, channel-route-10 and top-route-7 |
+| lane capture spread | at most 0.6 ns | 0.360 to 0.450 ns at slow over the four lanes (flat, both levels with their own parasitics) | runs/rdo_lane_capture.rpt, own check lane-capture, top-route-7 |
 | lane clock insertion | at most 4.6 ns | 2.51 to 2.82 ns at slow, top pin to the channel's capture flops | runs/rdo_lane_capture.rpt |
-| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 4.43 ns at slow; skew 0.757 ns at slow, 0.440 ns at typical, 0.272 ns at fast over every sink of both levels; 0.378 ns at slow inside the channel | own check clock-report |
-| port skew of clk_core at the port registers | at most 0.5 ns | 0.584 ns at slow (open), 0.334 ns at typical, 0.181 ns at fast at the top; the channel passes | sign-off clocks |
+| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 4.19 ns at slow; skew 0.517 ns at slow, 0.347 ns at typical, 0.298 ns at fast over every sink of both levels; 0.378 ns at slow inside the channel | own check clock-report, top-route-7 |
+| port skew of clk_core at the port registers | at most 0.5 ns | top: 0.196 ns at slow, 0.102 ns at typical, 0.079 ns at fast (0.584 ns at slow in top-route-6); the channel passes | sign-off clocks, top-route-7 |
 | static IR drop | at most 2.0% (channel), 1.0% (top) | channel 0.052% (VDD), 0.059% (VSS); top 0.117% (VDD), 0.106% (VSS) | sign-off ir |
-| DRC, LVS and antennas | clean | channel: no DRC marker, LVS clean, no antenna violation; top: no DRC marker, LVS clean with the channel as a checked black box, 2 nets over the antenna ratio (open) | sign-off drc, lvs, antenna |
+| DRC, LVS and antennas | clean | channel: no DRC marker, LVS clean, no antenna violation; top: no DRC marker, LVS clean with the channel as a checked black box, no antenna violation (2 nets in top-route-6) | sign-off drc, lvs, antenna, top-route-7 |
 | TopMetal2 spacing | 5 um between wide lines over 50 um | no wide line on TopMetal2 | own check tm2-spacing |
-| flat timing across both levels | no violation | func: setup +0.137 ns at slow, hold +0.038 ns at fast; shift: setup +0.794 ns at slow, hold +0.038 ns at fast | own check flat-timing |
-| power on the workload | no limit set | channel 21.06 mW; the whole block 101.3 mW (each channel counted with its own run) at typical | sign-off power |
+| flat timing across both levels | no violation | func: setup +0.122 ns at slow, hold +0.011 ns at fast; shift: setup +0.794 ns at slow, hold +0.011 ns at fast | own check flat-timing, top-route-7 |
+| power on the workload | no limit set | channel 21.06 mW; the whole block 101.3 mW (each channel counted with its own run) at typical | sign-off power, top-route-7 |
 | channel cells | estimate 18,000 | 34,921 flat after synthesis | channel-route-10 |
-| top cells | estimate 11,000 | 9,386 after synthesis | top-route-6 |
+| top cells | estimate 11,000 | 9,386 after synthesis | top-route-6 and -7 |
 
 The channel is twice the estimate, mostly in the decision unit and the
 mixers (runs/rdo_channel_placement.rst); the function was not cut to reach
