@@ -21,8 +21,8 @@ module rdo_timebase
 
   // CHANNEL COPIES
   // Each channel has its own register pair, placed at its pins. The value
-  // lags the count by one cycle, and the channel adds 3 on a load to cover
-  // this lag and its own two registers.
+  // lags the count by one cycle, and the channel's copy adds 4 on a load to
+  // cover this lag and its own three register stages.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

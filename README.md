@@ -163,8 +163,6 @@ Known weaknesses:
 - No reset clears a memory. The interface specification requires every
   table, centroid and histogram bin to be written before it is read, and the
   bench obeys that rule; the RTL has no initialization sweep.
-- The comment in `rdo_timebase` gives the channel's load offset as 3; the
-  copy adds 4, which `tests/formal/timebase_load` proves right.
 
 ## Targets against results
 
