@@ -283,6 +283,14 @@ bench-skew:
 bench-skew-bad:
 	tests/reset_skew/reset_skew.sh bad
 
+# CHANNEL PORTS THROUGH A CORE RESET
+.PHONY: bench-core-reset bench-core-reset-bad
+bench-core-reset:
+	tests/core_reset/core_reset.sh good
+
+bench-core-reset-bad:
+	tests/core_reset/core_reset.sh bad
+
 # PROOFS ON SURVIVING MUTANTS
 # Four survivors of the mutation run are equivalent. The timebase copy's
 # load is not, and the copy is also proved to match the top's count when the

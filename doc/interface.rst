@@ -454,7 +454,11 @@ word depends on the power-up state.
 
 Every register with a reset is cleared while its reset is low and
 ``clk_core`` (or the lane clock) runs, whatever its clock gate's enable.
-Outputs are defined from the first clock edge inside the reset. A simulation
+Outputs are defined from the first clock edge inside the reset. The channel
+holds ``cfg_ready``, ``shot_ready``, ``cfg_rvalid`` and ``res_valid`` low
+while its core domain is in reset, up to the second rising edge after the pin
+is released. A reset that falls while a read word is at the port clears it at
+once, so the word is lost. A simulation
 from a random start must make each reset pin fall after time zero and before
 that edge, because the assertions in the RTL are qualified by the
 synchronized reset, which keeps its power-up value until the pin falls or the
@@ -602,7 +606,8 @@ against the ``lane_clk`` pin. In shift every data port has 20 ns outside.
      - out
      - 1, 32
      - read data, in request order, with no back-pressure; a centroid read
-       returns two words in consecutive cycles
+       returns two words in consecutive cycles; ``cfg_rdata`` changes only
+       with a read word, and holds through a core reset
    * - ``shot_valid``, ``shot_ready``
      - in, out
      - 1, 2

@@ -52,6 +52,10 @@ step bench-cfg-bad-input make bench-cfg-bad
 step bench-skew make bench-skew
 step bench-skew-bad-input make bench-skew-bad
 
+# CHANNEL PORTS THROUGH A CORE RESET
+step bench-core-reset make bench-core-reset
+step bench-core-reset-bad-input make bench-core-reset-bad
+
 # PROOFS ON SURVIVING MUTANTS
 step formal make formal
 step formal-bad-input make formal-bad
