@@ -292,7 +292,7 @@ bench-core-reset-bad:
 	tests/core_reset/core_reset.sh bad
 
 # PROOFS ON SURVIVING MUTANTS
-# Four survivors of the mutation run are equivalent. The timebase copy's
+# Five survivors of the mutation run are equivalent. The timebase copy's
 # load is not, and the copy is also proved to match the top's count when the
 # two reset synchronizers release on adjacent edges.
 .PHONY: formal formal-bad
@@ -302,6 +302,7 @@ formal:
 	tests/formal/timebase_load/prove.sh good
 	tests/formal/early_clear/prove.sh good
 	tests/formal/projection_tone_reset/prove.sh good
+	tests/formal/result_bank_read/prove.sh good
 
 # Each planted fault must end in a failed proof, not in a tool or set-up error.
 proof_fails = out=$$($(1) 2>&1); echo "$$out"; for proof in $(2); do echo "$$out" | grep -q "^$$proof: DONE (FAIL" || exit 1; done
@@ -312,3 +313,4 @@ formal-bad:
 	$(call proof_fails,tests/formal/timebase_load/prove.sh skew,timebase_load.skew)
 	$(call proof_fails,tests/formal/early_clear/prove.sh bad,early_clear.bad tail_reads.bad)
 	$(call proof_fails,tests/formal/projection_tone_reset/prove.sh bad,projection_tone_reset.bad)
+	$(call proof_fails,tests/formal/result_bank_read/prove.sh bad,result_bank_read.bad)

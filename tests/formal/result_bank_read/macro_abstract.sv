@@ -20,13 +20,14 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
   input  wire [63:0] free_data       // left open in the wrapper
 );
 
-  // The contents are left out. A read returns free_data, which the proof
-  // script ties to the same free value in both designs, because equal write
-  // histories give equal contents.
+  // The contents are left out. A read returns free_data, which the miter
+  // makes equal in the two designs, because equal write histories give
+  // equal contents.
   reg [63:0] data_out;
 
   // A write with the read enable high writes through to the output, as in
-  // the kit's model. The byte mask is tied high in the wrapper.
+  // the kit's model. The byte mask is tied high and BIST is off in the
+  // wrapper.
   always @(posedge A_CLK) begin
     if (A_MEN && A_WEN) begin
       if (A_REN)

@@ -76,7 +76,7 @@ then:
   2 cycles to spare;
 - new tests: the channel's configuration port alone (`bench-cfg`), core
   reset release skew between the top and the channels (`bench-skew`), and
-  SBY proofs on five survivors of the mutation runs (`make formal`), each in
+  SBY proofs on six survivors of the mutation runs (`make formal`), each in
   CI with its planted fault.
 
 RTL freeze: the RTL was frozen at commit `a409a2b` with the die outline
@@ -139,10 +139,9 @@ Known weaknesses:
   stage. The flow therefore closes against the slower of the two. The
   project has not changed sign-off's choice of Liberty.
 - Survivors of the mutation runs. At the top (the sample of the last
-  `make ci`): the projection tone's reset and the integrator's early clear
-  are proved equivalent, and so is the tail's `y_valid` reset (control);
-  the result bank's idle read enable has an SBY proof that timed out in CI
-  once and is kept out of it; two boundary-recompute mutants (one of them
+  `make ci`): the projection tone's reset, the integrator's early clear and
+  the result bank's idle read enable are proved equivalent, and so is the
+  tail's `y_valid` reset (control); two boundary-recompute mutants (one of them
   control) change only which tone recomputes first, and no legal test found
   in 600,000 random trials tells them apart; the read-busy and timebase-load
   control mutants are killed by `bench-cfg` and `bench-skew`, which sign-off's
