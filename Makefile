@@ -291,6 +291,14 @@ bench-core-reset:
 bench-core-reset-bad:
 	tests/core_reset/core_reset.sh bad
 
+# TABLE-WRITE HOLD OF THE LANE FIFO
+.PHONY: bench-table-hold bench-table-hold-bad
+bench-table-hold:
+	tests/table_hold/table_hold.sh good
+
+bench-table-hold-bad:
+	tests/table_hold/table_hold.sh bad
+
 # PROOFS ON SURVIVING MUTANTS
 # Five survivors of the mutation run are equivalent. The timebase copy's
 # load is not, and the copy is also proved to match the top's count when the
@@ -314,3 +322,16 @@ formal-bad:
 	$(call proof_fails,tests/formal/early_clear/prove.sh bad,early_clear.bad tail_reads.bad)
 	$(call proof_fails,tests/formal/projection_tone_reset/prove.sh bad,projection_tone_reset.bad)
 	$(call proof_fails,tests/formal/result_bank_read/prove.sh bad,result_bank_read.bad)
+
+# LANE FIFO NEVER FULL
+# The lane FIFO's full flag never rises while the lane clock is no faster
+# than clk_core, so the surviving mutant that writes entry 3 while full is
+# never seen. Each planted fault must end in a failed proof. The proof takes
+# about 11 minutes, so it runs outside CI.
+.PHONY: formal-fifo-never-full formal-fifo-never-full-bad
+formal-fifo-never-full:
+	tests/formal/lane_fifo_full/prove.sh good
+
+formal-fifo-never-full-bad:
+	$(call proof_fails,tests/formal/lane_fifo_full/prove.sh bad,lane_fifo_full.bad)
+	$(call proof_fails,tests/formal/lane_fifo_full/prove.sh overrun,lane_fifo_full.overrun)

@@ -485,10 +485,14 @@ Ordering rules
        the tone's table is not read. With its four-entry buffer full, it
        holds the FIFO for one cycle to apply one, unless the FIFO is half
        full; the write then waits for a free table cycle, so no sample is
-       lost. While a lane clock is no faster than ``clk_core``, a table write
-       waits at most a few cycles. Every window of that tone that is open
-       while a write is buffered or applied has bit 50 set in its decision
-       word. The command stream never waits for a window or a lane clock.
+       lost. With the lane clock at 125 MHz one table cycle in nine is free,
+       and a table write waits at most a few cycles. A lane clock as fast as
+       ``clk_core`` leaves no free table cycle once the FIFO holds eight
+       samples, and the tone's table writes then wait until its shots end.
+       Every window of that tone that is open while a write is buffered or
+       applied has bit 50 set in its decision word. With the lane clock
+       slower than ``clk_core``, the command stream waits only for free table
+       cycles, never for a window to end.
    * - centroid write and a window of the same tone and context
      - The write replaces the window's copy of the centroids and starts a new
        boundary. It waits while an update of that context is between

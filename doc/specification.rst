@@ -289,7 +289,10 @@ of the tone that is open while a write is buffered or applied carries the
 table flag (bit 50). A long ``TABLE_WRITE`` at the full command rate therefore
 runs at full rate until the FIFO holds eight samples, and then at the rate of
 the free table cycles (one in nine at 125 MS/s). No sample is lost, and the
-command stream waits a few cycles per word at most.
+command stream waits a few cycles per word at most. A lane clock as fast as
+``clk_core`` would leave no free table cycle once the FIFO holds eight
+samples, and table writes would then wait until the tone's shots end
+(``bench-table-hold`` shows this with the lane at 7.1428 ns).
 
 The result queue holds eight words. A lane reset ends at most four shots at
 once (one active and one armed per tone), and each aborted word waits until

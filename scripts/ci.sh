@@ -56,6 +56,10 @@ step bench-skew-bad-input make bench-skew-bad
 step bench-core-reset make bench-core-reset
 step bench-core-reset-bad-input make bench-core-reset-bad
 
+# TABLE-WRITE HOLD OF THE LANE FIFO
+step bench-table-hold make bench-table-hold
+step bench-table-hold-bad-input make bench-table-hold-bad
+
 # PROOFS ON SURVIVING MUTANTS
 step formal make formal
 step formal-bad-input make formal-bad
