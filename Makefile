@@ -275,6 +275,14 @@ bench-cfg:
 bench-cfg-bad:
 	tests/cfg_order/cfg_order.sh bad
 
+# BOUNDARY TURN UNDER A WRITE STREAM
+.PHONY: bench-turn bench-turn-bad
+bench-turn:
+	tests/boundary_turn/boundary_turn.sh good
+
+bench-turn-bad:
+	tests/boundary_turn/boundary_turn.sh bad
+
 # CORE RESET RELEASE SKEW
 .PHONY: bench-skew bench-skew-bad
 bench-skew:
@@ -300,9 +308,11 @@ bench-table-hold-bad:
 	tests/table_hold/table_hold.sh bad
 
 # PROOFS ON SURVIVING MUTANTS
-# Five survivors of the mutation run are equivalent. The timebase copy's
+# Five survivors of the mutation runs are equivalent. The timebase copy's
 # load is not, and the copy is also proved to match the top's count when the
-# two reset synchronizers release on adjacent edges.
+# two reset synchronizers release on adjacent edges. The three boundary-order
+# survivors are proved to store every boundary that a window reads as the
+# original does, outside the cycles in which a write meets the window's end.
 .PHONY: formal formal-bad
 formal:
 	tests/formal/tail_valid_reset/prove.sh good
@@ -311,6 +321,7 @@ formal:
 	tests/formal/early_clear/prove.sh good
 	tests/formal/projection_tone_reset/prove.sh good
 	tests/formal/result_bank_read/prove.sh good
+	tests/formal/boundary_order/prove.sh good
 
 # Each planted fault must end in a failed proof, not in a tool or set-up error.
 proof_fails = out=$$($(1) 2>&1); echo "$$out"; for proof in $(2); do echo "$$out" | grep -q "^$$proof: DONE (FAIL" || exit 1; done
@@ -322,6 +333,7 @@ formal-bad:
 	$(call proof_fails,tests/formal/early_clear/prove.sh bad,early_clear.bad tail_reads.bad)
 	$(call proof_fails,tests/formal/projection_tone_reset/prove.sh bad,projection_tone_reset.bad)
 	$(call proof_fails,tests/formal/result_bank_read/prove.sh bad,result_bank_read.bad)
+	$(call proof_fails,tests/formal/boundary_order/prove.sh bad,boundary_timing.turn_fixed boundary_operands.no_drop)
 
 # LANE FIFO NEVER FULL
 # The lane FIFO's full flag never rises while the lane clock is no faster

@@ -501,9 +501,12 @@ Ordering rules
        decides with the boundary that was complete when its sums became final.
        If that boundary was taken from a copy that the write has since
        replaced, the decision stands and is counted in the histogram, but the
-       update is skipped and bit 49 is set. For a write that arrives within a
-       few cycles of the window's end both outcomes are legal, and bit 49
-       says which one happened.
+       update is skipped and bit 49 is set. For a write that reaches the
+       decision unit in the five cycles after the window's last sample
+       leaves the lane FIFO, both outcomes are legal, and bit 49 says which
+       one happened. An earlier write is always in the window's boundary,
+       and bit 49 is set only by a write to the window's own tone and
+       context.
    * - centroid read and an update of the same context
      - The read returns the centroids either before or after the update; both
        words of one read come from the same state.

@@ -48,6 +48,10 @@ step bench-jitter-bad-input make bench-jitter-bad
 step bench-cfg make bench-cfg
 step bench-cfg-bad-input make bench-cfg-bad
 
+# BOUNDARY TURN UNDER A WRITE STREAM
+step bench-turn make bench-turn
+step bench-turn-bad-input make bench-turn-bad
+
 # CORE RESET RELEASE SKEW
 step bench-skew make bench-skew
 step bench-skew-bad-input make bench-skew-bad
