@@ -66,7 +66,9 @@ def main():
     if os.path.exists(record):
         with open(record) as stream:
             recorded = stream.read().splitlines()
-        if recorded == current:
+        # A view that exists only from the middle of a make is listed in
+        # another place on the next one, so the order is not compared.
+        if sorted(recorded) == sorted(current):
             # Date the record 1970 while it matches, so that make never
             # redoes the stage on dates alone.
             os.utime(record, (0, 0))
