@@ -14,7 +14,7 @@ databases and sign-off's parasitics under ``HANDOFF_BUILD`` (build/ by
 default). Every figure below names the run it was read from. Rows marked
 *release* are refreshed from the release run of the same command or check.
 
-The design is not signed off. What is open is listed at the end.
+Both levels are signed off. What remains weak is listed at the end.
 
 Views
 -----
@@ -48,7 +48,7 @@ Pins
 North-edge pins are on Metal4 at a 0.96 um pitch, in the front-end's and
 sequencer's order from west to east. Within a group the bits ascend from west
 to east. West-edge pins are on Metal3 at a 1.26 um pitch, listed from north to
-south. Positions are pin centres in the final DEF of top-route-7 (*release*).
+south. Positions are pin centres in the final DEF of top-route-8 (*release*).
 
 =====  ================================================================  ===================
 edge   group, in edge order                                              position (um)
@@ -83,7 +83,7 @@ VSS     47       4 um   40 um  y = 10 um + 40 um k, up to 1,850 um
 VDD     46       4 um   40 um  y = 30 um + 40 um k, up to 1,830 um
 ======  =======  =====  =====  ==========================================
 
-The straps are from the final DEF of top-route-7 (*release*). They are
+The straps are from the final DEF of top-route-8 (*release*). They are
 narrower than 5 um, so TM2.bR does not bind inside the block. A chip strap
 wider than 5 um that runs beside one of them for more than 50 um must keep
 5 um to it.
@@ -99,14 +99,14 @@ VDD     0.052% (0.6 mV)   0.117% (1.4 mV)   0.169%       2.831% (34.0 mV at 1.2 
 VSS     0.059% (0.7 mV)   0.106% (1.3 mV)   0.165%       2.835% (34.0 mV at 1.2 V)
 ======  ================  ================  ===========  ==========================
 
-The drops are from sign-off ``ir`` of channel-route-10 and top-route-7 in
+The drops are from sign-off ``ir`` of channel-route-11 and top-route-8 in
 build/signoff/rdo_channel and build/signoff/rdo_top (*release*), static with
 ideal supplies on each level's supply pins. Both levels are within their own
 limits, 2.0% for the channel and 1.0% for the top.
 
 Sign-off ``power`` measured the workload run at the typical corner with every
-clock at its specified period: 21.06 mW for one channel in channel-route-10
-and 101.3 mW for the whole block in top-route-7, which counts each
+clock at its specified period: 21.06 mW for one channel in channel-route-11
+and 101.3 mW for the whole block in top-route-8, which counts each
 ``rdo_channel`` with the 21.06 mW of its own run (*release*). The top's own
 cells and banks take about 17.1 mW of it. The total is an estimate, since the
 channels' share comes from the channel's run and not from the top's workload.
@@ -130,7 +130,7 @@ fast    1.646                  1.553                1.852
 
 All arrivals count from the ``clk_core`` pin. The mean is sign-off's
 ``clock_arrival_clk_core_func`` figure of build/signoff/rdo_top for
-top-route-7 (*release*), and the earliest and latest sinks over both levels
+top-route-8 (*release*), and the earliest and latest sinks over both levels
 are from the own check clock-report in build/own/clock_report/rdo_top. The
 earliest sink is a register of the top at every corner. The latest is
 ``u_channel3``'s pin plus the channel view's latency at every corner.
@@ -138,8 +138,8 @@ Scan ports are budgeted 10 ns of the 40 ns shift period.
 
 Each lane clock is the lane's own timing reference. Its insertion from the pin
 to the lane's capture flops, with the lane's capture margins, is taken flat
-across both levels by runs/rdo_lane_capture.rpt, from channel-route-10 and
-top-route-7:
+across both levels by runs/rdo_lane_capture.rpt, from channel-route-11 and
+top-route-8:
 
 ======  ======  ======  ======  ======  ===========  ===========  ==========
 corner  lane 0  lane 1  lane 2  lane 3  worst setup  worst hold   worst
@@ -223,9 +223,8 @@ chains                       domain  ports                             flops eac
 ===========================  ======  ================================  ==========
 
 Each chain ends on the ``scan_out`` bit of the same index. The lengths are
-from the scan chain reports of channel-route-10 and top-route-6 (whose
-placement top-route-7 keeps) and from the
-own check scan-shift-rdo_top on their final databases, which shifted a
+from the scan chain reports of channel-route-11 and top-route-8 and from
+the own check scan-shift-rdo_top on their final databases, which shifted a
 pattern through every chain (build/own/scan_shift/rdo_top). The longest
 chain needs 1,367 shift cycles, 54.7 us at 25 MHz.
 
@@ -250,10 +249,11 @@ stream, as the interface specification describes.
 Sign-off status
 ---------------
 
-Both levels pass sign-off with the release bars: the channel in
-channel-route-10 and the top in top-route-7, with nothing in
-signoff/pending. Flat timing across both levels passes (setup +0.122 ns at
-slow, hold +0.011 ns at fast) on the kit's Liberty, which is 1 to 4% slower a
-stage than the flow platform's copy that sign-off reads. The hold margin at
+Both levels pass sign-off with the release bars, from one ``make signoff``
+on a clean checkout: the channel in channel-route-11 and the top in
+top-route-8, with nothing in signoff/pending. Flat timing across both levels
+passes (setup +0.122 ns at slow, hold +0.011 ns at fast) on the kit's
+Liberty, which is 1 to 4% slower a stage than the flow platform's copy that
+sign-off reads. The hold margin at
 fast is small: a chip that adds its own clock uncertainty to the block's
 should check the block's flat hold paths with it.

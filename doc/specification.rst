@@ -1207,6 +1207,35 @@ adjacent edges, and the channel's copy of the timebase is right only because
 it takes the top's value. With ``bad`` the same script shows the run
 failing on a timestamp when the copy never takes that value.
 
+Four testbenches of the channel alone answer survivors of the mutation runs.
+Each is written from the interface specification and runs in CI beside the
+same bench on a copy of the RTL with the survivor planted, which must fail.
+
+=====================  ============================================================
+bench                  what it checks
+=====================  ============================================================
+``bench-cfg``          the configuration port's read order and read data against
+                       register, table, centroid and histogram requests
+``bench-core-reset``   core resets in mid-traffic from random and all-ones starts,
+                       released close to and away from a clock edge: ready and
+                       valid outputs low up to the second edge after release, no
+                       read word inside a reset, ``cfg_rdata`` held between words
+``bench-table-hold``   table writes at the full command rate through long shots
+                       until the FIFO holds eight samples, every decision against
+                       the bench's model, lanes at 8.0 ns and 7.1428 ns
+``bench-turn``         centroid writes into one tone in every free cycle while the
+                       other tone decides, its decisions right and bit 49 clear
+=====================  ============================================================
+
+Survivors that no legal input can show are proved so by SBY under
+tests/formal, each folder with a note of its model, assumptions and results:
+the projection tone's and the tail's ``y_valid`` resets, the integrator's
+early clear, the result bank's idle read enable, the boundary order (outside
+the five cycles in which a write meets a window's end), and the lane FIFO's
+full flag, which never rises while the lane clock is no faster than
+``clk_core``. The last proof takes about 11 minutes and runs outside CI
+(``make formal-fifo-never-full``).
+
 Sign-off is the installed ``signoff`` command, run on each level with its
 configuration in signoff/. Our own scripts cover what it does not measure, and
 each is shown failing on a planted fault.

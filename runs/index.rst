@@ -354,6 +354,29 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 429,784 um2 cells
      - `top closure`_
 
+   * - channel-route-11
+     - rdo_channel
+     - 02f9600, from a clean checkout by make -j2 signoff
+     - synthesis to GDS, three ECO rounds, full sign-off (SIGNOFF PASS, 29 checks; --release PASS)
+     - +0.314 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 726,404 um2 cells
+     - `top closure`_
+   * - top-route-8
+     - rdo_top
+     - 02f9600, on channel-route-11's views, from a clean checkout by make -j2 signoff
+     - synthesis to GDS, ECO, full sign-off (SIGNOFF PASS, 30 checks; --release PASS), own checks
+     - +0.195 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 429,784 um2 cells
+     - `top closure`_
+
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst
 .. _channel route: rdo_channel_route.rst

@@ -427,7 +427,8 @@ from its log; the congestion report lists no tile over capacity)::
   Total          1018904        266735           26.18%             0 /  0 /  0
 
 The worst paths of each mode and corner, in runs/worst_paths.txt, come from
-the sign-off runs of channel-route-10 and top-route-7.
+the sign-off runs of channel-route-10 and top-route-7, and are the same in
+channel-route-11 and top-route-8.
 
 top-route-5 (clean rebuild, commit c68e6ef)
 --------------------------------------------
@@ -579,3 +580,59 @@ skew 0.517 ns at slow, 0.347 ns at typical and 0.298 ns at fast over both
 levels), lane capture (36 of 36), flat timing (24 of 24), TopMetal2 spacing
 and the top's floorplan rules pass. The per-lane capture report was written
 again from these databases.
+
+channel-route-11 and top-route-8 (one clean make signoff)
+----------------------------------------------------------
+
+We ran ``make -j2 signoff NUM_THREADS=8`` once on a fresh clone of commit
+``02f9600``, with an empty build folder. It built the channel from RTL to GDS
+with its three ECO rounds and its timing views, signed the channel off while
+the top was built on those views, signed the top off, and ran the own checks
+on the final databases. It took 3 h 11 min and ended with::
+
+  SIGNOFF PASS rdo_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS rdo_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  make signoff: pass
+
+``signoff run --release`` on each level's final database, each into a folder
+of its own, gave SIGNOFF PASS with the same checks. The record check of both
+levels passed against runs/signoff.csv as committed, because every figure
+equals that of channel-route-10 and top-route-7: the flow repeats exactly at
+a fixed thread count, and ``02f9600`` changes no input of a flow stage after
+``0c47c87`` (its one RTL change is a comment, and synthesis wrote the same
+netlists). The worst paths in runs/worst_paths.txt, written again from these
+runs by scripts/worst_paths.py, are unchanged.
+
+=====================================  ================  ===============
+figure                                 channel-route-11  top-route-8
+=====================================  ================  ===============
+setup WNS at slow (ns)                 +0.314            +0.195
+hold WNS at fast (ns)                  +0.057            +0.048
+power on the workload (mW)             21.06             101.3
+cell area (um2)                        726,404           429,784
+mutants caught (bar 26 of 30)          28                26
+control mutants caught (bar 14 of 20)  15                16
+=====================================  ================  ===============
+
+Own checks, all passing: scan shift (46 of 46, every scan flop of both levels
+on a chain), clock report (24 of 24; clk_core skew 0.517 ns at slow, 0.347 ns
+at typical and 0.298 ns at fast over both levels), lane capture (36 of 36),
+flat timing (24 of 24; func setup +0.122 ns at slow, hold +0.011 ns at fast),
+TopMetal2 spacing, and the floorplan rules of both levels.
+
+Inside the own checks, make redid the top's floorplan and global placement
+before its floorplan rules::
+
+  rdo_top/2_floorplan: redo, changed
+  rdo_top/3_1_place_gp: redo, changed
+
+The top lists the channel's abstract among a stage's prerequisites only once
+the file exists, and the stage record also hashes it in every case. In the
+make that built both levels the abstract did not exist yet when make read
+the rules, so the records listed it last; in the own checks' make it came
+earlier, and the records, compared line by line, differed in order alone.
+The redone global placement hashed exactly as before
+(``805a17af...``, the hash in 3_place's record), so the later records and the
+final databases still hold. scripts/stage_hash.py now compares records
+without their order, and the stage-record test in CI has a view that appears
+during the run, on which the old comparison failed.

@@ -15,56 +15,48 @@ schedulers, result merge and a 512-word result buffer. It holds 18 SRAMs.
 
 ![top, routed](runs/rdo_top_routed.png)
 
-The picture is the routed top of top-route-7 (4,169.28 x 1,871.10 um) with
-its four channel copies, the spine at the top centre and the band with the
-two result banks, as the flow's picture stage writes it
-(build/rdo_top/6_final.png).
+The picture is the routed top (4,169.28 x 1,871.10 um) with its four channel
+copies, the spine at the top centre and the band with the two result banks,
+as the flow's picture stage writes it (build/rdo_top/6_final.png). It was
+taken from top-route-7, whose layout top-route-8 repeats exactly.
 
 ## Status
 
-The channel's figures come from one `make -j2 signoff NUM_THREADS=8` from a
-clean checkout of commit `99ae702` (channel-route-10, and its top
-top-route-6). The top's come from top-route-7: top-route-6's routed database
-through the finish stage of commit `0c47c87`, whose ECO was changed for the
-two misses of top-route-6, then its GDS and sign-off. Other commits after
-`99ae702` change tests, records and documents only, none of them an input of
-a flow stage. A row that names another run says so.
+Both levels are signed off from one `make -j2 signoff NUM_THREADS=8` on a
+clean checkout of commit `02f9600` (runs channel-route-11 and top-route-8,
+runs/rdo_top_closure.rst): SIGNOFF PASS for `rdo_channel` with 29 checks and
+for `rdo_top` with 30 checks (levels included), every own check passing, and
+`make signoff: pass`. `signoff run --release` on the same databases gives
+SIGNOFF PASS at both levels. Release 1.1 is the commit tagged `release-1.1`.
+The commits after `02f9600` add tests and proofs, change documents and
+records, and make the stage records ignore the order of their inputs; none
+of them changes an input of a flow stage or the sign-off configuration.
 
-- Channel, channel-route-10: SIGNOFF PASS with 29 checks, and
-  `signoff run --release` PASS. Setup +0.314 ns at slow, hold +0.057 ns at
-  fast.
-- Top, top-route-7: SIGNOFF PASS with 30 checks, levels included (on
-  channel-route-10's PASS), and `signoff run --release` PASS. Setup +0.195 ns at slow, hold
-  +0.048 ns at fast, port skew 0.196 ns at slow. top-route-6, the top of the
-  clean run, had failed two checks that its ECO caused: the antenna rule on
-  two 1 mm nets left on Metal3 by the ECO's reroute, and port skew at slow
-  (0.584 ns against 0.5) at the command decoder's gated `first_word`
-  registers. The ECO now moves a late clock gate up its zone's tree, gives a
-  buffer that still breaks the antenna rule a larger input, and stops on any
-  antenna violation left (runs/rdo_top_closure.rst).
+- Channel, channel-route-11: setup +0.314 ns at slow, hold +0.057 ns at
+  fast, 21.06 mW on the workload, mutants 28 of 30 and 15 of 20 in control
+  logic.
+- Top, top-route-8: setup +0.195 ns at slow, hold +0.048 ns at fast, port
+  skew 0.196 ns at slow, mutants 26 of 30 and 16 of 20 in control logic.
+- Own checks on these databases: scan shift (46 of 46), clock report
+  (clk_core skew 0.517 ns at slow over both levels), lane capture (36 of
+  36), flat timing (func setup +0.122 ns at slow, hold +0.011 ns at fast),
+  TopMetal2 spacing and the floorplan rules of both levels.
 - `make handoff` on these databases wrote the 22 views of both levels with
-  their manifest and read each back (commit `0c47c87`).
-- Own checks on channel-route-10 and top-route-7: scan shift, clock report
-  (clk_core skew 0.517 ns at slow over both levels), lane capture, TopMetal2
-  spacing, the top's floorplan rules and flat timing pass. Flat timing,
-  which failed by 0.183 ns at release 1.0, passes with +0.122 ns of setup at
-  slow and +0.011 ns of hold at fast on the kit's Liberty. The channel's
-  floorplan rules were not run on the final build: a second `make
-  own-checks` with another `NUM_THREADS`, started by hand during the clean
-  run, began to redo the channel's early stages and was stopped
-  (runs/rdo_top_closure.rst); they pass in CI at the same commit.
+  their manifest and read each back, and `make lane-report` wrote
+  runs/rdo_lane_capture.rpt from them.
 
-The record check of each level compares the run with runs/signoff.csv. The
-figures of the changed design were written there by a `signoff --record` run
-on the same database while the full run went on (commits `0b0a480` for the
-channel and `a6b9ee3` for top-route-7), and the full runs read them at
-their end.
+Every figure equals that of channel-route-10 and top-route-7, the runs that
+first closed the changed design (the channel from a clean checkout of
+`99ae702`, the top by its changed finish stage on top-route-6's routed
+database); the flow repeats exactly at a fixed thread count. The record
+check of each level compares the run with runs/signoff.csv, written by
+`signoff --record` on those databases (commits `0b0a480` and `a6b9ee3`).
 
 Release 1.0 is commit `d3f74a3`, tagged `release-1.0`: the channel of
 channel-eco-2 and the top of top-route-4, each SIGNOFF PASS with
 `--release`, with flat timing open (-0.183 ns) and a clean rebuild at that
-commit failing the channel's setup by 0.206 ns (channel-route-8). Since
-then:
+commit failing the channel's setup by 0.206 ns (channel-route-8). Release
+1.1 differs from it in:
 
 - the decision unit registers the selected operands of its shared
   multipliers, which took the products path from -0.206 ns to the channel's
@@ -74,10 +66,18 @@ then:
   `x_load`), which keeps the worst contention within schedule with the
   longer pipeline; `boundary_contention` runs the worst case found, with
   2 cycles to spare;
-- new tests: the channel's configuration port alone (`bench-cfg`), core
-  reset release skew between the top and the channels (`bench-skew`), and
-  SBY proofs on six survivors of the mutation runs (`make formal`), each in
-  CI with its planted fault.
+- the top's ECO moves a late clock gate up its zone's tree, gives a buffer
+  that still breaks the antenna rule a larger input, and stops on any
+  antenna violation left;
+- flat timing across both levels passes;
+- new tests, each in CI with its planted fault: the channel's configuration
+  port alone (`bench-cfg`), core reset release skew between the top and the
+  channels (`bench-skew`), the channel's ports through core resets
+  (`bench-core-reset`), table writes that hold the lane FIFO
+  (`bench-table-hold`), the boundary turn under a centroid write stream
+  (`bench-turn`), and SBY proofs on mutation survivors (`make formal`).
+  The lane FIFO's never-full proof (`make formal-fifo-never-full`, about
+  11 minutes) and its planted faults run outside CI.
 
 RTL freeze: the RTL was frozen at commit `a409a2b` with the die outline
 4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1) and each channel at 1,989.60 x
@@ -95,8 +95,8 @@ Closed:
 - sign-off of both levels in both modes at every corner, release bars
   included: setup, hold, electrical, clocks, DRC, LVS, IR drop, equivalence,
   RTL match, crossings, gate-level simulation from random starts, coverage
-  and mutants; the channel in full, the top but for the two checks
-  below;
+  and mutants, from one clean `make signoff` (channel-route-11 and
+  top-route-8);
 - the specification, interface specification (with what each reset leaves
   in every register and memory), design review, integration notes
   (doc/integration.rst) and the per-lane capture report
@@ -106,10 +106,13 @@ Closed:
   `boundary_contention`, all passing, also from random start states
   (gate-level simulation passes all 24 items at both levels); coverage 100%
   of lines and 99.6% of branches in the channel; mutants 28 of 30 (bar 26)
-  and 15 of 20 in the channel's control logic (channel-route-10);
+  and 15 of 20 in the channel's control logic, 26 of 30 and 16 of 20 at
+  the top (channel-route-11, top-route-8);
+- an answer to every survivor of both mutation samples (below);
 - `reset_race` with the synchronizer jitter option, `reset_skew` with the
-  top's reset synchronizer forced a cycle early or late, and the channel
-  configuration bench, each passing on the design and failing on its
+  top's reset synchronizer forced a cycle early or late, the channel
+  configuration bench, the core reset bench, the table-hold bench and the
+  boundary-turn bench, each passing on the design and failing on its
   planted fault;
 - constraints for both levels in both modes, every exception with its
   reason;
@@ -123,13 +126,12 @@ Closed:
 
 Open:
 
-- Nothing in signoff/pending. The one `make signoff` that would give both
-  levels' figures from a clean checkout has not been run at `0c47c87`: the
-  channel's clean run is at `99ae702` (the same channel inputs), and the
-  top's finish stage was run again on the clean run's routed top. The
-  clean run's build no longer holds the channel's early stages (above), so
-  `make signoff` there would rebuild the channel.
+- Nothing in signoff/pending, and no target missed.
 - Flat hold at fast is +0.011 ns, met but thin.
+- The sign-off run of release 1.1 was made at `02f9600`, not at the tagged
+  commit. The commits between them change no flow stage input and no
+  sign-off configuration (above), and a `make -n all` at the tagged commit
+  in that run's build finds every stage record up to date.
 
 Known weaknesses:
 
@@ -138,20 +140,28 @@ Known weaknesses:
   check the kit's own (revision 0.1.4), whose delays are 1 to 4% longer a
   stage. The flow therefore closes against the slower of the two. The
   project has not changed sign-off's choice of Liberty.
-- Survivors of the mutation runs. At the top (the sample of the last
-  `make ci`): the projection tone's reset, the integrator's early clear and
-  the result bank's idle read enable are proved equivalent, and so is the
-  tail's `y_valid` reset (control); two boundary-recompute mutants (one of them
-  control) change only which tone recomputes first, and no legal test found
-  in 600,000 random trials tells them apart; the read-busy and timebase-load
-  control mutants are killed by `bench-cfg` and `bench-skew`, which sign-off's
-  mutation run does not include (the first tests the channel alone, the
-  second forces a synchronizer that the mutation run flattens away). In the
-  channel's own sample (channel-route-10) two mutants and five control
-  mutants survive without a proof or a test: the reset synchronizer's test
-  bypass, the lane FIFO's full flag and half-full flag, the boundary turn,
-  a boundary request, and the missing resets of `cfg_rvalid` and
-  `second_pending`.
+- Survivors of the mutation runs, each answered by a project test or proof
+  that sign-off's mutation run does not include, so its figures above stay
+  as they are:
+
+  | sample | survivor | answer |
+  |---|---|---|
+  | top | projection tone never reset, early clear, result bank idle read, tail `y_valid` never reset | SBY proofs of equivalence (`make formal`) |
+  | top | read-busy value, timebase copy's load | killed by `bench-cfg` and `bench-skew` |
+  | channel | core reset synchronizer's test bypass, `cfg_rvalid` and `second_pending` never reset | killed by `bench-core-reset` |
+  | channel | lane FIFO half-full flag | killed by `bench-table-hold` |
+  | channel | boundary turn held at tone 1 | killed by `bench-turn` |
+  | channel | lane FIFO full flag in one entry's write enable | proved never to matter while the lane clock is no faster than `clk_core` (`make formal-fifo-never-full`, outside CI) |
+  | top (two), channel (one) | a boundary request kept after its grant, an extra boundary grant | SBY proofs that every boundary a window reads is stored as in the design, outside the five cycles in which a write meets a window's end, where the interface specification allows both outcomes |
+
+  The boundary-order answer is two proofs on the decision unit alone,
+  joined by an argument written beside them, not one proof of output
+  equivalence; its model of the windows is looser than the shared sample
+  stream. The never-full proof rests on the lane clock being no faster than
+  `clk_core`, which the requirements' 125 MHz against 140 MHz gives.
+- With a lane clock as fast as `clk_core`, table writes of a tone wait until
+  its shots end (`bench-table-hold`, lane at 7.1428 ns); the specification
+  now says so. At the required 125 MHz they wait a few cycles at most.
 - The lane-reset race (design review S3) shows only with the synchronizer
   jitter option, so `reset_race` runs in `scripts/bench_jitter.sh`, in CI
   but not in sign-off, whose bench is built without the option. The same
@@ -170,21 +180,21 @@ Known weaknesses:
 | decisions per 16 core cycles | at least 8 | 8 | bench `throughput` |
 | decision latency without contention | at most 17 cycles | 16 | bench `latency` |
 | centroids and boundary updated before the next 16-sample window | every window | every window of both tones, checked word for word; 2 cycles to spare in the worst contention found | bench `update_order`, `throughput`, `boundary_contention` |
-| outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 (channel 1,989.60 x 824.04 um) | top-route-6, channel-route-10 |
-| channel utilization at start | 53% | 54.0% of a 1,616,630 um2 core with the floorplan's 22% allowance for growth (46.5% of cells and SRAMs alone), 57.2% at the end | channel-route-7, channel-route-10 |
+| outline | about 2.2:1 | 4,169.28 x 1,871.10 um, 2.23:1 (channel 1,989.60 x 824.04 um) | top-route-8, channel-route-11 |
+| channel utilization at start | 53% | 54.0% of a 1,616,630 um2 core with the floorplan's 22% allowance for growth (46.5% of cells and SRAMs alone), 57.2% at the end | channel-route-7, channel-route-11 |
 | top region utilization at start | 55% | 54.0% | top-place-2 |
-| setup and hold, both modes, every corner | no violation | channel: setup +0.314 ns at slow, hold +0.057 ns at fast; top: setup +0.195 ns, hold +0.048 ns | sign-off, channel-route-10 and top-route-7 |
-| lane capture spread | at most 0.6 ns | 0.360 to 0.450 ns at slow over the four lanes (flat, both levels with their own parasitics) | runs/rdo_lane_capture.rpt, own check lane-capture, top-route-7 |
+| setup and hold, both modes, every corner | no violation | channel: setup +0.314 ns at slow, hold +0.057 ns at fast; top: setup +0.195 ns, hold +0.048 ns | sign-off, channel-route-11 and top-route-8 |
+| lane capture spread | at most 0.6 ns | 0.360 to 0.450 ns at slow over the four lanes (flat, both levels with their own parasitics) | runs/rdo_lane_capture.rpt, own check lane-capture, top-route-8 |
 | lane clock insertion | at most 4.6 ns | 2.51 to 2.82 ns at slow, top pin to the channel's capture flops | runs/rdo_lane_capture.rpt |
-| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 4.19 ns at slow; skew 0.517 ns at slow, 0.347 ns at typical, 0.298 ns at fast over every sink of both levels; 0.378 ns at slow inside the channel | own check clock-report, top-route-7 |
-| port skew of clk_core at the port registers | at most 0.5 ns | top: 0.196 ns at slow, 0.102 ns at typical, 0.079 ns at fast (0.584 ns at slow in top-route-6); the channel passes | sign-off clocks, top-route-7 |
+| clk_core insertion and skew | at most 5.1 ns and 0.8 ns | insertion 4.19 ns at slow; skew 0.517 ns at slow, 0.347 ns at typical, 0.298 ns at fast over every sink of both levels; 0.378 ns at slow inside the channel | own check clock-report, top-route-8 |
+| port skew of clk_core at the port registers | at most 0.5 ns | top: 0.196 ns at slow, 0.102 ns at typical, 0.079 ns at fast (0.584 ns at slow in top-route-6); the channel passes | sign-off clocks, top-route-8 |
 | static IR drop | at most 2.0% (channel), 1.0% (top) | channel 0.052% (VDD), 0.059% (VSS); top 0.117% (VDD), 0.106% (VSS) | sign-off ir |
-| DRC, LVS and antennas | clean | channel: no DRC marker, LVS clean, no antenna violation; top: no DRC marker, LVS clean with the channel as a checked black box, no antenna violation (2 nets in top-route-6) | sign-off drc, lvs, antenna, top-route-7 |
+| DRC, LVS and antennas | clean | channel: no DRC marker, LVS clean, no antenna violation; top: no DRC marker, LVS clean with the channel as a checked black box, no antenna violation (2 nets in top-route-6) | sign-off drc, lvs, antenna, top-route-8 |
 | TopMetal2 spacing | 5 um between wide lines over 50 um | no wide line on TopMetal2 | own check tm2-spacing |
-| flat timing across both levels | no violation | func: setup +0.122 ns at slow, hold +0.011 ns at fast; shift: setup +0.794 ns at slow, hold +0.011 ns at fast | own check flat-timing, top-route-7 |
-| power on the workload | no limit set | channel 21.06 mW; the whole block 101.3 mW (each channel counted with its own run) at typical | sign-off power, top-route-7 |
-| channel cells | estimate 18,000 | 34,921 flat after synthesis | channel-route-10 |
-| top cells | estimate 11,000 | 9,386 after synthesis | top-route-6 and -7 |
+| flat timing across both levels | no violation | func: setup +0.122 ns at slow, hold +0.011 ns at fast; shift: setup +0.794 ns at slow, hold +0.011 ns at fast | own check flat-timing, top-route-8 |
+| power on the workload | no limit set | channel 21.06 mW; the whole block 101.3 mW (each channel counted with its own run) at typical | sign-off power, top-route-8 |
+| channel cells | estimate 18,000 | 34,921 flat after synthesis | channel-route-11 |
+| top cells | estimate 11,000 | 9,386 after synthesis | top-route-8 |
 
 The channel is twice the estimate, mostly in the decision unit and the
 mixers (runs/rdo_channel_placement.rst); the function was not cut to reach
@@ -197,15 +207,18 @@ The test command is `make ci`. It runs the model tests, the testbench through
 `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset
 check, the synchronizer jitter runs (`make bench-jitter`: `reset_lane`,
 `reset_all` and `reset_race` with random synchronizer latency on eight
-seeds), the channel configuration bench (`make bench-cfg`), the reset
-release skew run (`make bench-skew`), the SBY proofs on mutation survivors
-(`make formal`), the stage-record test (a two-stage flow through the same
-rules), the channel's flow through global placement with the floorplan and
-scan rule check, and `signoff run --early` at both levels. Each of the
-project's own tests has a failing-input twin that CI runs too
-(`make bench-jitter-bad`, `bench-cfg-bad`, `bench-skew-bad`, `formal-bad`,
-`xcheck-bad`, `check-floorplan-bad`). CI took 24 minutes of steps on a clean
-checkout of `d1c15fc`.
+seeds), the channel benches (`make bench-cfg`, `bench-turn`,
+`bench-core-reset`, `bench-table-hold`), the reset release skew run
+(`make bench-skew`), the SBY proofs on mutation survivors (`make formal`),
+the stage-record test (a two-stage flow through the same rules), the
+channel's flow through global placement with the floorplan and scan rule
+check, and `signoff run --early` at both levels. Each of the project's own
+tests has a failing-input twin that CI runs too (`make bench-jitter-bad`,
+`bench-cfg-bad`, `bench-turn-bad`, `bench-skew-bad`, `bench-core-reset-bad`,
+`bench-table-hold-bad`, `formal-bad`, `xcheck-bad`, `check-floorplan-bad`).
+CI took 27 minutes of steps on a clean checkout of `9dfe4ab`, on a machine
+that was running the flow at the same time. `make formal-fifo-never-full`
+and `formal-fifo-never-full-bad` (about 12 minutes together) run outside CI.
 
 `make all` builds both levels to GDS; each stage saves a database under
 `build/`. `make signoff` does the same, then runs `signoff run` on each level
