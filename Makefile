@@ -53,7 +53,7 @@ check_inputs = +@$(STAGE_HASH) $@ $(filter-out FORCE,$^) $(2) --setting "NUM_THR
 # RTL of a level, from its design file once that exists.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 
-COMMON_TCL := flow/common/platform.tcl flow/common/stage.tcl
+COMMON_TCL := flow/common/platform.tcl flow/common/stage.tcl flow/common/outline.tcl
 
 # Kit files read by every stage of a level, for its list of SRAMs
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -2,11 +2,15 @@ set design [ord::get_db_block]
 set dbu [$design getDbUnitsPerMicron]
 
 # DIE
-# The channel's outline follows from the die, which is two channels and the
-# spine wide and two channels and the band high. W = 2 Wc + spine and
-# H = 2 Hc + band at W = 2.2 H give Wc = 2.2 Hc + (2.2 band - spine) / 2, and
-# the core at the target utilization fixes Wc x Hc. At 1.615 mm2 of core that
-# is about 1,990 x 824 um. The rows are rounded up and the width follows them.
+# The channel's outline follows from the top's die, which is two channels and
+# the spine wide and two channels and the band high, each channel inside its
+# halo. With the band B and the spine S between the halos and h the halo,
+# W = 2 (Wc + h) + S and H = 2 (Hc + h) + B at W = ratio x H give
+# Wc = ratio x Hc + (ratio (B + 2h) - (S + 2h)) / 2, and the core at the
+# starting utilization fixes Wc x Hc. The cells are those of the netlist after
+# scan replacement, with no allowance for growth: the requirements' starting
+# utilization is that of the cells and SRAMs at the floorplan. The rows are
+# rounded up and the width follows them.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$design getInsts] {
@@ -21,24 +25,23 @@ foreach inst [$design getInsts] {
 set row_height 3.78
 set core_margin_x 4.80
 set core_margin_y [expr {$row_height}]
-set needed [expr {($cell_area * (1 + $growth_after_synthesis) + $macro_area) / $target_utilization}]
+set needed [expr {($cell_area + $macro_area) / $target_utilization}]
 
-set width_offset [expr {($die_ratio * $band_height - $spine_width) / 2}]
+set width_offset [expr {($die_ratio * ($band_height + 2 * $partition_halo) - ($spine_width + 2 * $partition_halo)) / 2}]
 set a $die_ratio
 set b [expr {$width_offset - 2 * $core_margin_x - 2 * $core_margin_y * $die_ratio}]
 set c [expr {-($width_offset - 2 * $core_margin_x) * 2 * $core_margin_y - $needed}]
 set height_estimate [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set rows [expr {int(ceil(($height_estimate - 2 * $core_margin_y) / $row_height))}]
-if {[info exists die_rows]} {
-  set rows $die_rows
-}
 set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
 set track 0.48
 set die_width [expr {ceil(($die_ratio * $die_height + $width_offset) / $track) * $track}]
 set die_width [format %.2f $die_width]
 set core_width [expr {$die_width - 2 * $core_margin_x}]
-utl::info FLW 20 [format "cells %.0f um2, SRAMs %.0f um2, core %.0f um2 at %.0f%%, die %.2f x %.2f um, %d rows" \
-  $cell_area $macro_area $needed [expr {100 * $target_utilization}] $die_width $die_height $rows]
+set core_area [expr {$core_width * $rows * $row_height}]
+utl::info FLW 20 [format "cells %.0f um2, SRAMs %.0f um2, core needed %.0f um2 at %.0f%%, die %.2f x %.2f um, %d rows, core %.0f um2, start %.1f%%" \
+  $cell_area $macro_area $needed [expr {100 * $target_utilization}] $die_width $die_height $rows \
+  $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -8,12 +8,11 @@ set synth_flatten 1
 set synth_abc_delay_ps 4500            ;# well below the period, since ABC sees no wires
 
 # FLOORPLAN
-set target_utilization 0.53
-set growth_after_synthesis 0.22        ;# ties, clock tree, hold and timing repair
-set die_ratio 2.2                      ;# the whole die, two channels wide and two high
-set die_rows 216                       ;# outline held at 1,989.60 x 824.04 um, which the top is built around
-set spine_width 120.0
-set band_height 215.0
+# The band, the spine, the halo, the die's aspect and the starting utilization
+# are the top's, in the outline figures that both levels read.
+source [file join [file dirname [info script]] .. common outline.tcl]
+set target_utilization $channel_utilization
+set growth_after_synthesis 0.22        ;# planning figure only: ties, clock tree, hold and timing repair by the end; not in the sizing
 set pin_stretch 700.0
 set macro_pin_halo 20.0
 set macro_side_halo 5.0

@@ -33,40 +33,36 @@ set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 
 # OUTLINE
-# The band height comes from the routing cut beside the spine. The spine then
-# takes the rest of the area that brings the top's band and spine, with the
-# cells grown as placement grows them, to the start utilization:
-# band + spine = 2 (channel + halo) band + spine (band + channel + halo).
-set region_area [expr {($cell_area * (1 + $growth_after_synthesis) + $bank_area) / $start_utilization}]
-set spine_width [expr {($region_area - 2 * ($channel_width + $partition_halo) * $band_height) \
-  / ($band_height + $channel_height + $partition_halo)}]
-set spine_width [expr {max($spine_width, $spine_width_min)}]
+# The die is two channels and the spine wide and two channels and the band
+# high, each channel inside its halo, with the band and spine of the outline
+# figures that sized the channel. The top region is the band across the die
+# and the spine above it; its cells after scan replacement and the banks start
+# below the requirements' 55% because both are set by their routing.
 set die_width [snap [expr {2 * ($channel_width + $partition_halo) + $spine_width}] 0.96]  ;# centre line on a site edge
 set die_height [snap [expr {2 * ($channel_height + $partition_halo) + $band_height}] 3.78]
-
-# The outline was fixed at RTL freeze, so the sizes above only report what the
-# cells would ask for now. Four flags and 16 gates added after the freeze
-# moved the computed spine by one site step (4,171.20 um).
-set frozen_die {4169.28 1871.10}
-puts "outline from the cells [format %.2f $die_width] x [format %.2f $die_height] um, held at [join $frozen_die { x }] um"
-lassign $frozen_die die_width die_height
 set spine_width [expr {$die_width - 2 * ($channel_width + $partition_halo)}]
 set band_height [expr {$die_height - 2 * ($channel_height + $partition_halo)}]
 set band_bottom [expr {$channel_height + $partition_halo}]
 set band_top [expr {$band_bottom + $band_height}]
 set spine_left [expr {$channel_width + $partition_halo}]
 set center_x [expr {$die_width / 2}]
+set region_area [expr {$die_width * $band_height + $spine_width * ($die_height - $band_top)}]
+set start_utilization [expr {($cell_area + $bank_area) / $region_area}]
+if {$start_utilization > $start_utilization_max} {
+  utl::error FLW 30 [format "top region starts at %.1f%%, above %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $start_utilization_max}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site $site
 make_signal_tracks
 
 set outline [open $report_dir/2_floorplan_outline.rpt w]
-puts $outline [format "cells %.0f um2, %.0f um2 as placed, banks %.0f um2, start utilization %.2f" \
-  $cell_area [expr {$cell_area * (1 + $growth_after_synthesis)}] $bank_area $start_utilization]
+puts $outline [format "cells %.0f um2 after scan replacement, banks %.0f um2, region %.0f um2, start utilization %.1f%% (at most %.0f%%)" \
+  $cell_area $bank_area $region_area [expr {100 * $start_utilization}] [expr {100 * $start_utilization_max}]]
 puts $outline [format "channel %.2f x %.2f um, halo %.1f um" $channel_width $channel_height $partition_halo]
 puts $outline [format "band %.2f um, spine %.2f um" $band_height $spine_width]
-puts $outline [format "die %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $outline [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 close $outline
 
 # CHANNELS

@@ -28,11 +28,12 @@ set partition_dir [expr {[info exists ::env(PARTITION_DIR)] ? $::env(PARTITION_D
 set synth_period_ns 7.1428
 
 # FLOORPLAN
-set start_utilization 0.55       ;# cells and banks over band and spine
-set growth_after_synthesis 0.19  ;# ties, repair buffers and sizing, as placed
-set band_height 200.0            ;# between the channels' halos
-set spine_width_min 152.0        ;# north pins at their pitch
-set partition_halo 10.0
+# The band, the spine and the halo are the outline figures that the channel is
+# sized from too. The requirements' 55% is the top region's ceiling at the
+# start; the band and spine are set by their routing, so the region starts
+# below it.
+source [file join [file dirname [info script]] .. common outline.tcl]
+set start_utilization_max 0.55   ;# cells after scan replacement and banks over band and spine
 set south_gap 20.0               ;# between the two southern channels
 set bank_halo 10.0
 set north_pin_pitch 0.96         ;# two Metal4 tracks
