@@ -241,6 +241,26 @@ ci-flow: $(CHANNEL)/3_1_place_gp.odb
 ci:
 	scripts/ci.sh
 
+# CONGESTION MAPS
+# Global routing congestion at the two places of revision 2.0's outline that
+# were judged before detailed routing: the channel's decision products and
+# the top's spine foot. The layers and adjustments are those of each level's
+# route stage. The pictures and tables go to runs/.
+CONGESTION_CHANNEL_AREA ?= 0 0 1863.84 778.68
+CONGESTION_TOP_AREA ?= 1760 880 2160 1120
+.PHONY: congestion-maps
+congestion-maps: $(CHANNEL)/5_1_grt.odb build/rdo_top/5_1_grt.odb
+	MAP_DB=$(CHANNEL)/5_1_grt.odb MAP_LAYERS=Metal2-Metal5 MAP_ADJUST="Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.05" \
+	  MAP_AREA="$(CONGESTION_CHANNEL_AREA)" MAP_OUT=runs/rdo_channel_congestion.png MAP_CSV=$(CHANNEL)/5_1_grt_congestion.csv \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_THREADS) -gui scripts/congestion_map.tcl \
+	  > $(CHANNEL)/logs/congestion_map.log 2>&1 || { tail -n 20 $(CHANNEL)/logs/congestion_map.log; exit 1; }
+	MAP_DB=build/rdo_top/5_1_grt.odb MAP_LAYERS=Metal2-TopMetal1 \
+	  MAP_ADJUST="Metal2 0.55 Metal3 0.2 Metal4 0.05 Metal5 0.1 TopMetal1 0.15" \
+	  MAP_AREA="$(CONGESTION_TOP_AREA)" MAP_OUT=runs/rdo_top_spine_congestion.png MAP_CSV=build/rdo_top/5_1_grt_congestion.csv \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_THREADS) -gui scripts/congestion_map.tcl \
+	  > build/rdo_top/logs/congestion_map.log 2>&1 || { tail -n 20 build/rdo_top/logs/congestion_map.log; exit 1; }
+	cat runs/rdo_channel_congestion.rpt runs/rdo_top_spine_congestion.rpt
+
 # TOP
 -include flow/rdo_top/rdo_top.mk
 

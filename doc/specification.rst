@@ -597,12 +597,14 @@ unit strength, because a ``buf_1`` that fed both NCO tables over 550 um read
 Floorplan
 ---------
 
-The die is 4,169.28 x 1,871.10 um (7.80 mm2, 2.23:1), with a channel in each
-quadrant. The top owns a north spine, 170.08 um wide, from the north-edge
-pins down between the two northern partitions, and a band 203.02 um high
-across the full width at mid-height between the two rows. The outline was
-fixed at RTL freeze and stands as a goal on ``die_area_um2`` in the limits of
-both levels.
+The die is 3,917.76 x 1,780.38 um (6.98 mm2, 2.20:1), with a channel of
+1,863.84 x 778.68 um in each quadrant. The top owns a north spine, 170.08 um
+wide, from the north-edge pins down between the two northern partitions, and
+a band 203.02 um high across the full width at mid-height between the two
+rows. Revision 2.0 fixed this outline before its floorplan work. The limits of
+both levels hold it as goals on ``die_area_um2``: at most 1,460,000 um2 for
+the channel and 7,000,000 um2 for the top. Release 1.1's die was
+4,169.28 x 1,871.10 um with the same band and spine.
 
 ==============  ==========  ===========
 partition       place       orientation
@@ -658,24 +660,28 @@ places the macros from this data flow.
 Sizes
 ~~~~~
 
-Utilization is cells and macros over the region's area, measured by a script
-of ours at each level.
+Utilization is measured at the floorplan, as the cells after scan replacement
+and the SRAMs or banks over the region's area, by the floorplan rules of each
+level. The tie cells that the flow's tie repair places at every constant input
+are counted apart (31,767 um2 in the channel and 27,811 um2 in the top).
 
-The channel's outline follows from the die. The die is two channels and the
-spine wide and two channels and the band high, so at W = 2.2 H the channel
-is about 2.4:1. Its core must hold the synthesized cells, grown by 22% for
-ties, the clock tree and repair, with the four SRAMs at 53%. The frozen RTL
-with Booth products and Kogge-Stone carries gives 548,332 um2 of cells after
-scan replacement (35,406 cells flat), and the SRAMs take 198,955 um2. The
-outline is held at 216 rows, 1,989.60 x 824.04 um with a core of
-1,616,630 um2, so the channel starts at 53.7% instead of 53%. With the
-closure changes the channel synthesizes to 35,801 cells and starts at 54.0%.
-It ends at 59.4% with 761,841 um2 of cells (channel-route-7).
+Both levels are sized from one set of outline figures: the band of 203.02 um
+and the spine of 170.08 um between the channels' 10 um halos, and the die's
+aspect of 2.2. The die is two channels and the spine wide and two channels and
+the band high, so W = 2 (Wc + 10) + 170.08 and H = 2 (Hc + 10) + 203.02 at
+W = 2.2 H give Wc = 2.2 Hc + 150.28 um. The channel's core, 4.80 um inside
+each side of the die and one row inside its top and bottom, must hold the
+cells and the four SRAMs at 53% with no allowance for growth. The frozen RTL
+gives 551,757 um2 of cells after scan replacement and the SRAMs take
+198,955 um2, which need 1,416,437 um2 of core. That is 204 rows, a die of
+1,863.84 x 778.68 um and a core of 1,429,842 um2, so the channel starts at
+52.5%.
 
-The top's cells take 294,214 um2 after scan replacement, 8,839 logic cells
-and 3,770 flops (top-place-1). Grown by 19% and with the two banks
-(186,361 um2), they need 975,411 um2 at 55%. The band's height is the larger
-of two needs:
+The top's die is then 3,917.76 x 1,780.38 um (2.201:1). The top region is the
+band across the die and the spine above it, 929,522 um2. The top's cells after
+scan replacement (294,738 um2) and the two banks (186,361 um2) fill 51.8% of
+it at the start. That is under the requirements' 55% because the band and
+the spine are set by their routing rather than by the top's cells:
 
 - The routing cut next to the spine is crossed on each side by both
   channels' ``cfg_*``, ``res_*`` and ``timebase_*`` ports, the buses to two
@@ -683,15 +689,16 @@ of two needs:
   the west-edge pins. Counted on the placed design, that is 550 nets on the
   west side and 557 on the east (top-place-1). Metal3 and Metal5 at 0.48 um
   pitch give 4.17 tracks per um of band height, so at 70% use the east side
-  needs 191 um.
-- The 118.78 um bank with its halo and the 48 west pins need about 190 um.
+  needs 191 um. The 118.78 um bank with its halo and the 48 west pins need
+  about 190 um. The band is 203.02 um after snapping to rows.
+- The spine's foot carries the 156 lane, command and result nets, the lane
+  bundles, the clock trims and the channels' input buffers. Global routing
+  of the top overflowed there at 506 usable vertical tracks and cleared at
+  559 (top-route-2). A 152 um spine, which the north pins' pitch would
+  allow, gives about 503 to 519, so the spine stays at 170.08 um.
 
-The band is 203.02 um after snapping to rows, and the buses across the cut
-keep their full widths. The spine takes the rest of the region's area, which
-gives 170.08 um at the frozen outline. It carries 156 lane, command and result
-nets, and the north pins at their pitch need 152 um of it. The top region
-holds 54.0% after placement (top-place-2). The utilization of the top region
-at the end of the flow was not reported.
+The growth of release 1.1's sizing (22% in the channel, 19% at the top) stays
+as a planning figure for the end of the flow only.
 
 Routing resources
 ~~~~~~~~~~~~~~~~~

@@ -31,7 +31,11 @@ if {$block eq "NULL"} {
   give_up inputs "no block in $::env(FLOORPLAN_DB)"
 }
 set dbu [$block getDbUnitsPerMicron]
-puts "floorplan check of [$block getName] in $::env(FLOORPLAN_DB)"
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : ""}]
+if {$stage ni {start placed}} {
+  give_up inputs "FLOORPLAN_STAGE must be start (the floorplan's database) or placed, not '$stage'"
+}
+puts "floorplan check of [$block getName] in $::env(FLOORPLAN_DB), $stage rules"
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]
@@ -42,6 +46,16 @@ proc box_um {box} {
 }
 
 lassign [box_um [$block getDieArea]] die_left die_bottom die_right die_top
+
+# OUTLINE FIGURES
+set figures [interp create]
+if {[catch {$figures eval [list source $repo_root/flow/common/outline.tcl]} message]} {
+  give_up inputs "outline figures: $message"
+}
+foreach name {die_ratio partition_halo band_height spine_width} {
+  set outline($name) [$figures eval [list set $name]]
+}
+interp delete $figures
 
 set macros {}
 set partitions {}
@@ -85,60 +99,107 @@ proc matching {objects pattern} {
   return $found
 }
 
-# UTILIZATION
-set cell_area 0.0
-foreach inst $cells {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-set macro_area 0.0
-foreach inst $macros {
-  if {$inst in $partitions} continue
-  set master [$inst getMaster]
-  set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-switch $utilization_region {
-  core {
-    lassign [box_um [$block getCoreArea]] left bottom right top
-    set region_area [expr {($right - $left) * ($top - $bottom)}]
+# BAND AND SPINE
+# Between the partitions' halos: the band across the die and the spine
+# between the northern pair, above the band.
+if {$utilization_region eq "band_and_spine"} {
+  set north {}
+  set south {}
+  foreach inst $partitions {
+    lassign [box_um [$inst getBBox]] left bottom right top
+    if {$bottom + $top > $die_bottom + $die_top} {
+      lappend north [list $left $bottom $right $top]
+    } else {
+      lappend south [list $left $bottom $right $top]
+    }
   }
-  band_and_spine {
-    set north {}
-    set south {}
-    foreach inst $partitions {
-      lassign [box_um [$inst getBBox]] left bottom right top
-      if {$bottom + $top > $die_bottom + $die_top} {
-        lappend north [list $left $bottom $right $top]
-      } else {
-        lappend south [list $left $bottom $right $top]
+  if {[llength $north] != 2 || [llength $south] != 2} {
+    give_up utilization "expected two partitions in each row, found [llength $north] and [llength $south]"
+  }
+  set band_bottom [expr {[tcl::mathfunc::max {*}[lmap box $south {lindex $box 3}]] + $outline(partition_halo)}]
+  set band_top [expr {[tcl::mathfunc::min {*}[lmap box $north {lindex $box 1}]] - $outline(partition_halo)}]
+  set north [lsort -real -index 0 $north]
+  set spine_left [expr {[lindex $north 0 2] + $outline(partition_halo)}]
+  set spine_right [expr {[lindex $north 1 0] - $outline(partition_halo)}]
+  set band [expr {($die_right - $die_left) * ($band_top - $band_bottom)}]
+  set spine [expr {($spine_right - $spine_left) * ($die_top - $band_top)}]
+  set region_area [expr {$band + $spine}]
+}
+
+# UTILIZATION AND OUTLINE
+# Measured on the floorplan's database: the cells after scan replacement and
+# the SRAMs or banks, before placement adds any buffer. The tie cells that the
+# flow's tie repair places at every constant input are counted apart.
+if {$stage eq "start"} {
+  set cell_area 0.0
+  set tie_area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match sg13g2_tie* [$master getName]]} {
+      set tie_area [expr {$tie_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set macro_area 0.0
+  foreach inst $macros {
+    if {$inst in $partitions} continue
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  switch $utilization_region {
+    core {
+      lassign [box_um [$block getCoreArea]] left bottom right top
+      set region_area [expr {($right - $left) * ($top - $bottom)}]
+
+      # The channel's rows, and the aspect of the die that four channels
+      # give with the outline figures' band, spine and halos.
+      set row_heights {}
+      set row_bottoms {}
+      foreach row [$block getRows] {
+        lassign [box_um [$row getBBox]] x0 y0 x1 y1
+        lappend row_bottoms [format %.3f $y0]
+        lappend row_heights [format %.3f [expr {$y1 - $y0}]]
       }
+      set row_height [lindex [lsort -unique $row_heights] 0]
+      set rows [expr {$row_height > 0 ? round(($top - $bottom) / $row_height) : 0}]
+      set row_count [llength [lsort -unique $row_bottoms]]
+      result rows [expr {$rows in $rows_allowed && $row_count == $rows}] \
+        [format "%d rows of %.2f um over the core, %d row positions, expected one of {%s}" \
+          $rows $row_height $row_count [join $rows_allowed {, }]]
+      set top_width [expr {2 * ($die_right - $die_left + $outline(partition_halo)) + $outline(spine_width)}]
+      set top_height [expr {2 * ($die_top - $die_bottom + $outline(partition_halo)) + $outline(band_height)}]
+      set aspect [expr {$top_width / $top_height}]
+      result aspect [expr {abs($aspect - $outline(die_ratio)) <= $aspect_tolerance}] \
+        [format "top die %.2f x %.2f um from this outline, aspect %.3f, expected %.2f +- %.2f" \
+          $top_width $top_height $aspect $outline(die_ratio) $aspect_tolerance]
     }
-    if {[llength $north] != 2 || [llength $south] != 2} {
-      give_up utilization "expected two partitions in each row, found [llength $north] and [llength $south]"
+    band_and_spine {
+      set band_height [expr {$band_top - $band_bottom}]
+      set spine_width [expr {$spine_right - $spine_left}]
+      result band_and_spine [expr {$band_height >= $band_height_min && $band_height <= $band_height_max &&
+          $spine_width >= $spine_width_min && $spine_width <= $spine_width_max}] \
+        [format "band %.2f um (%.0f to %.0f), spine %.2f um (%.0f to %.0f)" \
+          $band_height $band_height_min $band_height_max $spine_width $spine_width_min $spine_width_max]
+      set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
+      result aspect [expr {abs($aspect - $outline(die_ratio)) <= $aspect_tolerance}] \
+        [format "die %.2f x %.2f um, aspect %.3f, expected %.2f +- %.2f" \
+          [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $aspect $outline(die_ratio) $aspect_tolerance]
     }
-    set band_bottom [expr {[tcl::mathfunc::max {*}[lmap box $south {lindex $box 3}]] + $partition_halo}]
-    set band_top [expr {[tcl::mathfunc::min {*}[lmap box $north {lindex $box 1}]] - $partition_halo}]
-    set north [lsort -real -index 0 $north]
-    set spine_left [expr {[lindex $north 0 2] + $partition_halo}]
-    set spine_right [expr {[lindex $north 1 0] - $partition_halo}]
-    set band [expr {($die_right - $die_left) * ($band_top - $band_bottom)}]
-    set spine [expr {($spine_right - $spine_left) * ($die_top - $band_top)}]
-    set region_area [expr {$band + $spine}]
-    set band_height [expr {$band_top - $band_bottom}]
-    set spine_width [expr {$spine_right - $spine_left}]
-    result band_and_spine [expr {$band_height >= $band_height_min && $spine_width >= $spine_width_min}] \
-      [format "band %.1f um (at least %.0f), spine %.1f um (at least %.0f)" \
-        $band_height $band_height_min $spine_width $spine_width_min]
+    default {
+      give_up utilization "unknown region $utilization_region"
+    }
   }
-  default {
-    give_up utilization "unknown region $utilization_region"
-  }
+  set utilization [expr {($cell_area + $macro_area) / $region_area}]
+  result utilization [expr {abs($utilization - $utilization_start) <= $utilization_tolerance &&
+      $utilization <= $utilization_max}] \
+    [format "%.1f%% at the floorplan (%.0f um2 cells, %.0f um2 macros, %.0f um2 region; ties %.0f um2 more), start %.1f%% +- %.1f points, at most %.0f%%" \
+      [expr {100 * $utilization}] $cell_area $macro_area $region_area $tie_area \
+      [expr {100 * $utilization_start}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization_max}]]
+  puts "floorplan check: $failures failed"
+  exit [expr {$failures ? 1 : 0}]
 }
-set utilization [expr {($cell_area + $macro_area) / $region_area}]
-result utilization [expr {abs($utilization - $utilization_start) <= $utilization_tolerance}] \
-  [format "%.1f%% (%.0f um2 cells, %.0f um2 macros, %.0f um2 region), start %.0f%% +- %.0f points" \
-    [expr {100 * $utilization}] $cell_area $macro_area $region_area \
-    [expr {100 * $utilization_start}] [expr {100 * $utilization_tolerance}]]
 
 # MACRO LEGALITY
 set grid [[[ord::get_db] getTech] getManufacturingGrid]

@@ -3,7 +3,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 database=${1:-build/rdo_channel/3_1_place_gp.odb}
-level=${2:-rdo_channel}
+netlist=${2:-build/rdo_channel/1_synth.v}
+level=rdo_channel
 rules=flow/$level/floorplan_rules.tcl
 work=build/check_floorplan_bad
 mkdir -p $work
@@ -54,10 +55,10 @@ switch $::env(BREAK) {
 write_db $::env(BAD_DB)
 TCL
 
-# expect NAME DATABASE RULE: the check must exit non-zero with a FAIL line for RULE.
+# expect NAME DATABASE RULE STAGE: the check must exit non-zero with a FAIL line for RULE.
 expect() {
-  local name=$1 db=$2 rule=$3
-  FLOORPLAN_DB=$db FLOORPLAN_RULES=$rules $openroad scripts/check_floorplan.tcl > $work/$name.log 2>&1
+  local name=$1 db=$2 rule=$3 stage=$4
+  FLOORPLAN_DB=$db FLOORPLAN_RULES=$rules FLOORPLAN_STAGE=$stage $openroad scripts/check_floorplan.tcl > $work/$name.log 2>&1
   local status=$?
   if [ $status -ne 0 ] && grep -q "^FAIL $rule " $work/$name.log; then
     echo "PASS $name: the check failed on $rule (exit $status)"
@@ -81,8 +82,41 @@ for case in rotate move_pin; do
   fi
 done
 
-expect rotate $work/rotate.odb orientation
-expect move_pin $work/move_pin.odb pin_order
-expect missing $work/no_such.odb inputs
+# OUTLINE WITH THE OLD ALLOWANCE
+# The channel's floorplan stage, run from a copy of the flow whose sizing
+# grows the cells by the planning allowance again, as release 1.1 did.
+copy=$work/old_allowance
+rm -rf $copy
+mkdir -p $copy/build/rdo_channel
+cp -r flow constraints $copy/
+ln -s "$(realpath "$netlist")" $copy/build/rdo_channel/1_synth.v
+plant=$(python3 - $copy/flow/rdo_channel/floorplan.tcl <<'PY'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+sizing = "set needed [expr {($cell_area + $macro_area) / $target_utilization}]"
+grown = "set needed [expr {($cell_area * (1 + $growth_after_synthesis) + $macro_area) / $target_utilization}]"
+if text.count(sizing) != 1:
+    print("sizing line found %d times" % text.count(sizing))
+    sys.exit(1)
+open(path, "w").write(text.replace(sizing, grown))
+print("planted")
+PY
+)
+if [ "$plant" != planted ]; then
+  echo "FAIL could not plant the old allowance: $plant"
+  failed=1
+elif ! BLOCK=rdo_channel $openroad $copy/flow/stages/floorplan.tcl > $work/floorplan_old_allowance.log 2>&1; then
+  echo "FAIL the floorplan with the old allowance did not run"
+  tail -n 20 $work/floorplan_old_allowance.log
+  failed=1
+else
+  grep "FLW-0020" $work/floorplan_old_allowance.log
+fi
+
+expect rotate $work/rotate.odb orientation placed
+expect move_pin $work/move_pin.odb pin_order placed
+expect missing $work/no_such.odb inputs placed
+expect old_allowance $copy/build/rdo_channel/2_floorplan.odb utilization start
 
 exit $failed

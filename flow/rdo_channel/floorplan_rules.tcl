@@ -1,11 +1,16 @@
 set setup_file flow/rdo_channel/setup.tcl
 
-# UTILIZATION
-# Cells and the four SRAMs over the core.
+# UTILIZATION AND OUTLINE
+# Cells after scan replacement and the four SRAMs over the core, at the
+# floorplan. The rows follow from the starting utilization and the die's
+# aspect, which four channels give with the outline figures' band and spine.
 set partition_master {}
 set utilization_region core
 set utilization_start 0.53
-set utilization_tolerance 0.05
+set utilization_tolerance 0.01
+set utilization_max 0.54
+set rows_allowed {203 204}
+set aspect_tolerance 0.01
 
 # MACROS
 # Unrotated, so that the Metal5 straps cross the SRAMs' upright Metal4 supply

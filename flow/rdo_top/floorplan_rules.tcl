@@ -1,17 +1,21 @@
 set setup_file flow/rdo_top/setup.tcl
 
-# UTILIZATION
-# Cells and both result banks over the band and the spine.
+# UTILIZATION AND OUTLINE
+# Cells after scan replacement and both result banks over the band and the
+# spine, at the floorplan. The band and spine are set by their routing, so the
+# region starts at 51.8%, under the requirements' 55%. The band carries the
+# routing cut beside the spine and the banks; the spine's foot needs at least
+# 559 open vertical tracks, which 152 um would not give.
 set partition_master rdo_channel
-set partition_halo 10.0
 set utilization_region band_and_spine
-set utilization_start 0.55
-set utilization_tolerance 0.05
-
-# The band carries the routing cut beside the spine and the banks; the spine
-# holds the north pins at their pitch.
+set utilization_start 0.518
+set utilization_tolerance 0.01
+set utilization_max 0.55
 set band_height_min 200.0
-set spine_width_min 150.0
+set band_height_max 206.0
+set spine_width_min 165.0
+set spine_width_max 180.0
+set aspect_tolerance 0.01
 
 # MACROS
 set orientation_rules {

@@ -119,16 +119,24 @@ clean-rdo_top:
 	rm -rf $(TOP)/*.odb $(TOP)/*.v $(TOP)/*.png $(TOP)/*.inputs $(TOP)/*.inputs.new $(TOP)/logs $(TOP)/reports
 
 # FLOORPLAN AND SCAN RULES
-# One line per rule; any failure, or a database that can't be read, fails the target.
-CHECK_FLOORPLAN = FLOORPLAN_DB=$(1) FLOORPLAN_RULES=flow/$(2)/floorplan_rules.tcl \
+# One line per rule; any failure, or a database that can't be read, fails the
+# target. The starting utilization and the outline are read on the
+# floorplan's database, every other rule on the placed one.
+CHECK_FLOORPLAN = FLOORPLAN_DB=$(1) FLOORPLAN_RULES=flow/$(2)/floorplan_rules.tcl FLOORPLAN_STAGE=$(3) \
   $(OPENROAD) scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan-channel check-floorplan-top check-floorplan-bad
-check-floorplan-channel: $(CHANNEL)/3_1_place_gp.odb
-	$(call CHECK_FLOORPLAN,$<,rdo_channel)
+check-floorplan-channel: $(CHANNEL)/2_floorplan.odb $(CHANNEL)/3_1_place_gp.odb
+	status=0; \
+	$(call CHECK_FLOORPLAN,$(CHANNEL)/2_floorplan.odb,rdo_channel,start) || status=1; \
+	$(call CHECK_FLOORPLAN,$(CHANNEL)/3_1_place_gp.odb,rdo_channel,placed) || status=1; \
+	exit $$status
 
-check-floorplan-top: $(TOP)/3_place.odb
-	$(call CHECK_FLOORPLAN,$<,rdo_top)
+check-floorplan-top: $(TOP)/2_floorplan.odb $(TOP)/3_place.odb
+	status=0; \
+	$(call CHECK_FLOORPLAN,$(TOP)/2_floorplan.odb,rdo_top,start) || status=1; \
+	$(call CHECK_FLOORPLAN,$(TOP)/3_place.odb,rdo_top,placed) || status=1; \
+	exit $$status
 
-check-floorplan-bad: $(CHANNEL)/3_1_place_gp.odb
-	tests/check_floorplan_bad.sh $<
+check-floorplan-bad: $(CHANNEL)/3_1_place_gp.odb $(CHANNEL)/1_synth.v
+	tests/check_floorplan_bad.sh $^
