@@ -40,7 +40,8 @@ Liberty links against the channel's, so a chip-level timing run reads both.
 Each view was read back once by its consumer in the hand-off run (OpenROAD
 for the LEF files, OpenSTA for Liberty, netlist, SPEF and SDC, KLayout for
 GDS). The top's SPEF leaves 142 drivers without parasitics, as in the flat
-timing run.
+timing run. They are the outputs of the top's clock tree dummy loads
+(``clkload*``), which have no net.
 
 Pins
 ----

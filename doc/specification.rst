@@ -1252,7 +1252,8 @@ script                       checks
 ===========================  ==================================================
 flat timing                  setup and hold across both levels from each
                              level's final netlist and parasitics, both modes,
-                             slow and fast corners
+                             slow and fast corners; every driver left without
+                             parasitics is listed, and one on a timed net fails
 lane capture report          per lane and corner, the spread of the 13 bits
                              against the lane clock, setup and hold margins,
                              lane clock insertion

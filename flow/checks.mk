@@ -22,7 +22,8 @@ LANE_CAPTURE := lane-capture-rdo_channel lane-capture-rdo_top
 OWN_CHECKS := $(SCAN_SHIFT) $(CLOCK_REPORT) $(LANE_CAPTURE) flat-timing tm2-spacing \
   check-floorplan-channel check-floorplan-top
 
-.PHONY: scan-shift clock-report lane-capture flat-timing tm2-spacing own-checks own-checks-bad $(OWN_CHECKS)
+.PHONY: scan-shift clock-report lane-capture flat-timing flat-timing-bad tm2-spacing own-checks own-checks-bad \
+  $(OWN_CHECKS)
 
 # Scan shift through every chain, Icarus on the netlist written from the
 # database (about a minute for the channel, 8 for the top).
@@ -48,9 +49,18 @@ lane-capture-rdo_channel:
 lane-capture-rdo_top:
 	LANE_LEVEL=rdo_top $(FLAT_INPUTS) $(OPENROAD) scripts/lane_capture.tcl
 
-# Worst setup and hold per clock, flat across both levels (about 3 minutes).
+# Worst setup and hold per clock, flat across both levels, and every driver
+# that the parasitics leave out, in build/own/flat_timing/parasitics_*.rpt
+# (about 6 minutes). The estimate before the clock tree has no clock nets, so
+# at 3_place the check fails on every clock driver.
 flat-timing:
 	$(FLAT_INPUTS) $(OPENROAD) scripts/flat_timing.tcl
+
+# The flat check on a copy of the top's slow SPEF without one timed net. It
+# needs sign-off's SPEF, so it runs after sign-off and outside CI (about 3
+# minutes).
+flat-timing-bad:
+	$(FLAT_INPUTS) tests/own/flat_parasitics_bad.sh
 
 # TopMetal2 spacing of wide lines (seconds).
 tm2-spacing:

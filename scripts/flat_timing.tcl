@@ -3,7 +3,7 @@ set script [file normalize [info script]]
 set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "$repo_root/build/own/flat_timing"}]
 set session_limit [expr {[info exists ::env(FLAT_SECONDS)] ? $::env(FLAT_SECONDS) : 3600}]
 set modes [expr {[info exists ::env(FLAT_MODES)] ? $::env(FLAT_MODES) : {func shift}}]
-set corners {slow fast}
+set corners [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : {slow fast}}]
 set prepared_corners {slow typ fast}
 set channels {u_channel0 u_channel1 u_channel2 u_channel3}
 set levels {rdo_channel rdo_top}
@@ -124,7 +124,10 @@ proc touches_channel {net} {
 # One parasitic network for each net that crosses a channel's edge: the top's
 # part joined at the channel pin to the channel's part, whose names take the
 # instance as prefix. OpenSTA keeps a single network for each flat net, so
-# read separately the channel's part would be lost.
+# read separately the channel's part would be lost. A channel port is named as
+# the instance's pin (u_channel0:res_data[39]) wherever it appears, in the
+# coupling capacitors of other nets too, where OpenSTA finds no pin named
+# u_channel0/res_data[39].
 proc write_boundary_spef {corner} {
   global work
   lassign [read_spef_nets [spef_file rdo_top $corner] touches_channel] header top_nets
@@ -193,7 +196,7 @@ proc write_boundary_spef {corner} {
         } else {
           for {set index 1} {$index < [llength $words] - 1} {incr index} {
             set node [lindex $words $index]
-            lset words $index [expr {$node eq $port ? "$instance:$port" : "$instance$divider$node"}]
+            lset words $index [expr {[dict exists $by_port $node] ? "$instance:$node" : "$instance$divider$node"}]
           }
           if {$section eq "capacitors"} {
             lset words end [expr {[lindex $words end] * $scale}]
@@ -216,6 +219,67 @@ proc write_boundary_spef {corner} {
   }
   close $file
   return $joined
+}
+
+# An edge counts when this mode's constraints leave it enabled: not cut by a
+# constant, set_disable_timing, a loop break or a default-off arc.
+proc enabled {edge} {
+  return [expr {![$edge is_disabled_constant] && ![$edge is_disabled_constraint] &&
+    ![$edge is_disabled_loop] && ![$edge is_disabled_preset_clear] && ![$edge is_disabled_cond_default]}]
+}
+
+# A load is timed when it is a top port, starts an enabled arc or ends a
+# timing check.
+proc timed_load {vertex} {
+  if {[sta::Pin_is_top_level_port [$vertex pin]]} {
+    return 1
+  }
+  foreach iterator {out_edge_iterator in_edge_iterator} {
+    set edges [$vertex $iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ne "wire" && [enabled $edge]} {
+        $edges finish
+        return 1
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+
+# Class of a driver pin and its loads: "no load", "tie" (a cell with no input
+# arc and a constant output), "timed" with its timed loads, or "untimed".
+proc driver_class {pin} {
+  set loads {}
+  set timed {}
+  set inputs 0
+  foreach vertex [sta::Pin_vertices $pin] {
+    if {$vertex eq "NULL"} continue
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set wire [$edges next]
+      if {[$wire role] ne "wire"} continue
+      set load [$wire to]
+      lappend loads [$load pin]
+      if {[enabled $wire] && [timed_load $load]} {
+        lappend timed [$load pin]
+      }
+    }
+    $edges finish
+    set edges [$vertex in_edge_iterator]
+    if {[$edges has_next]} {
+      set inputs 1
+    }
+    $edges finish
+  }
+  if {![llength $loads]} {
+    return [list "no load" $loads {}]
+  }
+  if {!$inputs && ![sta::Pin_is_top_level_port $pin] && [sta::pin_sim_logic_value $pin] in {0 1}} {
+    return [list tie $loads {}]
+  }
+  return [list [expr {[llength $timed] ? "timed" : "untimed"}] $loads $timed]
 }
 
 source $repo_root/flow/common/platform.tcl
@@ -386,6 +450,95 @@ puts "NOTE $mode $corner flat: [llength [get_cells -hierarchical *]] instances, 
 
 if {$action eq "load"} {
   return
+}
+
+# DRIVERS WITHOUT PARASITICS
+# Each one is listed with its class in a report. Outputs with no load and tie
+# cells may lack parasitics (the top's clock tree dummy loads have no net). A
+# driver of a timed net fails, since its delay would come from pin
+# capacitance alone.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set drivers {}
+set unparsed {}
+set expected 0
+set headers 0
+set annotation_kind none
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+    set annotation_kind none
+    incr expected $count
+    incr headers
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+    set annotation_kind partial
+    incr expected $count
+    incr headers
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      lappend unparsed $line
+    } else {
+      lappend drivers [list $pin $annotation_kind]
+    }
+  } elseif {![regexp {^(  \S+)?$} $line]} {
+    lappend unparsed $line
+  }
+}
+set listed [expr {$headers == 2 && [llength $drivers] == $expected && ![llength $unparsed]}]
+if {!$listed} {
+  result 0 "parasitics $mode $corner" "report_parasitic_annotation gave $headers of 2 counts and listed\
+    [llength $drivers] drivers of $expected, unread lines: [lrange $unparsed 0 4]"
+}
+
+set classes [dict create "no load" {} tie {} untimed {} timed {}]
+set report_path $work/parasitics_${mode}_$corner.rpt
+set report [open $report_path w]
+puts $report [format "%-8s %-11s %-60s %-20s %-40s %6s %6s  %s" class parasitics driver cell net loads timed "first timed loads"]
+foreach driver $drivers {
+  lassign $driver pin annotation_kind
+  lassign [driver_class $pin] class loads timed
+  set net [sta::Pin_net $pin]
+  set term [sta::Pin_term $pin]
+  if {$net eq "NULL" && $term ne "NULL"} {
+    set net [$term net]
+  }
+  set net_name [expr {$net eq "NULL" ? "-" : [get_full_name [$net highest_connected_net]]}]
+  set cell [get_property [sta::Pin_instance $pin] ref_name]
+  set name [get_full_name $pin]
+  dict lappend classes $class [list $name $cell $net_name]
+  set timed_names [lmap load [lrange $timed 0 2] {get_full_name $load}]
+  if {[llength $timed] > 3} {
+    lappend timed_names "[expr {[llength $timed] - 3}] more"
+  }
+  puts $report [format "%-8s %-11s %-60s %-20s %-40s %6d %6d  %s" [string map {" " _} $class] $annotation_kind \
+    $name $cell $net_name [llength $loads] [llength $timed] [join $timed_names ", "]]
+}
+close $report
+
+# Names are grouped with their digits wildcarded (clkload*/Y).
+set summary {}
+foreach {class label} {"no load" "with no load" tie "tie cells" untimed "with untimed loads"} {
+  set groups [dict create]
+  foreach entry [dict get $classes $class] {
+    dict incr groups [regsub -all {\d+} [lindex $entry 0] *]
+  }
+  set names [lmap {group count} $groups {expr {"$group $count"}}]
+  lappend summary "[llength [dict get $classes $class]] $label[expr {[llength $names] ? " ([join $names ", "])" : ""}]"
+}
+puts "NOTE parasitics $mode $corner: [llength $drivers] drivers without parasitics or with part of them,\
+  [join $summary ", "], [llength [dict get $classes timed]] timed, listed in $report_path"
+set timed_drivers [dict get $classes timed]
+foreach entry [lrange $timed_drivers 0 19] {
+  lassign $entry name cell net_name
+  puts "NOTE parasitics $mode $corner: timed driver $name ($cell) on net $net_name"
+}
+if {[llength $timed_drivers] > 20} {
+  puts "NOTE parasitics $mode $corner: [expr {[llength $timed_drivers] - 20}] more timed drivers in $report_path"
+}
+if {[llength $timed_drivers]} {
+  lassign [lindex $timed_drivers 0] name cell net_name
+  result 0 "parasitics $mode $corner" "timed drivers without parasitics: [llength $timed_drivers], the first $name on net $net_name"
+} elseif {$listed} {
+  result 1 "parasitics $mode $corner" "no timed driver without parasitics ($expected without or with part of them, none timed)"
 }
 
 # WORST SLACK PER CLOCK

@@ -30,7 +30,9 @@ expect() {
 # SLOW LANE BIT IN THE SPINE
 # Twelve delay cells in the top, in front of u_channel1's lane_data[6] pin,
 # delay that bit by about 7.5 ns at the slow corner. Only a flat run sees the
-# path from the top's pin to the capture flop inside the channel.
+# path from the top's pin to the capture flop inside the channel. Placed
+# databases also fail on their clock nets, which have no estimated
+# parasitics, so only the setup line is looked for.
 cat > $work/plant.tcl <<'TCL'
 read_db $::env(PLANT_DB)
 set block [ord::get_db_block]
