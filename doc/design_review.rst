@@ -5,9 +5,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show, each with a failing case. Findings R1 to R11
 come from the first review. S1 to S5 come from a second reading of the plan.
-The fix column gives the resolution as built, and the last column the
-testbench run, check or flow run that covers it. A finding that is not fully
-covered is marked open, with what is missing.
+D1 to D3 come from the review of the plan of revision 2.0, whose outline is
+sized at the specified starting utilization. The fix column gives the resolution as
+built, or as planned for D1 to D3, and the last column the testbench run,
+check or flow run that covers it. A finding that is not fully covered is
+marked open, with what is missing.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +178,46 @@ covered is marked open, with what is missing.
        words. The queue holds four shots per tone.
      - r6_table_write, and latency, where six shots are held and the seventh
        is refused
+   * - D1
+     - A spine of 152 um leaves about 503 usable vertical tracks at its foot
+       with release 1.1's layer settings (519 with Metal4 fully open). The
+       pin nets, lane bundles, clock trims and input buffers that come down
+       the spine keep their number, and top-route-2 overflowed there at 506
+       tracks and cleared at 559.
+     - high
+     - The spine stays at about 170 um, set by the routing need at its
+       foot. The die is then about 3,918 x 1,780 um (6.98 mm2, 2.20:1),
+       within the goal.
+     - The top's global route of revision 2.0 with no overflow, and its
+       congestion map at the spine's foot kept in runs/. The floorplan rules
+       check the spine width. Open until that route has run.
+   * - D2
+     - The frozen outline of 4,169.28 x 1,871.10 um moves with the new die,
+       and so does every figure given to integration: pin positions,
+       TopMetal2 straps and the mean ``clk_core`` arrival at the port
+       registers.
+     - high
+     - Revision 2.0 is a derivative with its own outline, fixed and locked
+       again as ``die_area_um2`` goals before its floorplan work starts. The
+       integration notes are reissued with the new positions and clock
+       figures.
+     - The locked ``die_area_um2`` goals in the sign-off of both levels,
+       and the integration notes and hand-off views reissued from the
+       revision's final databases. Open until those databases exist.
+   * - D3
+     - The channel's size came from the setup's old band (215 um) and spine
+       (120 um), while the top uses 223.02 um and 190.08 um with halos, so
+       the die would come out 2.22:1 instead of 2.20:1. The plan also gave
+       the cut's west and east net counts (550 and 557) as if they were
+       layers.
+     - low
+     - Both levels are sized from one set of outline figures in
+       flow/common/outline.tcl: the band of 203.02 um and the spine of
+       170.08 um between the channels' 10 um halos, and the aspect of 2.2.
+       The wording of the net counts is corrected.
+     - The floorplan rules of both levels in CI (aspect, rows, spine and
+       band), the top's on its floorplan built from views of the placed
+       channel.
 
 The first review also worked through the lane input window for lanes 1 and 2,
 the core clock insertion, the command and result budgets, the north pin
@@ -187,6 +229,12 @@ VDD against its 1.0% share (top-route-1), which a change of the top's grid
 brought to 0.09% (top-route-2). The review did not look at core skew over
 both levels, which is 0.914 ns at slow against 0.8 ns (top-route-2) and
 stays open.
+
+The review of revision 2.0 also found sound the channel's core at 52.5 to
+53% at the start and about 65% at the end, the SRAMs and pins on both of the
+channel's edges, the band's cut at 200 um, the north pins in the spine, both
+``die_area_um2`` goals against the derivation, the IR drop (about 1.14 times
+that of release 1.1), clock insertion, the lane crossings and the pin order.
 
 The changes made during closure are listed in the specification, section
 Closure decisions, with the runs that judged them. They were not reviewed as

@@ -1243,6 +1243,52 @@ full flag, which never rises while the lane clock is no faster than
 ``clk_core``. The last proof takes about 11 minutes and runs outside CI
 (``make formal-fifo-never-full``).
 
+Every survivor of the two mutation samples of release 1.1 (channel-route-11
+and top-route-8) has an answer. Each answer is a test or proof of the
+project that sign-off's mutation run does not include, so the sign-off
+figures of those runs stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - sample
+     - survivor
+     - answer
+   * - top
+     - projection tone never reset, early clear, result bank idle read, the
+       tail's ``y_valid`` never reset
+     - SBY proofs of equivalence (``make formal``)
+   * - top
+     - read-busy value, the timebase copy's load
+     - killed by ``bench-cfg`` and ``bench-skew``
+   * - channel
+     - the core reset synchronizer's test bypass, ``cfg_rvalid`` and
+       ``second_pending`` never reset
+     - killed by ``bench-core-reset``
+   * - channel
+     - lane FIFO half-full flag
+     - killed by ``bench-table-hold``
+   * - channel
+     - boundary turn held at tone 1
+     - killed by ``bench-turn``
+   * - channel
+     - lane FIFO full flag in one entry's write enable
+     - proved never to matter while the lane clock is no faster than
+       ``clk_core`` (``make formal-fifo-never-full``, outside CI)
+   * - top (two), channel (one)
+     - a boundary request kept after its grant, an extra boundary grant
+     - SBY proofs that every boundary a window reads is stored as in the
+       design, outside the five cycles in which a write meets a window's
+       end, where the interface specification allows both outcomes
+
+Two of these answers are weaker than a kill. The boundary-order answer is
+two proofs on the decision unit alone, joined by an argument written beside
+them, and not one proof of output equivalence. Its model of the windows is
+also looser than the shared sample stream. The never-full proof rests on
+the lane clock being no faster than ``clk_core``, which the requirements'
+125 MHz against 140 MHz gives.
+
 Sign-off is the installed ``signoff`` command, run on each level with its
 configuration in signoff/. Our own scripts cover what it does not measure, and
 each is shown failing on a planted fault.

@@ -364,7 +364,7 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0
      - 0 (sign-off DRC)
      - 726,404 um2 cells
-     - `top closure`_
+     - `top closure`_, `release 1.1`_
    * - top-route-8
      - rdo_top
      - 02f9600, on channel-route-11's views, from a clean checkout by make -j2 signoff
@@ -375,7 +375,11 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0
      - 0 (sign-off DRC)
      - 429,784 um2 cells
-     - `top closure`_
+     - `top closure`_, `release 1.1`_
+
+Release 1.1 (tag ``release-1.1``, commit ``4ca5c78``) was signed off by
+channel-route-11 and top-route-8. Its figures, its changes from release 1.0
+and what was open at release are kept in `release 1.1`_.
 
 .. _channel placement: rdo_channel_placement.rst
 .. _top placement and the die outline: rdo_top_outline.rst
@@ -384,3 +388,4 @@ repaired there. The commit is the one whose scripts and RTL made the run.
 .. _channel closure: rdo_channel_closure.rst
 .. _top route: rdo_top_route.rst
 .. _top closure: rdo_top_closure.rst
+.. _release 1.1: release_1_1.rst

@@ -138,5 +138,12 @@ check-floorplan-top: $(TOP)/2_floorplan.odb $(TOP)/3_place.odb
 	$(call CHECK_FLOORPLAN,$(TOP)/3_place.odb,rdo_top,placed) || status=1; \
 	exit $$status
 
+# The top's outline rules in CI, on its floorplan built from timing views of
+# the placed channel, since the routed channel takes an hour.
+.PHONY: check-floorplan-top-start
+check-floorplan-top-start:
+	$(MAKE) CHANNEL_VIEW_STAGE=3_place $(TOP)/2_floorplan.odb
+	$(call CHECK_FLOORPLAN,$(TOP)/2_floorplan.odb,rdo_top,start)
+
 check-floorplan-bad: $(CHANNEL)/3_1_place_gp.odb $(CHANNEL)/1_synth.v
 	tests/check_floorplan_bad.sh $^
