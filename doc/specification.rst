@@ -846,8 +846,20 @@ fast    0.65 to 0.85
 ======  ======================
 
 Our clock report measures ``clk_core`` from the pin to every core sink of
-both levels. A channel's sinks are counted as its pin plus the latency of its
-timing view, so the figures over both levels are estimates.
+both levels. At the top it times the flat design, with each channel's netlist
+and parasitics under its instance, so every channel sink sees the slew that
+the top's branch delivers at the pin. The figures in the table below are
+older estimates, in which a channel's sinks were counted as its pin plus the
+latency of its timing view.
+
+The view's latency is taken from an ideal pin, since the view drops the
+driving cell of the clock ports. The channel's own clock report drives the
+pin from the SDC's ``buf_4`` instead, which adds about 0.16 ns into the pin's
+0.14 pF and a 0.23 ns slew at slow. Its figures are therefore about 0.25 ns
+above the view's and must not be added to the top's arrival at the pin. On
+top-route-8 with channel-route-11 at slow, the flat design puts the latest
+``clk_core`` sink 1.823 ns behind ``u_channel3``'s pin, against 1.813 ns in
+the view and 2.067 ns in the channel's own report.
 
 ======================================  ==================  ==============
 run and parasitics                      skew slow, typ,     insertion slow

@@ -31,12 +31,15 @@ scan-shift: scan-shift-$(or $(LEVEL),rdo_channel)
 $(SCAN_SHIFT): scan-shift-%:
 	scripts/scan_shift.sh $* $(SCAN_DATABASES_$*)
 
-# clk_core insertion and skew, lane clock insertion, every mode and corner
-# (under a minute).
+# clk_core insertion and skew, lane clock insertion, every mode and corner,
+# flat at the top (1.5 minutes for the channel, about 10 for the top).
 clock-report: clock-report-$(or $(LEVEL),rdo_channel)
-$(CLOCK_REPORT): clock-report-%:
-	CLOCK_DB=$(call check_db,$*) CLOCK_LEVEL=$* $(if $(call check_spef,$*),CLOCK_SPEF=$(call check_spef,$*)) \
+clock-report-rdo_channel:
+	CLOCK_DB=$(call check_db,rdo_channel) CLOCK_LEVEL=rdo_channel \
+	  $(if $(call check_spef,rdo_channel),CLOCK_SPEF=$(call check_spef,rdo_channel)) \
 	  $(OPENROAD) scripts/clock_report.tcl
+clock-report-rdo_top:
+	CLOCK_LEVEL=rdo_top $(FLAT_INPUTS) $(OPENROAD) scripts/clock_report.tcl
 
 # Lane bit spread and margins at each corner, flat at the top (half a minute
 # for the channel, 2.5 minutes for the top). The table is
@@ -71,7 +74,7 @@ own-checks: $(OWN_CHECKS)
 # Each check must fail on a copy with a planted fault (about 5 minutes).
 own-checks-bad:
 	tests/own/scan_shift_bad.sh build/rdo_channel/$(BAD_STAGE).odb
-	tests/own/clock_report_bad.sh build/rdo_channel/$(BAD_STAGE).odb
+	tests/own/clock_report_bad.sh build/rdo_channel/$(BAD_STAGE).odb build/rdo_top/$(BAD_STAGE).odb
 	tests/own/lane_capture_bad.sh build/rdo_channel/$(BAD_STAGE).odb
 	tests/own/flat_timing_bad.sh build/rdo_top/$(BAD_STAGE).odb build/rdo_channel/$(BAD_STAGE).odb
 	tests/own/tm2_spacing_bad.sh

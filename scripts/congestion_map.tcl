@@ -21,7 +21,13 @@ set_routing_layers -signal $::env(MAP_LAYERS) -clock $::env(MAP_LAYERS)
 foreach {layer adjustment} $::env(MAP_ADJUST) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -verbose
+tee -variable route_log {global_route -congestion_iterations 50 -verbose}
+set table_start [string first "Final congestion report" $route_log]
+if {$table_start < 0} {
+  puts "congestion map: no congestion report from global_route"
+  exit 1
+}
+set table [lrange [split [string range $route_log $table_start end] "\n"] 0 10]
 
 # PICTURE
 lassign $::env(MAP_AREA) x0 y0 x1 y1
@@ -31,7 +37,7 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
-save_image -area [list $x0 $y0 $x1 $y1] -width 1600 $::env(MAP_OUT)
+save_image -area [list $x0 $y0 $x1 $y1] -width 1200 $::env(MAP_OUT)
 
 # WORST TILES
 # The heat map's grid, in percent of each tile's capacity, inside the area.
@@ -79,6 +85,8 @@ foreach tile $tiles {
 set report [open [file rootname $::env(MAP_OUT)].rpt w]
 puts $report "[file tail $::env(MAP_DB)], area $::env(MAP_AREA) um: [llength $tiles] tiles clear of macros\
   ($over_macros over macros left out), $above_90 at 90% or more of their capacity, $at_full at 100% or more"
+puts $report "global route of the whole level:"
+puts $report [join $table "\n"]
 puts $report "worst tiles, usage in percent of capacity, x0 y0 x1 y1 in um:"
 foreach tile [lrange $tiles 0 9] {
   puts $report [format "%6.1f%%  %9.2f %9.2f %9.2f %9.2f" {*}$tile]

@@ -3,6 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 database=${1:-build/rdo_channel/3_place.odb}
+top_database=${2:-build/rdo_top/3_place.odb}
 work=build/own/clock_report_bad
 rm -rf $work
 mkdir -p $work
@@ -26,9 +27,12 @@ expect() {
   fi
 }
 
-# LATE LANE FLOP
-# Eight delay cells in front of the clock pin of the lane's frame capture
-# flop make it the latest lane sink, by about 3 ns at the slow corner.
+# LATE FLOPS
+# Eight delay cells in front of a flop's clock pin make it the latest sink of
+# its clock, by 3 to 4.5 ns at the slow corner. In the channel this is the
+# lane's frame capture flop. In a channel copy placed in the top it is a core
+# flop, which the top's timing view of the channel does not show, so only the
+# flat design finds it late.
 cat > $work/plant.tcl <<'TCL'
 read_db $::env(PLANT_DB)
 set block [ord::get_db_block]
@@ -62,6 +66,48 @@ else
   expect late_flop '^FAIL lane_clk insertion func slow: [0-9.]+ ns at captured_frame\$_DFF_P_/CLK' \
     env CLOCK_DB=$work/late_flop.odb CLOCK_LEVEL=rdo_channel CLOCK_WORK=$work/late_flop $openroad scripts/clock_report.tcl
 fi
+
+core_flop='u_decision.g_tone\[1\].copy_n_i_bank\[1\]$_DFF_P_'
+if ! PLANT_DB=$database PLANT_OUT=$work/late_core_flop.odb PLANT_INST=$core_flop \
+    $openroad $work/plant.tcl > $work/plant_core.log 2>&1; then
+  echo "FAIL plant_core: the delay cells were not inserted"
+  tail -n 20 $work/plant_core.log
+  failed=$((failed + 1))
+else
+  expect late_channel_flop \
+    '^FAIL clk_core insertion func slow: [0-9.]+ ns at u_channel[0-3]/u_decision\.g_tone\[1\]\.copy_n_i_bank\[1\]\$_DFF_P_/CLK' \
+    env CLOCK_LEVEL=rdo_top FLAT_TOP_DB=$top_database FLAT_CHANNEL_DB=$work/late_core_flop.odb CLOCK_MODES=func \
+    CLOCK_WORK=$work/late_channel_flop $openroad scripts/clock_report.tcl
+fi
+
+# CLOCK TREE WITHOUT PARASITICS
+# A SPEF with the reset net alone leaves every clock net of the channel bare.
+cat > $work/empty.spef <<'SPEF'
+*SPEF "IEEE 1481-1998"
+*DESIGN "rdo_channel"
+*DATE "0"
+*VENDOR "none"
+*PROGRAM "none"
+*VERSION "0"
+*DESIGN_FLOW "NAME_SCOPE LOCAL"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*D_NET rst_core_n 0.001
+*CONN
+*P rst_core_n I
+*CAP
+1 rst_core_n 0.001
+*END
+SPEF
+expect bare_tree '^FAIL parasitics func slow: [0-9]+ clock tree drivers without parasitics' \
+  env CLOCK_DB=$database CLOCK_LEVEL=rdo_channel CLOCK_SPEF=$work/empty.spef CLOCK_MODES=func \
+  CLOCK_WORK=$work/bare_tree $openroad scripts/clock_report.tcl
 
 # INPUTS THAT ARE MISSING
 expect missing '^FAIL inputs: ' \
