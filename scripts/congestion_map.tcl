@@ -1,5 +1,3 @@
-# Global routing congestion around one place of a routed level, as a picture
-# and as a table of the worst tiles.
 foreach variable {MAP_DB MAP_LAYERS MAP_ADJUST MAP_AREA MAP_OUT MAP_CSV} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "congestion map: $variable is not set"
@@ -32,12 +30,11 @@ set table [lrange [split [string range $route_log $table_start end] "\n"] 0 10]
 # PICTURE
 lassign $::env(MAP_AREA) x0 y0 x1 y1
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
-save_image -area [list $x0 $y0 $x1 $y1] -width 1200 $::env(MAP_OUT)
+save_image -area [list $x0 $y0 $x1 $y1] -width 900 $::env(MAP_OUT)
 
 # WORST TILES
 # The heat map's grid, in percent of each tile's capacity, inside the area.
