@@ -240,8 +240,12 @@ if {$balance_buffers > 0 || $leaf_drivers > 0} {
 # decoder's first_word gate hung from a leaf 550 um away, and its registers,
 # port registers among them, were clocked 0.59 ns after the mean of the top's
 # registers at slow, against a port skew limit of 0.5 ns. A gate whose
-# latest register is more than gate_lead after that mean takes its clock one
-# buffer higher in its zone's tree for each delay_step of the excess.
+# latest register is more than gate_lead after that mean takes its clock
+# higher in its zone's tree, one buffer at a time, until the clock there comes
+# earlier than at the gate by the excess. A fixed delay_step a buffer took the
+# command decoder's queue gate four buffers up in revision 2.0's first release
+# run, where two give the 0.40 ns needed, and its enable path then missed
+# setup by 0.093 ns at sign-off.
 proc clock_sinks {net} {
   set sinks {}
   if {$net eq "NULL"} {
@@ -288,8 +292,10 @@ foreach gate [$design getInsts] {
   set clock_pin [$gate findITerm CLK]
   set net [$clock_pin getNet]
   if {$net eq "NULL"} continue
+  set gate_arrival [pin_arrival [sta::find_pin "[$gate getName]/CLK"] $balance_scene]
   set levels 0
-  while {$levels < int(ceil($excess / $delay_step))} {
+  set shift 0.0
+  while {$shift < $excess} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -299,14 +305,15 @@ foreach gate [$design getInsts] {
     if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] ||
         [[$driver findITerm A] getNet] eq "NULL"} break
     set net [[$driver findITerm A] getNet]
+    set shift [expr {$gate_arrival - [pin_arrival [sta::find_pin "[$driver getName]/A"] $balance_scene]}]
     incr levels
   }
   if {$levels == 0} continue
   $clock_pin disconnect
   $clock_pin connect $net
   incr moved_gates
-  utl::info FLW 94 [format "%s: registers up to %.3f ns against a mean of %.3f ns, clock taken %d buffers higher" \
-    [$gate getName] $latest $register_mean $levels]
+  utl::info FLW 94 [format "%s: registers up to %.3f ns against a mean of %.3f ns, clock taken %d buffers higher, %.3f ns earlier" \
+    [$gate getName] $latest $register_mean $levels $shift]
 }
 utl::info FLW 95 "$moved_gates clock gates moved up their zone's tree"
 if {$moved_gates > 0} {
