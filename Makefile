@@ -245,9 +245,11 @@ ci:
 # Global routing congestion at the two places of revision 2.0's outline that
 # were judged before detailed routing: the channel's decision products and
 # the top's spine foot. The layers and adjustments are those of each level's
-# route stage. The pictures and tables go to runs/.
+# route stage. The top's area reaches 100 um beyond the spine on each side
+# and 100 um above and below the band's top edge. The pictures and tables
+# go to runs/.
 CONGESTION_CHANNEL_AREA ?= 0 0 1863.84 778.68
-CONGESTION_TOP_AREA ?= 1760 880 2160 1120
+CONGESTION_TOP_AREA ?= 1774 895 2144 1095
 .PHONY: congestion-maps
 congestion-maps: $(CHANNEL)/5_1_grt.odb build/rdo_top/5_1_grt.odb
 	MAP_DB=$(CHANNEL)/5_1_grt.odb MAP_LAYERS=Metal2-Metal5 MAP_ADJUST="Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.05" \

@@ -884,9 +884,10 @@ Each lane clock runs from its north pin down the spine and along the band to
 its channel's lane pins beside its 13 data bits. Every net of the bundle gets
 a ``buf_4`` at the same stations, every 250 um, and the bundle is held
 against repair. In the channel the clock passes the mux to a small tree.
-Lane insertion is taken from the pin to the capture flops, and the spread is
-that of a lane's 13 bits at their capture flops against its own clock, at
-every corner, flat across both levels.
+Lane insertion is taken from the pin to the latest sink of the lane clock,
+every register and gate that it reaches counted, by the clock report on the
+flat design. The spread is that of a lane's 13 bits at their capture flops
+against its own clock. Both hold at every corner.
 
 ==============  ========  ======================  ============================
 target          limit     measured at slow        run
@@ -1315,8 +1316,9 @@ flat timing                  setup and hold across both levels from each
 lane capture report          per lane and corner, the spread of the 13 bits
                              against the lane clock, setup and hold margins,
                              lane clock insertion
-clock report                 ``clk_core`` insertion and skew over every core
-                             sink of both levels
+clock report                 ``clk_core`` insertion and skew and lane clock
+                             insertion over every sink of both levels, on the
+                             flat design, at every mode and corner
 floorplan rules              utilization of each channel and of the top region,
                              keep-outs, pin sides and order, macro orientation,
                              edge and pin direction, band and spine sizes,

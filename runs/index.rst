@@ -376,6 +376,50 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 429,784 um2 cells
      - `top closure`_, `release 1.1`_
+   * - channel-route-12
+     - rdo_channel
+     - 30e7dc2, revision 2.0 outline
+     - synthesis to GDS, three ECO rounds, full sign-off (SIGNOFF FAIL: goals on a stale pending row, record on the moved die and core area)
+     - +0.247 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 729,988 um2 cells, 52.5% at the start, 65.0% at the end
+     - `revision 2.0 closure`_
+   * - top-early-1
+     - rdo_top
+     - 30e7dc2, revision 2.0 outline, on channel-route-12's floorplan abstract and release 1.1's channel Liberty
+     - synthesis to the finish stage, no sign-off
+     - +0.059 (flow)
+     - 0
+     - +0.023 (flow)
+     - 0
+     - 0 (router)
+     - top region 51.8% at the start
+     - `revision 2.0 closure`_
+   * - channel-route-13
+     - rdo_channel
+     - 87af66c, from a clean checkout by make -j2 signoff with --record
+     - synthesis to GDS, three ECO rounds, full sign-off (SIGNOFF PASS, 28 checks, lock not compared; --release PASS, 30 checks)
+     - +0.247 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 729,988 um2 cells, databases equal to channel-route-12's
+     - `revision 2.0 closure`_, `release 2.0`_
+   * - top-route-9
+     - rdo_top
+     - 87af66c, on channel-route-13's views, from a clean checkout by make -j2 signoff with --record
+     - synthesis to GDS, ECO, sign-off stopped in its DRC (SIGNOFF FAIL on slack: -0.093 ns at one clock-gate enable; every other check that ran passed)
+     - -0.093 (sign-off)
+     - -0.093
+     - passed (figure not kept, the run was stopped)
+     - 0 (global route 0, spine's foot 57 of 1,144 tiles full)
+     - 0 (router)
+     - top region 51.8% at the start
+     - `revision 2.0 closure`_
 
 Release 1.1 (tag ``release-1.1``, commit ``4ca5c78``) was signed off by
 channel-route-11 and top-route-8. Its figures, its changes from release 1.0
@@ -389,3 +433,6 @@ and what was open at release are kept in `release 1.1`_.
 .. _top route: rdo_top_route.rst
 .. _top closure: rdo_top_closure.rst
 .. _release 1.1: release_1_1.rst
+.. _revision 2.0 outline: revision_2_outline.rst
+.. _revision 2.0 closure: revision_2_closure.rst
+.. _release 2.0: revision_2_closure.rst

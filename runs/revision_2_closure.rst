@@ -1,0 +1,107 @@
+Revision 2.0 closure
+====================
+
+Revision 2.0 builds the frozen RTL of release 1.1 in the outline of the
+record Revision 2.0 outline: a channel of 1,863.84 x 778.68 um at 52.5% at
+the floorplan and a die of 3,917.76 x 1,780.38 um. Every flow setting other
+than the outline is release 1.1's.
+
+Channel
+-------
+
+The channel was built once from commit 30e7dc2 (channel-route-12) and judged
+at global route before detailed routing. Placement gave the same timing as
+release 1.1 (setup +0.002 ns at slow against +0.001 ns) at 58% instead of
+51%, and the clock tree brought it to 64%.
+
+Global route had no overflow on any layer, with 58.8% of Metal2's and 58.2%
+of Metal3's adjusted tracks in use against 50.7% and 50.0% in release 1.1.
+The decision unit's products are the busy place: between y = 130 and 650 um
+the tiles of each 100 um column average 86 to 93% of their capacity from
+x = 800 to 1,400 um, and 52 to 66% at both ends. The congestion map counts 4,246 of the 23,637 tiles clear
+of the SRAMs at 90% or more of their capacity and 774 full, against 3,217 of
+27,254 and 438 in release 1.1, and none over. Setup after the repair on
+global-route wires was -0.267 ns at slow against -0.265 ns, so detailed
+routing was started.
+
+.. image:: rdo_channel_congestion.png
+
+The detailed router needed 35 rounds instead of 8. From the ninth round two
+Metal2 spacing violations stayed, and the stubborn-tile rounds cleared them
+(17 minutes in all, against 9). The three ECO rounds then ran as in release
+1.1. Sign-off of that database gave:
+
+- setup +0.247 ns at slow and hold +0.044 ns at fast (release 1.1: +0.314 and
+  +0.057 ns), 64.97% utilization at the end, 21.42 mW on the workload;
+- every check passed except two that the run itself explains: goals, since
+  the pending rows of the die-area goals were still in place while nothing
+  failed under them, and record, since the die and core area moved beyond 2%
+  of the figures of release 1.1 in runs/signoff.csv. The rows were removed
+  and the records are written by the release run with ``--record``.
+
+A clean checkout of commit 87af66c repeated this channel in its
+``make -j2 signoff`` (channel-route-13). Its global-route and final databases
+hash equal to channel-route-12's, so the map above is that of the released
+channel too.
+
+Top on early views
+------------------
+
+While the channel was routed, the top was built on early views (top-early-1,
+commit 30e7dc2): the new channel's abstract from its floorplan stage with
+release 1.1's Liberty. It answered the question of the spine's foot before
+the release run:
+
+- the floorplan rules read the band at 203.02 um, the spine at 170.08 um and
+  the top region at 51.8%;
+- global route had no overflow on any layer. In a 370 x 200 um area around
+  the spine's foot (100 um on each side of the spine and of the band's top
+  edge) 389 of 1,144 tiles are at 90% or more of their capacity and 33 are
+  full, against 443 of 1,145 and 39 in the same area of release 1.1;
+- setup at slow was -0.100 ns after the tree and +0.021 ns after the repair
+  on global-route wires (release 1.1: -0.624 and -0.082 ns), since the trunk,
+  the lane bundles and the result buses are shorter;
+- detailed routing ended with no violation in 14 rounds, as in release 1.1,
+  and the finish stage's ECO left no antenna violation and +0.059 ns of setup
+  and +0.023 ns of hold in the flow's own extraction.
+
+The early views only stand in for the channel's timing, so these figures
+judged the outline and were not signed off.
+
+Release run
+-----------
+
+One ``make -j2 signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` on a clean
+checkout of commit 87af66c built both levels. Two earlier starts of the same
+command were stopped during the channel's clock tree, to take in the flat
+clock report and then ``--record``. The channel (channel-route-13) gave
+SIGNOFF PASS with 28 checks. Its lock check was not applicable, because that
+checkout had no copy of the locked files beside it; ``signoff run --release``
+on the same database then gave SIGNOFF PASS with all 30 checks, lock and
+record included.
+
+The top (top-route-9) routed globally with no overflow. Around the spine's
+foot 447 of 1,144 tiles are at 90% or more of their capacity and 57 are
+full, against 443 and 39 in release 1.1, so the foot is as busy as before
+but not over.
+
+.. image:: rdo_top_spine_congestion.png
+
+Detailed routing ended clean in 14 rounds. Sign-off then failed on one setup
+path only, with every other check that ran passing (it was stopped in its
+DRC)::
+
+   fail setup/func/slow_1p08V_125C: -0.093123 ns (at least 0), u_command_decoder.header[26]$_DFF_P_/Q to u_command_decoder.g_queue[0].u_entry_gate.u_cell/GATE; 1 of 8489 endpoints miss
+
+The finish stage's ECO had moved that clock gate up its zone's tree::
+
+   u_command_decoder.g_queue\[0\].u_entry_gate.u_cell: registers up to 4.869 ns against a mean of 4.126 ns, clock taken 4 buffers higher
+
+The rule took one buffer for each 0.13 ns of the excess over 0.35 ns, the
+delay of a short trim buffer, but the upper buffers of the new outline's
+trunk are slower. The gate's clock came to 2.156 ns at slow, almost 2 ns
+before its registers, and its enable path from the command header (a nor3_2
+into 0.16 pF of wire among it) could no longer reach it. The ECO now climbs
+one buffer at a time and stops once the clock there is earlier by the
+measured excess. On the same routed database it takes the gate two buffers
+up, 0.402 ns earlier, which covers the 0.393 ns excess (commit f746c89).
