@@ -99,9 +99,9 @@ The finish stage's ECO had moved that clock gate up its zone's tree::
 
 The rule took one buffer for each 0.13 ns of the excess over 0.35 ns, the
 delay of a short trim buffer, but the upper buffers of the new outline's
-trunk are slower. The gate's clock came to 2.156 ns at slow, almost 2 ns
-before its registers, and its enable path from the command header (a nor3_2
-into 0.16 pF of wire among it) could no longer reach it. The ECO now climbs
+trunk are slower. The gate's clock came to 2.156 ns at slow, against a mean
+of 4.126 ns for the top's registers, and its enable path from the command
+header (a nor3_2 into 0.16 pF of wire among it) could no longer reach it. The ECO now climbs
 one buffer at a time and stops once the clock there is earlier by the
 measured excess. On the same routed database it takes the gate two buffers
 up, 0.402 ns earlier, which covers the 0.393 ns excess (commit f746c89).
