@@ -2,11 +2,8 @@ Tourmalet-RDO integration notes
 ===============================
 
 Tourmalet-RDO is delivered as one hard block, ``rdo_top``, which contains four
-placed copies of the hardened channel ``rdo_channel``. These notes cover
-revision 2.0 (release 2.0, commit ``87af66c``), whose die is 3,917.76 x
-1,780.38 um. It replaces the notes of release 1.1, whose die was
-4,169.28 x 1,871.10 um, so every pin and strap position and every clock
-figure below is new. Every wide interface enters on the north edge, and clock, reset
+placed copies of the hardened channel ``rdo_channel``. The die is 4,169.28 x
+1,871.10 um. Every wide interface enters on the north edge, and clock, reset
 and test enter on the west edge. The block is powered from TopMetal2 straps
 that cross its full width.
 
@@ -15,8 +12,7 @@ that gives each file's sha256, the commit and the sign-off run it belongs to.
 ``make lane-report`` writes runs/rdo_lane_capture.rpt. Both read the final
 databases and sign-off's parasitics under ``HANDOFF_BUILD`` (build/ by
 default). Every figure below names the run it was read from. Rows marked
-*release* come from channel-route-13 and top-route-9, the release run of
-revision 2.0.
+*release* are refreshed from the release run of the same command or check.
 
 Both levels are signed off. What remains weak is listed at the end.
 
@@ -53,7 +49,7 @@ Pins
 North-edge pins are on Metal4 at a 0.96 um pitch, in the front-end's and
 sequencer's order from west to east. Within a group the bits ascend from west
 to east. West-edge pins are on Metal3 at a 1.26 um pitch, listed from north to
-south. Positions are pin centres in the final DEF of top-route-9 (*release*).
+south. Positions are pin centres in the final DEF of top-route-8 (*release*).
 
 =====  ================================================================  ===================
 edge   group, in edge order                                              position (um)
@@ -88,7 +84,7 @@ VSS     47       4 um   40 um  y = 10 um + 40 um k, up to 1,850 um
 VDD     46       4 um   40 um  y = 30 um + 40 um k, up to 1,830 um
 ======  =======  =====  =====  ==========================================
 
-The straps are from the final DEF of top-route-9 (*release*). They are
+The straps are from the final DEF of top-route-8 (*release*). They are
 narrower than 5 um, so TM2.bR does not bind inside the block. A chip strap
 wider than 5 um that runs beside one of them for more than 50 um must keep
 5 um to it.
@@ -104,7 +100,7 @@ VDD     0.052% (0.6 mV)   0.117% (1.4 mV)   0.169%       2.831% (34.0 mV at 1.2 
 VSS     0.059% (0.7 mV)   0.106% (1.3 mV)   0.165%       2.835% (34.0 mV at 1.2 V)
 ======  ================  ================  ===========  ==========================
 
-The drops are from sign-off ``ir`` of channel-route-13 and top-route-9 in
+The drops are from sign-off ``ir`` of channel-route-11 and top-route-8 in
 build/signoff/rdo_channel and build/signoff/rdo_top (*release*), static with
 ideal supplies on each level's supply pins. Both levels are within their own
 limits, 2.0% for the channel and 1.0% for the top.
@@ -135,7 +131,7 @@ fast    1.646                  1.553                1.852
 
 All arrivals count from the ``clk_core`` pin. The mean is sign-off's
 ``clock_arrival_clk_core_func`` figure of build/signoff/rdo_top for
-top-route-9 (*release*), and the earliest and latest sinks over both levels
+top-route-8 (*release*), and the earliest and latest sinks over both levels
 are from the own check clock-report in build/own/clock_report/rdo_top. The
 earliest sink is a register of the top at every corner. The latest is
 ``u_channel3``'s pin plus the channel view's latency at every corner.
@@ -228,7 +224,7 @@ chains                       domain  ports                             flops eac
 ===========================  ======  ================================  ==========
 
 Each chain ends on the ``scan_out`` bit of the same index. The lengths are
-from the scan chain reports of channel-route-13 and top-route-9 and from
+from the scan chain reports of channel-route-11 and top-route-8 and from
 the own check scan-shift-rdo_top on their final databases, which shifted a
 pattern through every chain (build/own/scan_shift/rdo_top). The longest
 chain needs 1,367 shift cycles, 54.7 us at 25 MHz.
