@@ -1120,6 +1120,12 @@ boundary on            synthesis merged the settle        RTL match passes
 gated branches,        port skew 0.584 ns at slow and     port skew 0.196 ns, no antenna
 antenna sinks          2 antenna nets after the top ECO   violation (top-route-7)
                        (top-route-6)
+revision 2.0 outline   46.4% at the start in the channel  52.5% and 51.8%, channel 65.0%
+                       and 48.7% in the top region, from  at the end (channel-route-13)
+                       the sizing's growth allowance
+gated branch by        queue gate's clock 4 buffers up,   2 buffers, 0.402 ns earlier,
+measured arrival       enable -0.093 ns at sign-off       setup met at sign-off
+                       (top-route-9)                      (top-route-10)
 =====================  =================================  ===============================
 
 The committed flow made channel-route-10 and top-route-6 from a clean
