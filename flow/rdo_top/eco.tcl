@@ -325,6 +325,57 @@ if {$moved_gates > 0} {
 # 0.25 pF net, which the extracted parasitics of the other nets did not
 # show until routing (-0.820 ns against -0.423 ns before the ECO).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+
+# SLOW STAGES
+# Sizing cannot speed up a gate that has no stronger variant. In top-route-10
+# a nor3_2 drove 0.117 pF of wire in 1.0 ns at slow on the path to the
+# command decoder's queue gate, whose enable then missed setup by 0.017 ns in
+# flat timing on the kit's Liberty, which is slower than the copy that
+# sign-off reads. On each path within slow_stage_slack of failing, a cell
+# slower than slow_stage_delay into more than slow_stage_load gets a buffer
+# beside it for all of its loads.
+set slow_stage_slack 0.15        ;# ns at slow
+set slow_stage_delay 0.8         ;# ns at slow
+set slow_stage_load 0.08         ;# pF
+set slow_stage_buffer sg13g2_buf_8
+sta::set_cmd_scene [sta::find_scene $balance_scene]
+set buffered_nets {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $slow_stage_slack] {
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" &&
+        $arrival - $previous > $slow_stage_delay} {
+      set net_name [get_full_name [get_nets -of_objects $pin]]
+      set net [$design findNet $net_name]
+      set load [expr {$net ne "NULL" && $net_name ni $buffered_nets ? [net_load $net_name] : 0.0}]
+      if {$load > $slow_stage_load} {
+        set driver [$net getFirstOutput]
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {$iterm ne $driver && [$iterm isInputSignal]} {
+            lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          }
+        }
+        insert_buffer -net $net_name -buffer_cell $slow_stage_buffer -load_pins $loads \
+          -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+          -buffer_name slow_stage_buffer -net_name slow_stage
+        utl::info FLW 96 [format "%s: %.3f ns into %.1f fF on a path at %.3f ns, %d loads behind a buffer" \
+          [get_full_name $pin] [expr {$arrival - $previous}] [expr {$load * 1000}] \
+          [get_property $path_end slack] [llength $loads]]
+        lappend buffered_nets $net_name
+      }
+    }
+    set previous $arrival
+  }
+}
+utl::info FLW 97 "[llength $buffered_nets] slow stages buffered"
+if {[llength $buffered_nets]} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 
 # LEGALIZATION
