@@ -189,8 +189,9 @@ marked open, with what is missing.
        foot. The die is then about 3,918 x 1,780 um (6.98 mm2, 2.20:1),
        within the goal.
      - The top's global route of revision 2.0 with no overflow, and its
-       congestion map at the spine's foot kept in runs/. The floorplan rules
-       check the spine width. Open until that route has run.
+       congestion map at the spine's foot kept in runs/ (top-route-9 and
+       top-route-10: no overflow, 57 of 1,144 tiles full at the foot). The
+       floorplan rules check the spine width.
    * - D2
      - The frozen outline of 4,169.28 x 1,871.10 um moves with the new die,
        and so does every figure given to integration: pin positions,
@@ -203,7 +204,8 @@ marked open, with what is missing.
        figures.
      - The locked ``die_area_um2`` goals in the sign-off of both levels,
        and the integration notes and hand-off views reissued from the
-       revision's final databases. Open until those databases exist.
+       revision's final databases (channel-route-13 and top-route-10, 22
+       views read back by make handoff).
    * - D3
      - The channel's size came from the setup's old band (215 um) and spine
        (120 um), while the top uses 223.02 um and 190.08 um with halos, so

@@ -2,8 +2,11 @@ Tourmalet-RDO integration notes
 ===============================
 
 Tourmalet-RDO is delivered as one hard block, ``rdo_top``, which contains four
-placed copies of the hardened channel ``rdo_channel``. The die is 4,169.28 x
-1,871.10 um. Every wide interface enters on the north edge, and clock, reset
+placed copies of the hardened channel ``rdo_channel``. These notes cover
+revision 2.0 (channel-route-13 and top-route-10, commit ``f746c89``), whose
+die is 3,917.76 x 1,780.38 um. It replaces the notes of release 1.1, whose die was
+4,169.28 x 1,871.10 um, so every pin and strap position and every clock
+figure below is new. Every wide interface enters on the north edge, and clock, reset
 and test enter on the west edge. The block is powered from TopMetal2 straps
 that cross its full width.
 
@@ -12,7 +15,8 @@ that gives each file's sha256, the commit and the sign-off run it belongs to.
 ``make lane-report`` writes runs/rdo_lane_capture.rpt. Both read the final
 databases and sign-off's parasitics under ``HANDOFF_BUILD`` (build/ by
 default). Every figure below names the run it was read from. Rows marked
-*release* are refreshed from the release run of the same command or check.
+*release* come from channel-route-13 and top-route-10, the release run of
+revision 2.0.
 
 Both levels are signed off. What remains weak is listed at the end.
 
@@ -49,21 +53,22 @@ Pins
 North-edge pins are on Metal4 at a 0.96 um pitch, in the front-end's and
 sequencer's order from west to east. Within a group the bits ascend from west
 to east. West-edge pins are on Metal3 at a 1.26 um pitch, listed from north to
-south. Positions are pin centres in the final DEF of top-route-8 (*release*).
+south. Positions are pin centres in the final database of top-route-10
+(*release*), read by scripts/integration_figures.tcl.
 
 =====  ================================================================  ===================
 edge   group, in edge order                                              position (um)
 =====  ================================================================  ===================
-north  ``lane_clk0``, ``lane_data0[0:11]``, ``lane_frame0``              x 2,010.24-2,022.72
-north  ``lane_clk2``, ``lane_data2[0:11]``, ``lane_frame2``              x 2,023.68-2,036.16
-north  ``cmd_valid``, ``cmd_ready``, ``cmd_data[0:31]``                  x 2,037.12-2,068.80
-north  ``res_valid``, ``res_ready``, ``res_data[0:63]``                  x 2,069.76-2,132.16
-north  ``lane_clk1``, ``lane_data1[0:11]``, ``lane_frame1``              x 2,133.12-2,145.60
-north  ``lane_clk3``, ``lane_data3[0:11]``, ``lane_frame3``              x 2,146.56-2,159.04
-west   ``clk_core``, ``rst_core_n``, ``lane_rst0_n`` to ``lane_rst3_n``  y 898.80-892.50
-west   ``test_mode``, ``scan_en``                                        y 891.24-889.98
-west   ``scan_in[0:19]``                                                 y 888.72-864.78
-west   ``scan_out[0:19]``                                                y 863.52-839.58
+north  ``lane_clk0``, ``lane_data0[0:11]``, ``lane_frame0``              x 1,884.00-1,896.48
+north  ``lane_clk2``, ``lane_data2[0:11]``, ``lane_frame2``              x 1,897.44-1,909.92
+north  ``cmd_valid``, ``cmd_ready``, ``cmd_data[0:31]``                  x 1,910.88-1,942.56
+north  ``res_valid``, ``res_ready``, ``res_data[0:63]``                  x 1,943.52-2,005.92
+north  ``lane_clk1``, ``lane_data1[0:11]``, ``lane_frame1``              x 2,006.88-2,019.36
+north  ``lane_clk3``, ``lane_data3[0:11]``, ``lane_frame3``              x 2,020.32-2,032.80
+west   ``clk_core``, ``rst_core_n``, ``lane_rst0_n`` to ``lane_rst3_n``  y 853.44-847.14
+west   ``test_mode``, ``scan_en``                                        y 845.88-844.62
+west   ``scan_in[0:19]``                                                 y 843.36-819.42
+west   ``scan_out[0:19]``                                                y 818.16-794.22
 =====  ================================================================  ===================
 
 Each lane's clock sits at the west end of its own 13 bits. Port directions
@@ -80,11 +85,11 @@ at either edge or from a ring.
 ======  =======  =====  =====  ==========================================
 net     straps   width  pitch  centres
 ======  =======  =====  =====  ==========================================
-VSS     47       4 um   40 um  y = 10 um + 40 um k, up to 1,850 um
-VDD     46       4 um   40 um  y = 30 um + 40 um k, up to 1,830 um
+VSS     45       4 um   40 um  y = 10 um + 40 um k, up to 1,770 um
+VDD     44       4 um   40 um  y = 30 um + 40 um k, up to 1,750 um
 ======  =======  =====  =====  ==========================================
 
-The straps are from the final DEF of top-route-8 (*release*). They are
+The straps are from the final database of top-route-10 (*release*). They are
 narrower than 5 um, so TM2.bR does not bind inside the block. A chip strap
 wider than 5 um that runs beside one of them for more than 50 um must keep
 5 um to it.
@@ -96,20 +101,20 @@ gets what the block leaves:
 rail    channel (limit    top (limit        block        left to the chip
         2.0%)             1.0%)
 ======  ================  ================  ===========  ==========================
-VDD     0.052% (0.6 mV)   0.117% (1.4 mV)   0.169%       2.831% (34.0 mV at 1.2 V)
-VSS     0.059% (0.7 mV)   0.106% (1.3 mV)   0.165%       2.835% (34.0 mV at 1.2 V)
+VDD     0.056% (0.7 mV)   0.169% (2.0 mV)   0.225%       2.775% (33.3 mV at 1.2 V)
+VSS     0.057% (0.7 mV)   0.128% (1.5 mV)   0.184%       2.816% (33.8 mV at 1.2 V)
 ======  ================  ================  ===========  ==========================
 
-The drops are from sign-off ``ir`` of channel-route-11 and top-route-8 in
+The drops are from sign-off ``ir`` of channel-route-13 and top-route-10 in
 build/signoff/rdo_channel and build/signoff/rdo_top (*release*), static with
 ideal supplies on each level's supply pins. Both levels are within their own
 limits, 2.0% for the channel and 1.0% for the top.
 
 Sign-off ``power`` measured the workload run at the typical corner with every
-clock at its specified period: 21.06 mW for one channel in channel-route-11
-and 101.3 mW for the whole block in top-route-8, which counts each
-``rdo_channel`` with the 21.06 mW of its own run (*release*). The top's own
-cells and banks take about 17.1 mW of it. The total is an estimate, since the
+clock at its specified period: 21.42 mW for one channel in channel-route-13
+and 103.6 mW for the whole block in top-route-10, which counts each
+``rdo_channel`` with the 21.42 mW of its own run (*release*). The top's own
+cells and banks take about 17.9 mW of it. The total is an estimate, since the
 channels' share comes from the channel's run and not from the top's workload.
 
 Clocks and port timing
@@ -124,31 +129,35 @@ sequencer's flops to that arrival.
 corner  mean arrival at port   earliest core sink   latest core sink
         registers (ns)         (ns)                 (ns)
 ======  =====================  ===================  ==================
-slow    3.851                  3.677                4.194
-typ     2.428                  2.333                2.680
-fast    1.646                  1.553                1.852
+slow    3.849                  3.618                4.262
+typ     2.428                  2.296                2.699
+fast    1.645                  1.566                1.861
 ======  =====================  ===================  ==================
 
 All arrivals count from the ``clk_core`` pin. The mean is sign-off's
 ``clock_arrival_clk_core_func`` figure of build/signoff/rdo_top for
-top-route-8 (*release*), and the earliest and latest sinks over both levels
-are from the own check clock-report in build/own/clock_report/rdo_top. The
-earliest sink is a register of the top at every corner. The latest is
-``u_channel3``'s pin plus the channel view's latency at every corner.
+top-route-10 (*release*), and the earliest and latest sinks over both levels
+are from the own check clock-report on the flat design, in func. The
+earliest sink is a register of the top (``cfg_wdata[1]``) at every corner.
+The latest is ``u_command_decoder.queue_entry[13]`` at slow and a register
+of ``u_channel3`` (``cfg_rdata[1]``) at typ and fast. In shift the lane FIFOs
+join ``clk_core`` and the latest sink comes to 4.319 ns at slow, 0.701 ns
+after the earliest. The latest sink of a lane clock, counting every sink, is
+a lane FIFO register, at most 2.549 ns at slow (lane 1).
 Scan ports are budgeted 10 ns of the 40 ns shift period.
 
 Each lane clock is the lane's own timing reference. Its insertion from the pin
 to the lane's capture flops, with the lane's capture margins, is taken flat
-across both levels by runs/rdo_lane_capture.rpt, from channel-route-11 and
-top-route-8:
+across both levels by runs/rdo_lane_capture.rpt, from channel-route-13 and
+top-route-10:
 
 ======  ======  ======  ======  ======  ===========  ===========  ==========
 corner  lane 0  lane 1  lane 2  lane 3  worst setup  worst hold   worst
         (ns)    (ns)    (ns)    (ns)    (ns)         (ns)         spread (ns)
 ======  ======  ======  ======  ======  ===========  ===========  ==========
-slow    2.505   2.816   2.806   2.594   3.040 (2)    0.690 (1)    0.450 (2)
-typ     1.559   1.744   1.739   1.611   3.201 (2)    1.003 (1)    0.263 (2)
-fast    1.038   1.150   1.150   1.067   3.276 (2)    1.171 (1)    0.161 (2)
+slow    2.337   2.481   2.454   2.323   3.067 (2)    0.781 (1)    0.388 (1)
+typ     1.440   1.526   1.511   1.432   3.196 (2)    1.081 (1)    0.229 (1)
+fast    0.949   0.999   0.990   0.945   3.255 (2)    1.237 (1)    0.142 (1)
 ======  ======  ======  ======  ======  ===========  ===========  ==========
 
 The lane with the worst figure is in parentheses. The limits are 4.6 ns of
@@ -168,7 +177,7 @@ group and lane 1 east of the result group, so both cross under the spine in
 the band to reach the southern channels on the far side (``u_channel2`` in
 the south-east, ``u_channel1`` in the south-west), with their clocks in the
 same bundle. The window then holds with the margins above. The chip may let
-a lane's data arrive up to 0.69 ns earlier or 3.04 ns later against its
+a lane's data arrive up to 0.78 ns earlier or 3.07 ns later against its
 clock at our pins than the stated window, taken over every lane and corner.
 It should keep its own margin out of these figures.
 
@@ -224,7 +233,7 @@ chains                       domain  ports                             flops eac
 ===========================  ======  ================================  ==========
 
 Each chain ends on the ``scan_out`` bit of the same index. The lengths are
-from the scan chain reports of channel-route-11 and top-route-8 and from
+from the scan chain reports of channel-route-13 and top-route-10 and from
 the own check scan-shift-rdo_top on their final databases, which shifted a
 pattern through every chain (build/own/scan_shift/rdo_top). The longest
 chain needs 1,367 shift cycles, 54.7 us at 25 MHz.
@@ -250,11 +259,11 @@ stream, as the interface specification describes.
 Sign-off status
 ---------------
 
-Both levels pass sign-off with the release bars, from one ``make signoff``
-on a clean checkout: the channel in channel-route-11 and the top in
-top-route-8, with nothing in signoff/pending. Flat timing across both levels
-passes (setup +0.122 ns at slow, hold +0.011 ns at fast) on the kit's
-Liberty, which is 1 to 4% slower a stage than the flow platform's copy that
-sign-off reads. The hold margin at
-fast is small: a chip that adds its own clock uncertainty to the block's
-should check the block's flat hold paths with it.
+Both levels pass sign-off, also with the release bars: the channel in
+channel-route-13 and the top in top-route-10, with nothing in
+signoff/pending. Flat timing across both levels does not yet pass. On the
+kit's Liberty, which is 1 to 4% slower a stage than the flow platform's copy
+that sign-off reads, one clock-gate enable of the command decoder is
+0.017 ns short at slow in func, and hold is +0.026 ns at fast. Until a run
+with the ECO's fix passes, release 1.1 remains the signed-off release, and a
+chip that takes these views should time that path with its own margins.

@@ -420,6 +420,21 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (router)
      - top region 51.8% at the start
      - `revision 2.0 closure`_
+   * - top-route-10
+     - rdo_top
+     - f746c89, top-route-9's checkout moved to the ECO fix; make -j2 signoff with --record redid the finish stage and everything after it
+     - ECO, GDS, full sign-off (SIGNOFF PASS, 30 checks; --release PASS, 31 checks), own checks (flat timing FAIL: -0.017 ns)
+     - +0.108 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 431,052 um2 cells, top region 51.8% at the start and 66.4% at the end
+     - `revision 2.0 closure`_, `release 2.0`_
+
+Revision 2.0 is signed off by sign-off in channel-route-13 and
+top-route-10, with flat timing still failing at the top. Its comparison with
+release 1.1 is in `release 1.1 against revision 2.0`_.
 
 Release 1.1 (tag ``release-1.1``, commit ``4ca5c78``) was signed off by
 channel-route-11 and top-route-8. Its figures, its changes from release 1.0
@@ -436,3 +451,4 @@ and what was open at release are kept in `release 1.1`_.
 .. _revision 2.0 outline: revision_2_outline.rst
 .. _revision 2.0 closure: revision_2_closure.rst
 .. _release 2.0: revision_2_closure.rst
+.. _release 1.1 against revision 2.0: release_compare.rst

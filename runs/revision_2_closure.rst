@@ -105,3 +105,84 @@ header (a nor3_2 into 0.16 pF of wire among it) could no longer reach it. The EC
 one buffer at a time and stops once the clock there is earlier by the
 measured excess. On the same routed database it takes the gate two buffers
 up, 0.402 ns earlier, which covers the 0.393 ns excess (commit f746c89).
+
+The same checkout was then moved to that commit, which changes only the top's
+ECO script, and the same ``make -j2 signoff NUM_THREADS=8 SIGNOFF_ARGS=--record``
+was run again. The stage records redid the top's finish stage and everything
+after it (top-route-10), and nothing of the channel, whose sign-off ran again
+on its unchanged databases. This is therefore not one make from a clean
+checkout of the release commit. It is a clean checkout of 87af66c for both
+levels up to the top's routed database, with the top's finish stage, GDS,
+sign-off and the own checks made at f746c89. The finish stage read::
+
+   u_command_decoder.g_queue\[0\].u_entry_gate.u_cell: registers up to 4.869 ns against a mean of 4.126 ns, clock taken 2 buffers higher, 0.402 ns earlier
+
+Both levels gave SIGNOFF PASS (29 checks for the channel, 30 for the top,
+levels included), and ``signoff run --release`` gave SIGNOFF PASS at both
+levels (30 checks each for the channel and 31 for the top).
+The top's worst setup path is now the same gate's enable from a shot
+scheduler's tail, +0.108 ns at slow, and hold is +0.048 ns at fast.
+
+Own checks on these databases, from the same make:
+
+- scan shift: 9 of 9 in the channel and 46 of 46 at the top, a pattern
+  through every one of the 20 chains;
+- clock report, flat across both levels: ``clk_core`` insertion 4.262 ns in
+  func and 4.319 ns in shift at slow, skew 0.644 ns and 0.701 ns, the latest
+  lane clock sink 2.549 ns (lane 1, a lane FIFO register), all within their
+  limits;
+- lane capture: 36 of 36, the worst spread 0.388 ns at slow (lane 1);
+- TopMetal2 spacing and the floorplan rules of both levels: pass;
+- flat timing: 27 of 28, with one failure::
+
+     FAIL setup clk_core func slow: -0.017 ns worst slack (limit 0), u_shot_scheduler1.tail[0]$_DFFE_PN0P_/Q to u_command_decoder.g_queue[0].u_entry_gate.u_cell/GATE
+
+  Hold at fast is +0.026 ns (release 1.1: +0.011 ns), and no timed driver
+  is left without parasitics.
+
+``make signoff`` therefore ended in fail. Flat timing reads the kit's
+Liberty, 1 to 4% slower a stage than the flow platform's copy that sign-off
+reads, so the path that sign-off passes with the worst margin fails there.
+On it a nor3_2 (``_05271_``) drives 0.117 pF in 1.0 ns at slow, and no
+stronger nor3 exists for sizing. The ECO now puts a buf_8 beside any cell
+slower than 0.8 ns into more than 0.08 pF on a path within 0.15 ns of
+failing (commit 00b3c20), and the top's finish stage runs again on it
+(top-route-11).
+
+Before and after
+----------------
+
+The record Release 1.1 against revision 2.0, generated from both release
+runs' sign-off reports, gives the figures side by side. In short:
+
+- die area 10.6% smaller at the top and 11.5% in the channel, the channel's
+  core from 46.4% at the floorplan to 52.5% and from 57.2% to 65.0% at the
+  end, the top region from 48.7% to 51.8% at the floorplan and 66.4% at the
+  end;
+- setup slack down from +0.314 to +0.247 ns in the channel and from +0.195
+  to +0.108 ns at the top, hold unchanged at the top and down from +0.057 to
+  +0.044 ns in the channel;
+- the channel's wire length 0.2% shorter, the top's 3.3% longer, since the
+  finish stage's ECO and the channels' input buffers moved;
+- sign-off's clock skew at the top 0.648 ns against 0.447 ns, and the port
+  skew in shift 0.381 ns against 0.244 ns, both within their limits;
+- static IR drop 0.057% in the channel (0.059% before) and 0.169% at the top
+  (0.117% before). The plan had expected about 1.14 times; the top's worst
+  VDD drop, 2.02 mV at a lane 3 repeater at the north edge, is 1.44 times;
+- power on the workload 21.42 mW for a channel and 103.6 mW for the block,
+  against 21.06 and 101.3 mW.
+
+What was not done
+-----------------
+
+- The release run is one clean checkout for both levels up to the top's
+  routed database, with the top's finish stage and what follows redone at
+  the fix commit in that checkout (above), not one make from a clean checkout
+  of the release commit.
+- The channel's own sign-off in the first part of the run had no locked
+  files beside the checkout, so its lock check was not applicable there.
+  The second part and both ``--release`` runs compared the lock.
+- The top's setup margin, +0.108 ns, is smaller than release 1.1's. It sits
+  on the command decoder's queue gate, whose clock the ECO takes up the tree.
+- Flat timing fails on that gate by 0.017 ns (above), so top-route-10 is not
+  released.

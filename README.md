@@ -16,69 +16,82 @@ Revision 2.0 keeps the frozen RTL, testbench and pin order of release 1.1 and
 floorplans both levels at the specified starting utilization: a channel of
 1,863.84 x 778.68 um in a die of 3,917.76 x 1,780.38 um (2.20:1).
 
-![The routed top of release 1.1, whose outline revision 2.0 shrinks: four channel copies, the spine at the top centre and the band with the two result banks](runs/rdo_top_routed.png)
+![The routed top of revision 2.0: four channel copies, the spine at the top centre and the band with the two result banks](runs/rdo_top_routed_r2.png)
 
 ## Targets against results
 
-The channel's figures come from channel-route-13, made by one
-`make -j2 signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of
-commit `87af66c`. The top of that run (top-route-9) passed every sign-off
-check that ran except one setup path, 0.093 ns short at slow; its fix is in
-commit `f746c89`, and the top's figures are pending until its rerun
-(top-route-10) has been signed off. Slack is at the slow corner for setup and
-the fast corner for hold, both modes, with 5% derates.
+Every figure comes from the release run of revision 2.0: a clean checkout
+of commit `87af66c` built both levels with
+`make -j2 signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` (channel-route-13),
+and the same checkout, moved to the top's ECO fix at commit `f746c89`,
+redid the top's finish stage and everything after it with the same command
+(top-route-10). Slack is at the slow corner for setup and the fast corner for
+hold, both modes, with 5% derates. The record Revision 2.0 closure tells the
+run, and Release 1.1 against revision 2.0 compares the two sign-offs.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| decisions per 16 core cycles | at least 8 | 8 (channel sign-off bench) | bench `throughput` |
+| decisions per 16 core cycles | at least 8 | 8 | bench `throughput` |
 | decision latency without contention | at most 17 cycles | 16 cycles | bench `latency` |
 | centroids and boundary updated before the next 16-sample window | every window | every window in every bench | benches `update_order`, `throughput`, `boundary_contention` |
 | outline | about 2.2:1; die area at most 1,460,000 um2 (channel) and 7,000,000 um2 (top) | channel 1,863.84 x 778.68 um (1,451,336 um2), top 3,917.76 x 1,780.38 um (6,975,102 um2, 2.20:1) | sign-off goals, floorplan rules |
-| channel utilization at the floorplan | 53% (cells after scan replacement and SRAMs over the core) | 52.5% | floorplan rules |
-| top region utilization at the floorplan | at most 55%; 51.8% derived from the band and spine | 51.8% | floorplan rules |
+| channel utilization at the floorplan | 53% (cells after scan replacement and SRAMs over the core) | 52.5% (65.0% at the end) | floorplan rules |
+| top region utilization at the floorplan | at most 55%; 51.8% derived from the band and spine | 51.8% (66.4% at the end) | floorplan rules |
 | plain channel between the southern partitions | at most 30 um | 19.68 um | floorplan rules |
 | pins | wide interfaces on the north edge in the required order; clock, reset and scan on the west edge | as required | floorplan rules |
-| setup, both modes, every corner, 5% derates | no violation | channel +0.247 ns; top pending | sign-off slack |
-| hold, both modes, every corner | no violation | channel +0.044 ns; top pending | sign-off slack |
-| command and result port budgets | 3.2 ns each, against the mean clk_core arrival | met in the channel; top pending | sign-off sdc, slack |
-| port skew of clk_core at the port registers | at most 0.5 ns | channel 0.187 ns; top pending | sign-off clocks |
-| lane capture spread, every corner | at most 0.6 ns | pending | own check lane-capture, runs/rdo_lane_capture.rpt |
-| lane clock insertion, every sink, every corner | at most 4.6 ns | pending | own check clock-report |
-| clk_core insertion over both levels, every corner | at most 5.1 ns | pending | own check clock-report |
-| clk_core skew over both levels, every corner | at most 0.8 ns | pending | own check clock-report |
-| static IR drop | at most 3% per rail, shared as 2.0% (channel) and 1.0% (top) | channel 0.056% (VDD) and 0.057% (VSS); top pending | sign-off ir |
-| DRC, LVS and antennas | clean, no waiver | channel clean; top pending | sign-off drc, lvs, antenna |
-| slew, capacitance and fanout | no violation | channel clean; top pending | sign-off electrical |
-| TopMetal2 spacing | 5 um between wide lines over 50 um | pending | own check tm2-spacing |
-| flat timing across both levels | no violation, no timed driver without parasitics | pending | own check flat-timing |
-| scan shift | every chain | pending | own check scan-shift |
-| coverage and mutants | sign-off's bars (lines and branches 90%, mutants 85% of 30 and 70% of 20 in control logic) | channel lines 100%, branches 99.6%, mutants 28 of 30 and 14 of 20 (--release run) | sign-off coverage, mutants |
-| power on the workload | no limit set | 21.42 mW a channel; block pending | sign-off power |
-| cells | estimates 18,000 (channel) and 11,000 (top) | 34,921 (channel, synthesis), top pending | synthesis |
+| setup, both modes, every corner, 5% derates | no violation | channel +0.247 ns, top +0.108 ns | sign-off slack |
+| hold, both modes, every corner | no violation | channel +0.044 ns, top +0.048 ns | sign-off slack |
+| command and result port budgets | 3.2 ns each, against the mean clk_core arrival | met at both levels (sign-off slack) | sign-off sdc, slack |
+| port skew of clk_core at the port registers | at most 0.5 ns | channel 0.187 ns, top 0.122 ns (func, slow) | sign-off clocks |
+| lane capture spread, every corner | at most 0.6 ns | 0.388 ns at slow (lane 1), 0.229 ns at typ, 0.142 ns at fast | own check lane-capture, runs/rdo_lane_capture.rpt |
+| lane clock insertion, every sink, every corner | at most 4.6 ns | 2.549 ns at slow (lane 1, at `u_channel1/u_lane_fifo.storage[165]`); 2.337 to 2.481 ns to the capture flops | own check clock-report |
+| clk_core insertion over both levels, every corner | at most 5.1 ns | 4.262 ns in func and 4.319 ns in shift, at slow | own check clock-report |
+| clk_core skew over both levels, every corner | at most 0.8 ns | 0.644 ns in func and 0.701 ns in shift, at slow | own check clock-report |
+| static IR drop | at most 3% per rail, shared as 2.0% (channel) and 1.0% (top) | channel 0.056% (VDD) and 0.057% (VSS), top 0.169% and 0.128% | sign-off ir |
+| DRC, LVS and antennas | clean, no waiver | clean at both levels | sign-off drc, lvs, antenna |
+| slew, capacitance and fanout | no violation | clean at both levels | sign-off electrical |
+| TopMetal2 spacing | 5 um between wide lines over 50 um | no violation (89 TopMetal2 shapes, none wider than 5 um) | own check tm2-spacing |
+| flat timing across both levels | no violation, no timed driver without parasitics | FAIL: func setup -0.017 ns at slow on one clock-gate enable, on the kit's Liberty; hold +0.026 ns at fast; no timed driver without parasitics | own check flat-timing |
+| scan shift | every chain | 46 of 46 checks at the top, 9 of 9 in the channel | own check scan-shift |
+| coverage and mutants | sign-off's bars (lines and branches 90%, mutants 85% of 30 and 70% of 20 in control logic) | lines 100% and branches 99.6% / 99.7%; mutants 28 of 30 and 15 of 20 (channel), 26 of 30 and 16 of 20 (top) | sign-off coverage, mutants |
+| power on the workload | no limit set | 21.42 mW a channel, 103.6 mW the block (typical corner) | sign-off power |
+| cells | estimates 18,000 (channel) and 11,000 (top) | 34,921 (channel) and 9,386 (top) after synthesis, 148,459 logic cells over both levels | synthesis |
 
 ## Status
 
-Revision 2.0 is not yet signed off at the top. The channel is signed off
-(SIGNOFF PASS, and PASS with `--release`, channel-route-13). Release 1.1
-remains the signed-off design until the top's rerun passes.
+Revision 2.0 passes sign-off at both levels: SIGNOFF PASS for `rdo_channel`
+(29 checks) and `rdo_top` (30 checks, levels included), and `signoff run
+--release` PASS at both levels. One own check fails: flat timing, on the
+kit's Liberty, puts one clock-gate enable of the top 0.017 ns short at slow,
+so `make signoff` ends in fail and revision 2.0 is not released. Release 1.1
+remains the signed-off design. The ECO's fix for that path is committed
+(`00b3c20`) and its run is in progress.
 
 Closed:
 - the reference model, the full-size RTL (`TONES` = 2, all 18 SRAMs) and the
   self-checking testbench, frozen as in release 1.1;
 - the revision 2.0 outline, sized from one set of outline figures at 53% in
   the channel and 51.8% in the top region (record Revision 2.0 outline);
-- the channel closed in the new outline and signed off (record Revision 2.0
-  closure);
+- the channel closed in the new outline, signed off and passing every own
+  check; the top signed off in it (record Revision 2.0 closure);
 - an answer to every mutation survivor (specification, section Verification);
 - the specification, the interface specification, the integration notes and
   the design review, which includes the review of revision 2.0 (D1 to D3);
 - constraints for both levels in both modes, every exception with its reason.
 
 Open:
-- the top's sign-off in the revision 2.0 outline: its first release run
-  missed setup by 0.093 ns on one clock-gate enable at slow, after the ECO
-  took that gate's clock four buffers up its tree; the ECO's fix is
-  committed and the rerun is in progress.
+- flat timing of revision 2.0: func setup -0.017 ns at slow, from
+  `u_shot_scheduler1.tail[0]` to the command decoder's queue gate, on the
+  kit's Liberty (sign-off passes it on the flow platform's copy); cause, a
+  nor3_2 driving 0.117 pF in 1.0 ns, and fix in record Revision 2.0 closure;
+- weak: the release run is one clean checkout for both levels up to the
+  top's routed database, with the top's finish stage and what follows redone
+  at the fix commit in that checkout;
+- weak: the top's setup margin at sign-off is +0.108 ns at slow, on the same
+  queue gate, whose clock the ECO takes up its zone's tree;
+- weak: sign-off's mutation run caught 15 of 20 control mutants of the
+  channel in the release run and 14 of 20 in the `--release` run of the same
+  database, against a bar of 14.
 
 ## Building and testing
 
