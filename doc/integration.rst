@@ -3,7 +3,7 @@ Tourmalet-RDO integration notes
 
 Tourmalet-RDO is delivered as one hard block, ``rdo_top``, which contains four
 placed copies of the hardened channel ``rdo_channel``. These notes cover
-revision 2.0 (channel-route-13 and top-route-10, commit ``f746c89``), whose
+release 2.0 (channel-route-13 and top-route-11, commit ``00b3c20``), whose
 die is 3,917.76 x 1,780.38 um. It replaces the notes of release 1.1, whose die was
 4,169.28 x 1,871.10 um, so every pin and strap position and every clock
 figure below is new. Every wide interface enters on the north edge, and clock, reset
@@ -15,7 +15,7 @@ that gives each file's sha256, the commit and the sign-off run it belongs to.
 ``make lane-report`` writes runs/rdo_lane_capture.rpt. Both read the final
 databases and sign-off's parasitics under ``HANDOFF_BUILD`` (build/ by
 default). Every figure below names the run it was read from. Rows marked
-*release* come from channel-route-13 and top-route-10, the release run of
+*release* come from channel-route-13 and top-route-11, the release run of
 revision 2.0.
 
 Both levels are signed off. What remains weak is listed at the end.
@@ -53,7 +53,7 @@ Pins
 North-edge pins are on Metal4 at a 0.96 um pitch, in the front-end's and
 sequencer's order from west to east. Within a group the bits ascend from west
 to east. West-edge pins are on Metal3 at a 1.26 um pitch, listed from north to
-south. Positions are pin centres in the final database of top-route-10
+south. Positions are pin centres in the final database of top-route-11
 (*release*), read by scripts/integration_figures.tcl.
 
 =====  ================================================================  ===================
@@ -89,7 +89,7 @@ VSS     45       4 um   40 um  y = 10 um + 40 um k, up to 1,770 um
 VDD     44       4 um   40 um  y = 30 um + 40 um k, up to 1,750 um
 ======  =======  =====  =====  ==========================================
 
-The straps are from the final database of top-route-10 (*release*). They are
+The straps are from the final database of top-route-11 (*release*). They are
 narrower than 5 um, so TM2.bR does not bind inside the block. A chip strap
 wider than 5 um that runs beside one of them for more than 50 um must keep
 5 um to it.
@@ -105,14 +105,14 @@ VDD     0.056% (0.7 mV)   0.169% (2.0 mV)   0.225%       2.775% (33.3 mV at 1.2 
 VSS     0.057% (0.7 mV)   0.128% (1.5 mV)   0.184%       2.816% (33.8 mV at 1.2 V)
 ======  ================  ================  ===========  ==========================
 
-The drops are from sign-off ``ir`` of channel-route-13 and top-route-10 in
+The drops are from sign-off ``ir`` of channel-route-13 and top-route-11 in
 build/signoff/rdo_channel and build/signoff/rdo_top (*release*), static with
 ideal supplies on each level's supply pins. Both levels are within their own
 limits, 2.0% for the channel and 1.0% for the top.
 
 Sign-off ``power`` measured the workload run at the typical corner with every
 clock at its specified period: 21.42 mW for one channel in channel-route-13
-and 103.6 mW for the whole block in top-route-10, which counts each
+and 103.6 mW for the whole block in top-route-11, which counts each
 ``rdo_channel`` with the 21.42 mW of its own run (*release*). The top's own
 cells and banks take about 17.9 mW of it. The total is an estimate, since the
 channels' share comes from the channel's run and not from the top's workload.
@@ -136,7 +136,7 @@ fast    1.645                  1.566                1.861
 
 All arrivals count from the ``clk_core`` pin. The mean is sign-off's
 ``clock_arrival_clk_core_func`` figure of build/signoff/rdo_top for
-top-route-10 (*release*), and the earliest and latest sinks over both levels
+top-route-11 (*release*), and the earliest and latest sinks over both levels
 are from the own check clock-report on the flat design, in func. The
 earliest sink is a register of the top (``cfg_wdata[1]``) at every corner.
 The latest is ``u_command_decoder.queue_entry[13]`` at slow and a register
@@ -149,7 +149,7 @@ Scan ports are budgeted 10 ns of the 40 ns shift period.
 Each lane clock is the lane's own timing reference. Its insertion from the pin
 to the lane's capture flops, with the lane's capture margins, is taken flat
 across both levels by runs/rdo_lane_capture.rpt, from channel-route-13 and
-top-route-10:
+top-route-11:
 
 ======  ======  ======  ======  ======  ===========  ===========  ==========
 corner  lane 0  lane 1  lane 2  lane 3  worst setup  worst hold   worst
@@ -233,7 +233,7 @@ chains                       domain  ports                             flops eac
 ===========================  ======  ================================  ==========
 
 Each chain ends on the ``scan_out`` bit of the same index. The lengths are
-from the scan chain reports of channel-route-13 and top-route-10 and from
+from the scan chain reports of channel-route-13 and top-route-11 and from
 the own check scan-shift-rdo_top on their final databases, which shifted a
 pattern through every chain (build/own/scan_shift/rdo_top). The longest
 chain needs 1,367 shift cycles, 54.7 us at 25 MHz.
@@ -259,11 +259,12 @@ stream, as the interface specification describes.
 Sign-off status
 ---------------
 
-Both levels pass sign-off, also with the release bars: the channel in
-channel-route-13 and the top in top-route-10, with nothing in
-signoff/pending. Flat timing across both levels does not yet pass. On the
-kit's Liberty, which is 1 to 4% slower a stage than the flow platform's copy
-that sign-off reads, one clock-gate enable of the command decoder is
-0.017 ns short at slow in func, and hold is +0.026 ns at fast. Until a run
-with the ECO's fix passes, release 1.1 remains the signed-off release, and a
-chip that takes these views should time that path with its own margins.
+Both levels pass sign-off: the channel in channel-route-13 (also with the
+release bars) and the top in top-route-11, with nothing in signoff/pending.
+Flat timing across both levels passes on the kit's Liberty, which is 1 to 4%
+slower a stage than the flow platform's copy that sign-off reads: func setup
++0.012 ns at slow, on one clock-gate enable of the command decoder, and hold
++0.026 ns at fast. Both margins are small. A chip that adds its own clock
+uncertainty to the block's should check the block's flat paths with it.
+The hand-off views were written and read back from top-route-10, which
+differs from top-route-11 by one buffer in the top. No pin or strap moved.

@@ -431,10 +431,20 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 431,052 um2 cells, top region 51.8% at the start and 66.4% at the end
      - `revision 2.0 closure`_, `release 2.0`_
+   * - top-route-11
+     - rdo_top
+     - 00b3c20, the same checkout moved to the slow-stage fix; make redid the finish stage and the GDS, then sign-off with --record and the own checks
+     - ECO, GDS, full sign-off (SIGNOFF PASS, 30 checks; --release @@TOPREL2@@), own checks all passing
+     - +0.108 (sign-off), +0.012 (flat, kit Liberty)
+     - 0
+     - +0.048 (sign-off), +0.026 (flat)
+     - 0
+     - 0 (sign-off DRC)
+     - 431,078 um2 cells, top region 66.4% at the end
+     - `revision 2.0 closure`_, `release 2.0`_
 
-Revision 2.0 is signed off by sign-off in channel-route-13 and
-top-route-10, with flat timing still failing at the top. Its comparison with
-release 1.1 is in `release 1.1 against revision 2.0`_.
+Release 2.0 (tag ``release-2.0``, commit ``00b3c20``) is signed off by
+channel-route-13 and top-route-11. Its comparison with release 1.1 is in `release 1.1 against release 2.0`_.
 
 Release 1.1 (tag ``release-1.1``, commit ``4ca5c78``) was signed off by
 channel-route-11 and top-route-8. Its figures, its changes from release 1.0
@@ -451,4 +461,4 @@ and what was open at release are kept in `release 1.1`_.
 .. _revision 2.0 outline: revision_2_outline.rst
 .. _revision 2.0 closure: revision_2_closure.rst
 .. _release 2.0: revision_2_closure.rst
-.. _release 1.1 against revision 2.0: release_compare.rst
+.. _release 1.1 against release 2.0: release_compare.rst

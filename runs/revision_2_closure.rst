@@ -149,10 +149,49 @@ slower than 0.8 ns into more than 0.08 pF on a path within 0.15 ns of
 failing (commit 00b3c20), and the top's finish stage runs again on it
 (top-route-11).
 
+Top-route-11
+------------
+
+The same checkout, moved to commit 00b3c20, redid the top's finish stage,
+its GDS and its sign-off with ``--record``. The channel's databases and
+sign-off stand from the run before. The ECO read::
+
+   _05271_/Y: 0.977 ns into 116.8 fF on a path at 0.005 ns, 1 loads behind a buffer
+   1 slow stages buffered
+
+Sign-off gave SIGNOFF PASS with 30 checks (levels included): setup
++0.108 ns at slow and hold +0.048 ns at fast, as in top-route-10, since the
+one buffer lies on a path that sign-off's Liberty already passed.
+``signoff run --release`` on the same database is recorded in runs/index.rst.
+The own checks of the top, run on its final database and sign-off's
+parasitics:
+
+- flat timing: 28 of 28, func setup +0.012 ns at slow on the same gate's
+  enable from the command header, hold +0.026 ns at fast, no timed driver
+  without parasitics;
+- clock report: 24 of 24, with the figures of top-route-10 (insertion
+  4.262 ns in func and 4.319 ns in shift, skew 0.644 and 0.701 ns, all at
+  slow);
+- lane capture 36 of 36, scan shift 46 of 46, TopMetal2 spacing and the
+  top's floorplan rules: pass.
+
+The channel's own checks stand from the run before, on unchanged databases.
+The top's own checks and its floorplan rules were started by hand with the
+make targets and commands of ``make signoff``, beside the top's sign-off, to
+save time. A first make of them with ``NUM_THREADS=4`` began to rebuild the
+channel's synthesis, floorplan and global placement under the top's
+floorplan rules before it was stopped. The netlist and floorplan it wrote
+hash equal to channel-route-12's. The 4-thread global placement, the stage
+records and the channel's abstract, which its floorplan stage rewrites, were
+put back from channel-route-12's identical build, after which
+``make -n all NUM_THREADS=8`` found every stage up to date. The channel's
+routed databases, views and GDS were never touched, and the abstract was
+back before the top's levels check read it.
+
 Before and after
 ----------------
 
-The record Release 1.1 against revision 2.0, generated from both release
+The record Release 1.1 against release 2.0, generated from both release
 runs' sign-off reports, gives the figures side by side. In short:
 
 - die area 10.6% smaller at the top and 11.5% in the channel, the channel's
@@ -177,12 +216,15 @@ What was not done
 
 - The release run is one clean checkout for both levels up to the top's
   routed database, with the top's finish stage and what follows redone at
-  the fix commit in that checkout (above), not one make from a clean checkout
-  of the release commit.
+  the two fix commits in that checkout (f746c89, then 00b3c20), not one make
+  from a clean checkout of the release commit.
 - The channel's own sign-off in the first part of the run had no locked
   files beside the checkout, so its lock check was not applicable there.
   The second part and both ``--release`` runs compared the lock.
-- The top's setup margin, +0.108 ns, is smaller than release 1.1's. It sits
-  on the command decoder's queue gate, whose clock the ECO takes up the tree.
-- Flat timing fails on that gate by 0.017 ns (above), so top-route-10 is not
-  released.
+- The top's flat setup margin, +0.012 ns at slow on the kit's Liberty, is
+  thin. It sits on the command decoder's queue gate, whose clock the ECO
+  takes up the tree.
+- The slow-stage rule acted once, on the path that it was written for. It
+  was not tried on a second design.
+- The hand-off views were written and read back from top-route-10, before
+  the last ECO fix; top-route-11 moved no pin or strap.

@@ -16,16 +16,16 @@ rdo_channel,timed_endpoints,23590
 rdo_channel,wire_length_um,3.43649e+06
 rdo_top,bench_decision_latency_cycles,16
 rdo_top,bench_decisions_per_16_cycles,8
-rdo_top,cell_area_um2,431052
+rdo_top,cell_area_um2,431078
 rdo_top,core_area_um2,6.9751e+06
 rdo_top,die_area_um2,6.9751e+06
 rdo_top,excepted_endpoints,1082
 rdo_top,exceptions,19
-rdo_top,hold_slack_ns,0.047728
+rdo_top,hold_slack_ns,0.047724
 rdo_top,max_delays_ns,8
 rdo_top,period_ns,7.1428
 rdo_top,power_mw,103.562
-rdo_top,setup_slack_ns,0.108322
+rdo_top,setup_slack_ns,0.108332
 rdo_top,synth_cells,9386
 rdo_top,timed_endpoints,21764
 rdo_top,wire_length_um,2.02714e+06

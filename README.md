@@ -23,11 +23,11 @@ floorplans both levels at the specified starting utilization: a channel of
 Every figure comes from the release run of revision 2.0: a clean checkout
 of commit `87af66c` built both levels with
 `make -j2 signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` (channel-route-13),
-and the same checkout, moved to the top's ECO fix at commit `f746c89`,
-redid the top's finish stage and everything after it with the same command
-(top-route-10). Slack is at the slow corner for setup and the fast corner for
+and the same checkout, moved to the top's two ECO fixes, redid the top's
+finish stage and everything after it (top-route-11, commit `00b3c20`,
+release 2.0). Slack is at the slow corner for setup and the fast corner for
 hold, both modes, with 5% derates. The record Revision 2.0 closure tells the
-run, and Release 1.1 against revision 2.0 compares the two sign-offs.
+run, and Release 1.1 against release 2.0 compares both releases.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -51,7 +51,7 @@ run, and Release 1.1 against revision 2.0 compares the two sign-offs.
 | DRC, LVS and antennas | clean, no waiver | clean at both levels | sign-off drc, lvs, antenna |
 | slew, capacitance and fanout | no violation | clean at both levels | sign-off electrical |
 | TopMetal2 spacing | 5 um between wide lines over 50 um | no violation (89 TopMetal2 shapes, none wider than 5 um) | own check tm2-spacing |
-| flat timing across both levels | no violation, no timed driver without parasitics | FAIL: func setup -0.017 ns at slow on one clock-gate enable, on the kit's Liberty; hold +0.026 ns at fast; no timed driver without parasitics | own check flat-timing |
+| flat timing across both levels | no violation, no timed driver without parasitics | func setup +0.012 ns at slow and hold +0.026 ns at fast, on the kit's Liberty; no timed driver without parasitics | own check flat-timing |
 | scan shift | every chain | 46 of 46 checks at the top, 9 of 9 in the channel | own check scan-shift |
 | coverage and mutants | sign-off's bars (lines and branches 90%, mutants 85% of 30 and 70% of 20 in control logic) | lines 100% and branches 99.6% / 99.7%; mutants 28 of 30 and 15 of 20 (channel), 26 of 30 and 16 of 20 (top) | sign-off coverage, mutants |
 | power on the workload | no limit set | 21.42 mW a channel, 103.6 mW the block (typical corner) | sign-off power |
@@ -59,39 +59,41 @@ run, and Release 1.1 against revision 2.0 compares the two sign-offs.
 
 ## Status
 
-Revision 2.0 passes sign-off at both levels: SIGNOFF PASS for `rdo_channel`
-(29 checks) and `rdo_top` (30 checks, levels included), and `signoff run
---release` PASS at both levels. One own check fails: flat timing, on the
-kit's Liberty, puts one clock-gate enable of the top 0.017 ns short at slow,
-so `make signoff` ends in fail and revision 2.0 is not released. Release 1.1
-remains the signed-off design. The ECO's fix for that path is committed
-(`00b3c20`) and its run is in progress.
+Release 2.0 is signed off at both levels: SIGNOFF PASS for `rdo_channel`
+(29 checks, channel-route-13) and `rdo_top` (30 checks with levels,
+top-route-11), and every own check passing. `signoff run --release` passed
+for the channel (30 checks) and for top-route-10 (31 checks); its run on
+top-route-11 is in runs/index.rst. It is tagged `release-2.0` at commit
+`00b3c20`. This README and the records come from later commits, which change
+no flow input. CI passed on `f746c89` and on `4a5644d` (27 steps in about 13
+minutes beside the flow runs).
 
 Closed:
 - the reference model, the full-size RTL (`TONES` = 2, all 18 SRAMs) and the
   self-checking testbench, frozen as in release 1.1;
 - the revision 2.0 outline, sized from one set of outline figures at 53% in
   the channel and 51.8% in the top region (record Revision 2.0 outline);
-- the channel closed in the new outline, signed off and passing every own
-  check; the top signed off in it (record Revision 2.0 closure);
+- both levels closed in it and signed off, with every own check passing
+  (record Revision 2.0 closure);
 - an answer to every mutation survivor (specification, section Verification);
 - the specification, the interface specification, the integration notes and
   the design review, which includes the review of revision 2.0 (D1 to D3);
 - constraints for both levels in both modes, every exception with its reason.
 
 Open:
-- flat timing of revision 2.0: func setup -0.017 ns at slow, from
-  `u_shot_scheduler1.tail[0]` to the command decoder's queue gate, on the
-  kit's Liberty (sign-off passes it on the flow platform's copy); cause, a
-  nor3_2 driving 0.117 pF in 1.0 ns, and fix in record Revision 2.0 closure;
+- nothing in signoff/pending;
 - weak: the release run is one clean checkout for both levels up to the
   top's routed database, with the top's finish stage and what follows redone
-  at the fix commit in that checkout;
-- weak: the top's setup margin at sign-off is +0.108 ns at slow, on the same
-  queue gate, whose clock the ECO takes up its zone's tree;
+  at the two ECO fix commits in that checkout, not one make from a clean
+  checkout of the release commit;
+- weak: flat setup at the top is +0.012 ns at slow on the kit's Liberty
+  (+0.108 ns at sign-off), on the command decoder's queue gate, whose clock
+  the ECO takes up its zone's tree;
 - weak: sign-off's mutation run caught 15 of 20 control mutants of the
   channel in the release run and 14 of 20 in the `--release` run of the same
-  database, against a bar of 14.
+  database, against a bar of 14;
+- the hand-off views in build/handoff were written and read back from
+  top-route-10; top-route-11 added one buffer and moved no pin or strap.
 
 ## Building and testing
 
