@@ -39,7 +39,7 @@ SDC                  rdo_top.func.sdc, rdo_top.shift.sdc   rdo_channel.func.sdc,
 The netlists leave out fill and decap cells. The SPEF files are sign-off's
 extraction. The SDC files are the committed constraints as read on the final
 database and written back by OpenSTA, so the port budgets name their
-reference register pin and no helper script is needed to read them. The top's
+reference register pin and no extra script is needed to read them. The top's
 Liberty links against the channel's, so a chip-level timing run reads both.
 Each view was read back once by its consumer in the hand-off run (OpenROAD
 for the LEF files, OpenSTA for Liberty, netlist, SPEF and SDC, KLayout for
