@@ -266,5 +266,5 @@ slower a stage than the flow platform's copy that sign-off reads: func setup
 +0.012 ns at slow, on one clock-gate enable of the command decoder, and hold
 +0.026 ns at fast. Both margins are small. A chip that adds its own clock
 uncertainty to the block's should check the block's flat paths with it.
-The hand-off views were written and read back from top-route-10, which
-differs from top-route-11 by one buffer in the top. No pin or strap moved.
+The hand-off views were written from channel-route-13 and top-route-11 and
+each was read back by its consumer (22 files in the manifest).

@@ -226,5 +226,5 @@ What was not done
   takes up the tree.
 - The slow-stage rule acted once, on the path that it was written for. It
   was not tried on a second design.
-- The hand-off views were written and read back from top-route-10, before
-  the last ECO fix; top-route-11 moved no pin or strap.
+- ``make handoff`` and ``make lane-report`` ran on channel-route-13 and
+  top-route-11 in the same checkout (22 views read back, 12 lane figures).

@@ -92,8 +92,6 @@ Open:
 - weak: sign-off's mutation run caught 15 of 20 control mutants of the
   channel in the release run and 14 of 20 in the `--release` run of the same
   database, against a bar of 14;
-- the hand-off views in build/handoff were written and read back from
-  top-route-10; top-route-11 added one buffer and moved no pin or strap.
 
 ## Building and testing
 
