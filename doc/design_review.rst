@@ -204,7 +204,7 @@ marked open, with what is missing.
        figures.
      - The locked ``die_area_um2`` goals in the sign-off of both levels,
        and the integration notes and hand-off views reissued from the
-       revision's final databases (channel-route-13 and top-route-10, 22
+       revision's final databases (channel-route-13 and top-route-11, 22
        views read back by make handoff).
    * - D3
      - The channel's size came from the setup's old band (215 um) and spine
