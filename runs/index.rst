@@ -434,7 +434,7 @@ repaired there. The commit is the one whose scripts and RTL made the run.
    * - top-route-11
      - rdo_top
      - 00b3c20, the same checkout moved to the slow-stage fix; make redid the finish stage and the GDS, then sign-off with --record and the own checks
-     - ECO, GDS, full sign-off (SIGNOFF PASS, 30 checks; --release run not finished when recorded), own checks all passing
+     - ECO, GDS, full sign-off (SIGNOFF PASS, 30 checks; --release PASS, 31 checks), own checks all passing
      - +0.108 (sign-off), +0.012 (flat, kit Liberty)
      - 0
      - +0.048 (sign-off), +0.026 (flat)

@@ -162,7 +162,8 @@ sign-off stand from the run before. The ECO read::
 Sign-off gave SIGNOFF PASS with 30 checks (levels included): setup
 +0.108 ns at slow and hold +0.048 ns at fast, as in top-route-10, since the
 one buffer lies on a path that sign-off's Liberty already passed.
-``signoff run --release`` on the same database is recorded in runs/index.rst.
+``signoff run --release`` on the same database gave SIGNOFF PASS with 31
+checks.
 The own checks of the top, run on its final database and sign-off's
 parasitics:
 

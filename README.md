@@ -61,9 +61,8 @@ run, and Release 1.1 against release 2.0 compares both releases.
 
 Release 2.0 is signed off at both levels: SIGNOFF PASS for `rdo_channel`
 (29 checks, channel-route-13) and `rdo_top` (30 checks with levels,
-top-route-11), and every own check passing. `signoff run --release` passed
-for the channel (30 checks) and for top-route-10 (31 checks); its run on
-top-route-11 is in runs/index.rst. It is tagged `release-2.0` at commit
+top-route-11), `signoff run --release` PASS at both levels (30 and 31
+checks), and every own check passing. It is tagged `release-2.0` at commit
 `00b3c20`. This README and the records come from later commits, which change
 no flow input. CI passed on `f746c89` and on `4a5644d` (27 steps in about 13
 minutes beside the flow runs).
