@@ -68,9 +68,12 @@ marked open, with what is missing.
      - A table write to a tone in a 32.8 ms shot holds ``cmd_ready`` low for
        the whole shot, and indefinitely if the lane clock stops.
      - medium
-     - The decoder does not wait for a window or a lane clock. Each channel
-       buffers four table writes and applies each in a free table cycle, and
-       it flags the windows that were open (bit 50).
+     - Each channel buffers four table writes and applies each in a free
+       table cycle, and it flags the windows that were open (bit 50). A
+       stopped lane clock leaves every table cycle free. At 125 MHz a table
+       write holds the command stream for at most about nine cycles per
+       entry. Lane clocks near ``clk_core``'s period stretch that wait, and
+       at ``clk_core``'s own period it lasts until the tone's shots end.
      - r6_table_write, with short stops of every lane clock
    * - R7
      - Samples lost in a lane reset leave the NCO phase wrong, so later

@@ -115,7 +115,8 @@ section Scan.
 Both streams follow the usual valid/ready rules: a word moves in a cycle in
 which valid and ready are both high, valid never waits for ready, and once
 valid is high the word is held until it moves. The block keeps ``cmd_ready``
-and ``res_valid`` low while its core domain is in reset.
+and ``res_valid`` low while its core domain is in reset. After the core reset,
+``cmd_ready`` rises in the cycle in which the timebase reads 1.
 
 Lane samples
 ------------
@@ -128,11 +129,14 @@ happen while the lane clock is no faster than ``clk_core``, because a held
 cycle for a table write is only taken while the FIFO is less than half full
 (see Ordering rules).
 
+A lane clock may stop and restart outside a reset. The sample captured at an
+edge enters the FIFO at the next edge.
+
 Command packets
 ---------------
 
-A packet is a header word followed by its payload words. The decoder takes
-one word per cycle. Header fields common to all packets:
+A packet is a header word followed by its payload words. Header fields common
+to all packets:
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +151,8 @@ one word per cycle. Header fields common to all packets:
      - tone (0 or 1)
    * - 24:0
      - operands, by opcode; bits not listed are ignored
+
+With ``TONES`` = 1 (one tone per channel), commands must name tone 0.
 
 .. list-table::
    :header-rows: 1
@@ -208,13 +214,44 @@ and repeat >= 1, and the tone's shot queue has room. Otherwise it is refused
 with a rejected word and nothing is queued. ``HIST_READ`` with the clear bit
 set returns each bin and leaves it at zero, as one indivisible step per bin.
 
+Commands are carried out in order, through one request register in the
+decoder that serves all four channels. Each request to a channel holds that
+register for two cycles, and a read waits until every word of the previous
+read is back. With the result buffer empty and no shot running, back-to-back
+commands of one kind are taken at these rates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - rate
+   * - ``REG_WRITE``, ``CENTROID_WRITE``, ``SHOT``
+     - one word per cycle
+   * - ``TABLE_WRITE``
+     - 257 words (256 entries) in 510 cycles
+   * - ``REG_READ``
+     - 12 in 57 cycles
+   * - ``CENTROID_READ``
+     - 8 in 53 cycles
+   * - ``HIST_READ``
+     - 8 single-bin reads in 48 cycles, about four cycles per bin in a long
+       read
+   * - ``HIST_CLEAR``
+     - about two cycles per bin
+   * - unknown opcode
+     - 12 in 21 cycles
+
+The waits that a table write or a read adds are given in Ordering rules.
+
 Tone registers
 --------------
 
 Each tone of each channel has these registers. They reset to zero with the
 core reset and keep their value through a lane reset. A register holds only
 the bits listed, and a read returns them with zeros above. A read of an
-unlisted register returns zero, and a write to one has no effect.
+unlisted register returns zero, and a write to one has no effect. A tone
+register written while a window of its tone is open gives that window either
+its old or its new value, one value for the whole window.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +315,10 @@ that are in no window are discarded.
 For the j-th sample of a shot (j = 0 at its first sample), with 12-bit sample
 d:
 
-- phase = j * ``PHASE_INC`` modulo 2^32, quadrant q = phase[31:30] and entry
-  k = phase[29:22];
+- the phase starts at 0 with the shot and advances by ``PHASE_INC`` modulo
+  2^32 at each sample, so a ``PHASE_INC`` written during a shot changes the
+  step from a later sample on;
+- quadrant q = phase[31:30] and entry k = phase[29:22];
 - with ``{s, c}`` = table[k], (cos, sin) is (c, s), (-s, c), (-c, -s) or
   (s, -c) for q = 0, 1, 2, 3, where negation is modulo 2^16;
 - I = (d * cos + 128) >>> 8 and Q = (d * sin + 128) >>> 8, 20-bit.
@@ -377,11 +416,16 @@ Result buffer
 
 Result words pass through a buffer of 512 words. Words from one source (each
 channel, and the command decoder) keep their order; the order between sources
-is free. When the buffer is full, decision and aborted words of a channel are
-dropped and counted, and a dropped-words word for that channel is sent once
-there is room. Read-back, rejected and dropped-words words are never dropped:
-the decoder holds ``cmd_ready`` low until it has room for the words that a
-command returns.
+is free. Words are dropped only while all 512 entries are full. Decision and
+aborted words of a channel are then dropped and counted, and a dropped-words
+word for that channel is sent once there is room. It comes ahead of the
+channel's next word that is not dropped.
+
+Read-back, rejected and dropped-words words are never dropped. The decoder
+takes a command whatever room the buffer has. Its read-back and rejected
+words wait in the decoder's four-word queue and then at the merge until the
+buffer has room, and a command that returns words waits in the decoder while
+that queue is full.
 
 Resets
 ------
@@ -482,17 +526,28 @@ Ordering rules
      - outcome
    * - table write and table reads of a running window
      - The channel buffers table writes and applies each in a cycle in which
-       the tone's table is not read. With its four-entry buffer full, it
-       holds the FIFO for one cycle to apply one, unless the FIFO is half
-       full; the write then waits for a free table cycle, so no sample is
-       lost. With the lane clock at 125 MHz one table cycle in nine is free,
-       and a table write waits at most a few cycles. A lane clock as fast as
-       ``clk_core`` leaves no free table cycle once the FIFO holds eight
-       samples, and the tone's table writes then wait until its shots end.
-       Every window of that tone that is open while a write is buffered or
-       applied has bit 50 set in its decision word. With the lane clock
-       slower than ``clk_core``, the command stream waits only for free table
-       cycles, never for a window to end.
+       the tone's table is not read. The tone's table is read for every
+       sample that leaves the FIFO while the tone has an armed or active
+       shot, also while it waits for its frame bit. With its four-entry
+       buffer full, the channel holds the FIFO for one cycle to apply one,
+       unless the FIFO is half full; the write then waits for a free table
+       cycle, so no sample is lost. With the lane clock at 125 MHz one table
+       cycle in nine is free. A lane clock as fast as ``clk_core`` leaves no
+       free table cycle once the FIFO holds eight samples, and the tone's
+       table writes then wait until its shots end. Every window of that tone
+       that is open while a write is buffered or applied has bit 50 set in
+       its decision word.
+   * - a table write or a read that waits, and later commands
+     - Every later command to any channel waits too, ``SHOT`` included (see
+       Command packets). A ``SHOT`` whose words ``cmd_ready`` has taken is
+       queued only after that wait, so it can miss a frame bit that comes
+       meanwhile. A 128-bin ``HIST_READ`` or ``HIST_CLEAR`` holds every later
+       command for its whole length. With the lane clock at 125 MHz, a table
+       write to a tone with an armed or active shot holds later commands for
+       at most about nine cycles per entry. Lane clocks near ``clk_core``'s
+       period stretch these waits (free table cycles come 150 to 360 cycles
+       apart with the lane at 7.16 to 7.20 ns), and at ``clk_core``'s own
+       period they last until the tone's shots end.
    * - centroid write and a window of the same tone and context
      - The write replaces the window's copy of the centroids and starts a new
        boundary. It waits while an update of that context is between

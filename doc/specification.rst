@@ -43,8 +43,8 @@ are 36,000 for the channel and 22,000 for the top.
 The sizing parameter is ``TONES`` in ``rdo_pkg``, the number of tones per
 channel. It is 2, and 1 is also accepted. It sets the number of
 NCOs, mixers, integrators and NCO table SRAMs in a channel, while the centroid
-and histogram SRAMs keep their size. All figures in these notes are for
-``TONES`` = 2.
+and histogram SRAMs keep their size. With ``TONES`` = 1, commands must name
+tone 0. All figures in these notes are for ``TONES`` = 2.
 
 Clocks, modes and resets
 ------------------------
@@ -286,13 +286,14 @@ buffer. A buffered write is applied in a cycle in which the tone's table is
 not read. With the buffer full, the channel holds the FIFO for one cycle to
 apply one write, but only while the FIFO is less than half full. Each window
 of the tone that is open while a write is buffered or applied carries the
-table flag (bit 50). A long ``TABLE_WRITE`` at the full command rate therefore
-runs at full rate until the FIFO holds eight samples, and then at the rate of
-the free table cycles (one in nine at 125 MS/s). No sample is lost, and the
-command stream waits a few cycles per word at most. A lane clock as fast as
-``clk_core`` would leave no free table cycle once the FIFO holds eight
-samples, and table writes would then wait until the tone's shots end
-(``bench-table-hold`` shows this with the lane at 7.1428 ns).
+table flag (bit 50). A long ``TABLE_WRITE`` during a shot therefore runs at
+the decoder's rate of about two cycles per entry until the FIFO holds eight
+samples, and then at the rate of the free table cycles (one in nine at
+125 MS/s). No sample is lost. A lane clock as fast as ``clk_core`` would leave
+no free table cycle once the FIFO holds eight samples, and table writes would
+then wait until the tone's shots end (``bench-table-hold`` shows this with the
+lane at 7.1428 ns). The command stream waits with them (interface
+specification, section Ordering rules).
 
 The result queue holds eight words. A lane reset ends at most four shots at
 once (one active and one armed per tone), and each aborted word waits until
@@ -310,9 +311,10 @@ Top
      - function
      - storage
    * - ``rdo_command_decoder``
-     - parses packets at one word per cycle, writes registers, tables and
-       centroids, sends reads, checks and queues shots
-     - packet state, reserved room in the result buffer
+     - parses packets, writes registers, tables and centroids, sends reads,
+       checks and queues shots
+     - packet state, one request register for all channels, a four-word
+       queue of read-back and rejected words
    * - ``rdo_shot_scheduler`` (one per channel)
      - queues shots per tone, keeps one armed in the channel beyond the
        active one
@@ -329,13 +331,18 @@ Top
      - counts core cycles, aligns each channel's copy
      - 32-bit counter
 
-The decoder does not wait for a window or a lane clock. It holds ``cmd_ready``
-low only until the result buffer has room for the words that the command
-returns, and it reserves that room when it takes the header. A ``SHOT`` to a
-full queue is accepted and discarded, and returns a rejected word (reason 1)
-with the same no-drop guarantee as read-back words. The queue depth is four
-shots per tone (design review S5). The decoder checks a shot's window and
-early lengths as it takes the first payload word and registers the verdict
+The decoder carries out commands in order through one request register for
+all four channels, so a command waits behind a table write that waits for a
+free table cycle or a read that waits for its data. The rates and waits are
+given in the interface specification, sections Command packets and Ordering
+rules. The decoder takes a command whatever room the result buffer has.
+Read-back and rejected words wait in its four-word queue and then at the merge
+until the buffer has room, so none is dropped, and a command that returns
+words waits in the decoder while that queue is full. A ``SHOT`` to a full shot
+queue is accepted and discarded, and returns a rejected word (reason 1) with
+the same no-drop guarantee as read-back words. The queue depth is four shots
+per tone (design review S5). The decoder checks a shot's window and early
+lengths as it takes the first payload word and registers the verdict
 (``lengths_bad``) beside ``first_word``. Only the repeat count's zero test is
 left in the cycle that pushes the shot into the schedulers' gated queues.
 
