@@ -69,6 +69,7 @@ module rdo_channel
   logic [SAMPLE_BITS-1:0] captured_sample;
   logic                   captured_frame;
   logic                   table_hold;
+  logic                   fifo_hold;
   logic                   fifo_half_full;
   logic                   lane_in_reset;
   logic                   pop;
@@ -90,7 +91,7 @@ module rdo_channel
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .test_enable   (scan_en),
-    .hold          (table_hold && !fifo_half_full),
+    .hold          (fifo_hold),
     .lane_in_reset (lane_in_reset),
     .pop           (pop),
     .pop_possible  (pop_possible),
@@ -232,6 +233,9 @@ module rdo_channel
   // TONES
   logic [TONES-1:0]       abort_start;
   logic [TONES-1:0]       abort_valid;
+  logic [TONES-1:0]       abort_slot;
+  logic [TONES-1:0]       abort_recorded;
+  logic [TONES-1:0]       shot_settled;
   logic [TONES-1:0][4:0]  abort_context;
   logic [TONES-1:0][15:0] abort_count;
   logic [TONES-1:0]       abort_taken;
@@ -269,8 +273,9 @@ module rdo_channel
       .shot_window     (shot_window),
       .shot_early      (shot_early),
       .shot_repeat     (shot_repeat),
-      .hold_shots      (|abort_valid),
+      .hold_shots      (|abort_slot),
       .shot_ready      (shot_ready[tone]),
+      .shot_settled    (shot_settled[tone]),
       .lane_in_reset   (lane_in_reset),
       .pop             (pop),
       .frame           (fifo_data[SAMPLE_BITS]),
@@ -285,8 +290,11 @@ module rdo_channel
       .sample_flag     (sample_flag),
       .window_end      (window_end[tone]),
       .window_context  (window_context[tone]),
+      .abort_pending   (|abort_valid),
       .abort_start     (abort_start[tone]),
       .abort_valid     (abort_valid[tone]),
+      .abort_slot      (abort_slot[tone]),
+      .abort_recorded  (abort_recorded[tone]),
       .abort_context   (abort_context[tone]),
       .abort_count     (abort_count[tone]),
       .abort_taken     (abort_taken[tone])
@@ -344,6 +352,27 @@ module rdo_channel
   if (TONES < 2) begin : g_one_tone
     assign shot_ready[1] = 1'b0;
   end
+
+  // FIFO HOLD
+  // After a lane reset the FIFO is not read until every tone has its queued
+  // shot armed or has shown that none is queued, so that a queued shot waits
+  // for the first frame bit. A buffered table write also holds the FIFO. Both
+  // give way once the FIFO is half full, so no sample is lost.
+  logic resume_pending;
+  logic resume_hold;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      resume_pending <= 1'b1;
+    end else if (lane_in_reset) begin
+      resume_pending <= 1'b1;
+    end else if (&shot_settled) begin
+      resume_pending <= 1'b0;
+    end
+  end
+
+  assign resume_hold = resume_pending && !(&shot_settled);
+  assign fifo_hold = (table_hold || resume_hold) && !fifo_half_full;
 
   // DECISION AND HISTOGRAM
   logic        decision_valid;
@@ -425,6 +454,8 @@ module rdo_channel
     .window_end          (window_end),
     .abort_start         (abort_start),
     .abort_valid         (abort_valid),
+    .abort_slot          (abort_slot),
+    .abort_recorded      (abort_recorded),
     .abort_context       (abort_context),
     .abort_count         (abort_count),
     .abort_taken         (abort_taken),

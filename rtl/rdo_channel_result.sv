@@ -20,6 +20,8 @@ module rdo_channel_result
   input  logic [TONES-1:0]       window_end,
   input  logic [TONES-1:0]       abort_start,
   input  logic [TONES-1:0]       abort_valid,
+  input  logic [TONES-1:0]       abort_slot,
+  input  logic [TONES-1:0]       abort_recorded,
   input  logic [TONES-1:0][4:0]  abort_context,
   input  logic [TONES-1:0][15:0] abort_count,
   output logic [TONES-1:0]       abort_taken,
@@ -44,9 +46,12 @@ module rdo_channel_result
 
   // ABORT TIME
   // All shots ended by one lane reset carry the time at which the first of
-  // them ended.
+  // them ended. Shots ended while earlier aborted words still wait stay in
+  // their slots and take the second time.
   logic [31:0] abort_time;
+  logic [31:0] slot_abort_time;
   logic        abort_time_clock;
+  logic        slot_abort_time_clock;
 
   rdo_clock_gate u_abort_time_gate (
     .clk         (clk),
@@ -55,15 +60,28 @@ module rdo_channel_result
     .gated_clk   (abort_time_clock)
   );
 
+  rdo_clock_gate u_slot_abort_time_gate (
+    .clk         (clk),
+    .enable      (|abort_start && |abort_valid && !(|abort_slot)),
+    .test_enable (test_enable),
+    .gated_clk   (slot_abort_time_clock)
+  );
+
   always_ff @(posedge abort_time_clock) begin
     abort_time <= timebase;
   end
 
+  always_ff @(posedge slot_abort_time_clock) begin
+    slot_abort_time <= timebase;
+  end
+
   // WINDOWS IN FLIGHT
   // An aborted word waits until every window whose last sample left the FIFO
-  // has been decided, so it follows the decisions of its shot.
+  // before the lane reset has been decided, so it follows the decisions of its
+  // shot. Windows of shots that start after the reset are not waited for.
   logic [2:0] windows_in_flight;
   logic [2:0] windows_ended;
+  logic [2:0] abort_wait;
 
   always_comb begin
     windows_ended = '0;
@@ -80,6 +98,16 @@ module rdo_channel_result
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_wait <= '0;
+    end else if (|abort_start) begin
+      abort_wait <= windows_in_flight + windows_ended - 3'(decision_valid);
+    end else if (decision_valid && abort_wait != '0) begin
+      abort_wait <= abort_wait - 3'd1;
+    end
+  end
+
   // NEW ENTRY
   logic   abort_tone;
   logic   abort_take;
@@ -89,7 +117,7 @@ module rdo_channel_result
   logic [3:0] count;
 
   assign abort_tone = TONES > 1 && !abort_valid[0];
-  assign abort_take = |abort_valid && windows_in_flight == '0 && !count[3];
+  assign abort_take = |abort_valid && abort_wait == '0 && !decision_valid && !count[3];
   assign push = decision_valid || abort_take;
 
   for (genvar tone = 0; tone < TONES; tone++) begin : g_abort_taken
@@ -115,7 +143,7 @@ module rdo_channel_result
     table_flag: 1'b0,
     skipped:    1'b0,
     value:      abort_count[abort_tone],
-    timestamp:  abort_time
+    timestamp:  abort_recorded[abort_tone] ? abort_time : slot_abort_time
   };
 
   // QUEUE

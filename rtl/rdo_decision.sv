@@ -737,7 +737,7 @@ module rdo_decision
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(write_update && command_accept) && !(fetch_any && command_accept));
-      assert (!(&update_writing));
+      assert ((update_writing & (update_writing - TONES'(1))) == '0);
     end
   end
 

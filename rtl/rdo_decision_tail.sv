@@ -20,6 +20,8 @@ module rdo_decision_tail (
   logic               weight_third;   // third cycle: Q sum
   logic               y_valid;
   logic [31:0]        early_q_held;
+  logic [9:0]         weight_held;    // the window's weight, taken with the I product
+  logic [9:0]         weight;
   logic [31:0]        operand;
   logic [25:0]        low_product;
   logic signed [25:0] high_product;
@@ -62,6 +64,8 @@ module rdo_decision_tail (
 
   // EARLY PRODUCTS
   // One multiplier per tone takes I in the early_valid cycle and Q in the next.
+  // The Q product uses the weight held from the I cycle, so a TAIL_WEIGHT
+  // write between the two cycles cannot weight I and Q apart.
   rdo_clock_gate u_partial_gate (
     .clk         (clk),
     .enable      (early_valid | weight_second),
@@ -77,11 +81,13 @@ module rdo_decision_tail (
   );
 
   assign operand = early_valid ? early_i : early_q_held;
-  assign low_product = tail_weight * operand[15:0];
-  assign high_product = $signed({1'b0, tail_weight}) * $signed(operand[31:16]);
+  assign weight = early_valid ? tail_weight : weight_held;
+  assign low_product = weight * operand[15:0];
+  assign high_product = $signed({1'b0, weight}) * $signed(operand[31:16]);
 
   always_ff @(posedge hold_clk) begin
     early_q_held <= early_q;
+    weight_held <= tail_weight;
   end
 
   always_ff @(posedge partial_clk) begin

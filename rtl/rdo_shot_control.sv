@@ -11,6 +11,7 @@ module rdo_shot_control (
   input  logic [15:0] shot_repeat,
   input  logic        hold_shots,
   output logic        shot_ready,
+  output logic        shot_settled,       // no shot of this tone can still be on its way
   // samples
   input  logic        lane_in_reset,
   input  logic        pop,
@@ -27,8 +28,11 @@ module rdo_shot_control (
   output logic        window_end,
   output logic [4:0]  window_context,
   // aborted shots
+  input  logic        abort_pending,      // an aborted word of either tone waits
   output logic        abort_start,
   output logic        abort_valid,
+  output logic        abort_slot,         // an aborted word is held in a shot slot
+  output logic        abort_recorded,     // the next aborted word comes from a record
   output logic [4:0]  abort_context,
   output logic [15:0] abort_count,
   input  logic        abort_taken
@@ -74,11 +78,21 @@ module rdo_shot_control (
   // SHOT EVENTS
   logic        running;
   logic        waiting;
+  logic        reset_seen;
+  logic        reset_start;
+  logic        active_recorded;
+  logic        armed_recorded;
+  logic [4:0]  active_record_context;
+  logic [15:0] active_record_count;
+  logic [4:0]  armed_record_context;
+  logic [15:0] armed_record_count;
   logic        start;
   logic        part_end;
   logic        shot_end;
   logic        abort_active;
   logic        abort_armed;
+  logic        record;
+  logic        record_taken;
   logic        promote;
   logic        active_taken;
   logic        armed_taken;
@@ -94,16 +108,33 @@ module rdo_shot_control (
   assign part_end = count == '0;
   assign window_end = sample_taken && !early_part && part_end;
   assign shot_end = window_end && remaining == 16'd1;
-  assign abort_active = lane_in_reset && (running || waiting);
-  assign abort_armed = lane_in_reset && armed_state == ARMED;
+  // A lane reset ends the shots that are active or armed when its status
+  // arrives. Shots loaded while the lane is in reset wait for its end. The
+  // ended shots move to the records and free their slots at once, so that
+  // queued shots are armed before the lane leaves reset. While an earlier
+  // aborted word still waits, they stay in their slots instead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else begin
+      reset_seen <= lane_in_reset;
+    end
+  end
+
+  assign reset_start = lane_in_reset && !reset_seen;
+  assign abort_active = reset_start && (running || waiting);
+  assign abort_armed = reset_start && armed_state == ARMED;
+  assign record = !abort_pending;
   assign promote = armed_state == ARMED && !lane_in_reset && (active_state == IDLE || shot_end);
-  assign active_taken = abort_taken && active_state == ABORTING;
-  assign armed_taken = abort_taken && active_state != ABORTING && armed_state == ARMED_ABORTING;
+  assign record_taken = abort_taken && (active_recorded || armed_recorded);
+  assign active_taken = abort_taken && !record_taken && active_state == ABORTING;
+  assign armed_taken = abort_taken && !record_taken && active_state != ABORTING && armed_state == ARMED_ABORTING;
 
   // SLOT STATES
   logic armed_free_next;
 
-  assign armed_free_next = !shot_load && (armed_state == EMPTY || promote || armed_taken);
+  assign armed_free_next = !shot_load &&
+                           (armed_state == EMPTY || promote || armed_taken || (abort_armed && record));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,7 +143,7 @@ module rdo_shot_control (
       shot_ready <= 1'b0;
     end else begin
       if (abort_active) begin
-        active_state <= ABORTING;
+        active_state <= record ? IDLE : ABORTING;
       end else if (promote) begin
         active_state <= WAITING;
       end else if (shot_end || active_taken) begin
@@ -124,12 +155,12 @@ module rdo_shot_control (
       if (shot_load) begin
         armed_state <= ARMED;
       end else if (abort_armed) begin
-        armed_state <= ARMED_ABORTING;
+        armed_state <= record ? EMPTY : ARMED_ABORTING;
       end else if (promote || armed_taken) begin
         armed_state <= EMPTY;
       end
 
-      shot_ready <= armed_free_next && !lane_in_reset && !hold_shots;
+      shot_ready <= armed_free_next && !hold_shots;
     end
   end
 
@@ -212,6 +243,57 @@ module rdo_shot_control (
     end
   end
 
+  // ABORT RECORDS
+  logic        record_clock;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_recorded <= 1'b0;
+      armed_recorded <= 1'b0;
+    end else if (reset_start && record) begin
+      active_recorded <= abort_active;
+      armed_recorded <= abort_armed;
+    end else if (record_taken) begin
+      if (active_recorded) begin
+        active_recorded <= 1'b0;
+      end else begin
+        armed_recorded <= 1'b0;
+      end
+    end
+  end
+
+  rdo_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (reset_start && record),
+    .test_enable (test_enable),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    active_record_context <= active_context;
+    active_record_count <= remaining;
+    armed_record_context <= armed_context;
+    armed_record_count <= armed_repeat;
+  end
+
+  // SETTLING AFTER A LANE RESET
+  // The top offers a queued shot within five cycles of shot_ready, so a tone
+  // whose shot_ready has stood for eight cycles without a load has no shot on
+  // its way.
+  logic [2:0] ready_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_age <= '0;
+    end else if (!shot_ready || shot_load) begin
+      ready_age <= '0;
+    end else if (ready_age != 3'd7) begin
+      ready_age <= ready_age + 3'd1;
+    end
+  end
+
+  assign shot_settled = armed_state == ARMED || running || waiting || ready_age == 3'd7;
+
   // TABLE WRITE FLAG
   logic flag_seen;
 
@@ -237,8 +319,24 @@ module rdo_shot_control (
   assign sample_flag = flag_seen || table_pending;
   assign window_context = active_context;
   assign abort_start = abort_active || abort_armed;
-  assign abort_valid = active_state == ABORTING || armed_state == ARMED_ABORTING;
-  assign abort_context = active_state == ABORTING ? active_context : armed_context;
-  assign abort_count = active_state == ABORTING ? remaining : armed_repeat;
+  assign abort_slot = active_state == ABORTING || armed_state == ARMED_ABORTING;
+  assign abort_recorded = active_recorded || armed_recorded;
+  assign abort_valid = abort_recorded || abort_slot;
+
+  always_comb begin
+    if (active_recorded) begin
+      abort_context = active_record_context;
+      abort_count = active_record_count;
+    end else if (armed_recorded) begin
+      abort_context = armed_record_context;
+      abort_count = armed_record_count;
+    end else if (active_state == ABORTING) begin
+      abort_context = active_context;
+      abort_count = remaining;
+    end else begin
+      abort_context = armed_context;
+      abort_count = armed_repeat;
+    end
+  end
 
 endmodule

@@ -16,14 +16,12 @@ module rdo_sram_256x32 (
   logic [31:0] macro_data;
 
   // INPUT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_q <= 1'b0;
-      write_q <= 1'b0;
-    end else begin
-      request_q <= request;
-      write_q <= write;
-    end
+  // The enables drive the macro directly, so they are cleared at a clock edge
+  // rather than by the asynchronous reset, which could fall inside the
+  // macro's setup or hold window and leave the addressed word undefined.
+  always_ff @(posedge clk) begin
+    request_q <= request && rst_n;
+    write_q <= write && rst_n;
   end
 
   always_ff @(posedge clk) begin
