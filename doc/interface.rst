@@ -513,8 +513,9 @@ through the core-side synchronizer. From then on the FIFO is not read until
 the lane is out of reset. A window whose last sample left the FIFO before that
 point is decided as usual. Any other window of an active shot counts as not
 completed, as do all windows of an armed shot, and no centroid or histogram
-update follows from them. Shots still queued in the top wait and start at a
-frame bit once the channel is out of reset.
+update follows from them. Shots still queued in the top wait, and each
+starts at the first sample with the frame bit set that leaves the FIFO after
+the release.
 
 Ordering rules
 --------------

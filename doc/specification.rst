@@ -120,6 +120,19 @@ word each, because samples were lost and the NCO phase no longer matches the
 signal. The effects at the ports are stated in the interface specification,
 section Resets.
 
+A lane reset ends the shots that are active or armed when its status reaches
+the core side. Their aborted words move to two abort records per tone, so the
+shot slots are free at once and ``shot_ready`` does not wait for the lane.
+A shot that the top offers during the reset is armed and waits for the reset
+to end. Once the status clears, the FIFO is not read until each tone has its
+shot armed or has held ``shot_ready`` for eight cycles without a load, which
+is longer than the top takes to offer a queued shot. A queued shot therefore
+waits for the first framed sample after the release. Like the table-write
+hold, this hold gives way once the FIFO is half full, so no sample is lost.
+A lane reset that arrives while aborted words of an earlier one still wait
+leaves its shots in their slots, and ``shot_ready`` stays low until their
+words are taken.
+
 ===============  ===============================  ============  =============
 reset            clocks it reaches                min. in func  min. in shift
 ===============  ===============================  ============  =============
@@ -248,7 +261,10 @@ specification, section Signal processing.
   sub-sum does not fit the 17 x 17 pair. Each tone forms ``w * early`` from
   two 10 x 16 products and takes I and Q in turn. This takes three cycles and
   starts when the early part ends, which is at least 4 samples before the
-  window ends, since a shot needs early <= window - 4.
+  window ends, since a shot needs early <= window - 4. The Q product uses the
+  weight held from the I cycle, so a ``TAIL_WEIGHT`` write cannot reach I and
+  Q apart. Every other tone register is read in one cycle per window, except
+  ``PHASE_INC``, which steps the phase at each sample.
 - The tail multiplier's operand select (``early_valid`` in
   ``rdo_integrator``) is decoded a cycle early from stage 3 of the position
   pipeline and leaves a register.
@@ -297,7 +313,7 @@ specification, section Ordering rules).
 
 The result queue holds eight words. A lane reset ends at most four shots at
 once (one active and one armed per tone), and each aborted word waits until
-the windows already in flight are decided. The queue takes the whole burst
+the windows that were in flight when the reset arrived are decided. The queue takes the whole burst
 while the merge serves the other sources. Decisions come at most two in 16
 cycles.
 
@@ -580,7 +596,12 @@ That is 16 SRAMs in the channels and 2 in the top. The macros measure
 (256x64). Each sits behind a wrapper (``rdo_sram_256x32``, ``rdo_sram_64x64``,
 ``rdo_sram_256x64``) that ties the BIST pins off and A_DLY to 1. The wrappers
 register all macro inputs and the read data. Read data is therefore valid in
-the third cycle after a request.
+the third cycle after a request. In the channel's wrappers the request and
+write registers, which drive A_MEN, A_WEN and A_REN, are cleared at a clock
+edge and not by the asynchronous reset, because a reset falling just before
+an edge would move the enables inside the macro's setup and hold window and
+leave the addressed word undefined. The result banks' wrapper clears them
+asynchronously, since a core reset loses the result buffer anyway.
 
 This registered access follows from the SRAM Liberty. At the slow corner the
 clock to A_DOUT delay is 5.13 to 5.23 ns of the 7.14 ns period, which leaves
