@@ -329,6 +329,22 @@ bench-table-hold:
 bench-table-hold-bad:
 	tests/table_hold/table_hold.sh bad
 
+# SRAM ENABLES THROUGH CORE RESETS
+.PHONY: bench-sram-enables bench-sram-enables-bad
+bench-sram-enables:
+	tests/sram_enables/sram_enables.sh good
+
+bench-sram-enables-bad:
+	tests/sram_enables/sram_enables.sh bad
+
+# ONE-TONE BUILD WITH ASSERTIONS
+.PHONY: bench-one-tone bench-one-tone-bad
+bench-one-tone:
+	tests/one_tone/one_tone.sh good
+
+bench-one-tone-bad:
+	tests/one_tone/one_tone.sh bad
+
 # PROOFS ON SURVIVING MUTANTS
 # Five survivors of the mutation runs are equivalent. The timebase copy's
 # load is not, and the copy is also proved to match the top's count when the

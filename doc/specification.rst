@@ -1212,6 +1212,11 @@ r6_table_write         table writes during long shots while other channels decid
 commands               registers of all tones, refused commands, table packets
                        that wrap, histogram reads with clear and centroid reads
                        while updates run
+sram_enables           core resets that fall 0.2 ns before a clock edge or at a
+                       random place in the cycle, inside centroid update writes,
+                       histogram increment writes and NCO table reads;
+                       ``A_MEN``, ``A_WEN`` and ``A_REN`` of every channel SRAM
+                       change only in the time step of a rising edge of ``A_CLK``
 =====================  ============================================================
 
 The reset runs check by properties rather than word for word, and the gate
@@ -1233,6 +1238,11 @@ adjacent edges, and the channel's copy of the timebase is right only because
 it takes the top's value. With ``bad`` the same script shows the run
 failing on a timestamp when the copy never takes that value.
 
+sram_enables likewise runs only with ``RDO_SRAM_ENABLES``, because its
+monitor reaches each SRAM macro by its instance path, which the netlist and
+mutation runs of sign-off do not keep. The result banks are watched but not
+checked, because a core reset loses their contents anyway.
+
 Four testbenches of the channel alone answer survivors of the mutation runs.
 Each is written from the interface specification and runs in CI beside the
 same bench on a copy of the RTL with the survivor planted, which must fail.
@@ -1252,6 +1262,19 @@ bench                  what it checks
 ``bench-turn``         centroid writes into one tone in every free cycle while the
                        other tone decides, its decisions right and bit 49 clear
 =====================  ============================================================
+
+Two builds of the top testbench cover faults that sign-off's bench run cannot
+build. Each runs in CI beside the same build on a copy of the RTL with the
+fault planted from tests/NAME/fault.patch, which must fail.
+
+======================  ===========================================================
+build                   what it checks
+======================  ===========================================================
+``bench-sram-enables``  the sram_enables run on three seeds
+``bench-one-tone``      the latency run, on tone 0 of channel 0 alone, with
+                        ``TONES`` = 1 and the RTL's assertions on (Verilator
+                        ``--assert``), every word against the case
+======================  ===========================================================
 
 Survivors that no legal input can show are proved so by SBY under
 tests/formal, each folder with a note of its model, assumptions and results:

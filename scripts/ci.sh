@@ -55,6 +55,14 @@ step bench-core-reset-bad-input make bench-core-reset-bad
 step bench-table-hold make bench-table-hold
 step bench-table-hold-bad-input make bench-table-hold-bad
 
+# SRAM ENABLES THROUGH CORE RESETS
+step bench-sram-enables make bench-sram-enables
+step bench-sram-enables-bad-input make bench-sram-enables-bad
+
+# ONE-TONE BUILD WITH ASSERTIONS
+step bench-one-tone make bench-one-tone
+step bench-one-tone-bad-input make bench-one-tone-bad
+
 # PROOFS ON SURVIVING MUTANTS
 step formal make formal
 step formal-bad-input make formal-bad
@@ -112,7 +120,8 @@ lane top-benches 4 bench-jitter bench-jitter-bad-input bench-skew
 lane flow 4 channel-flow channel-floorplan-rules floorplan-rules-bad-input channel-early top-synth top-early \
   top-floorplan-rules bench-skew-bad-input
 lane checks 2 model bench-cfg bench-cfg-bad-input bench-turn bench-turn-bad-input bench-core-reset \
-  bench-core-reset-bad-input bench-table-hold bench-table-hold-bad-input formal formal-bad-input xcheck \
+  bench-core-reset-bad-input bench-table-hold bench-table-hold-bad-input bench-sram-enables \
+  bench-sram-enables-bad-input bench-one-tone bench-one-tone-bad-input formal formal-bad-input xcheck \
   xcheck-bad-input stage-records
 
 width=0
