@@ -329,6 +329,14 @@ bench-table-hold:
 bench-table-hold-bad:
 	tests/table_hold/table_hold.sh bad
 
+# QUEUED SHOTS THROUGH A LANE RESET
+.PHONY: bench-reset-queued bench-reset-queued-bad
+bench-reset-queued:
+	tests/reset_queued/reset_queued.sh good
+
+bench-reset-queued-bad:
+	tests/reset_queued/reset_queued.sh bad
+
 # PROOFS ON SURVIVING MUTANTS
 # Five survivors of the mutation runs are equivalent. The timebase copy's
 # load is not, and the copy is also proved to match the top's count when the

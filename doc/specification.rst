@@ -1198,6 +1198,10 @@ boundary_contention    both tones of every channel at the lanes' fastest rate,
 reset_skew             core resets with the top's synchronizer forced one edge
                        ahead of the channels and then one edge behind them, every
                        decision of each channel due 16 cycles after its timestamp
+reset_queued           shots queued in the top through a long lane reset and a
+                       minimum-length one in mid-shot, the lane clock running at
+                       7.2, 8.0 and 11 ns and at the core clock's period, each
+                       started on the first framed sample after the release
 r2_centroid_load       centroid loads in the cycles around prefetch, decision and
                        update write of a repeated shot on both tones of every
                        channel, bit 49, read-back of the loaded values

@@ -55,6 +55,10 @@ step bench-core-reset-bad-input make bench-core-reset-bad
 step bench-table-hold make bench-table-hold
 step bench-table-hold-bad-input make bench-table-hold-bad
 
+# QUEUED SHOTS THROUGH A LANE RESET
+step bench-reset-queued make bench-reset-queued
+step bench-reset-queued-bad-input make bench-reset-queued-bad
+
 # PROOFS ON SURVIVING MUTANTS
 step formal make formal
 step formal-bad-input make formal-bad
@@ -88,8 +92,9 @@ step top-floorplan-rules make check-floorplan-top-start
 # No two lanes may make the same target, so every step that builds or reads
 # either level's databases stays in the flow lane: channel-flow first, the
 # top's synthesis before top-early, and the top's floorplan, on views of the
-# placed channel, last. The flow lane then runs bench-skew-bad-input, which
-# builds its own simulator in build/reset_skew/bad.
+# placed channel, last. The flow lane then runs bench-skew-bad-input and
+# bench-reset-queued-bad-input, which build their own simulators in
+# build/reset_skew/bad and build/reset_queued/bad.
 lanes=()
 declare -A width_of steps_of
 lane() {
@@ -108,9 +113,9 @@ lane() {
 }
 
 lane function 5 top-bench channel-bench
-lane top-benches 4 bench-jitter bench-jitter-bad-input bench-skew
+lane top-benches 4 bench-jitter bench-jitter-bad-input bench-skew bench-reset-queued
 lane flow 4 channel-flow channel-floorplan-rules floorplan-rules-bad-input channel-early top-synth top-early \
-  top-floorplan-rules bench-skew-bad-input
+  top-floorplan-rules bench-skew-bad-input bench-reset-queued-bad-input
 lane checks 2 model bench-cfg bench-cfg-bad-input bench-turn bench-turn-bad-input bench-core-reset \
   bench-core-reset-bad-input bench-table-hold bench-table-hold-bad-input formal formal-bad-input xcheck \
   xcheck-bad-input stage-records
