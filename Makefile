@@ -345,6 +345,14 @@ bench-one-tone:
 bench-one-tone-bad:
 	tests/one_tone/one_tone.sh bad
 
+# QUEUED SHOTS THROUGH A LANE RESET
+.PHONY: bench-reset-queued bench-reset-queued-bad
+bench-reset-queued:
+	tests/reset_queued/reset_queued.sh good
+
+bench-reset-queued-bad:
+	tests/reset_queued/reset_queued.sh bad
+
 # PROOFS ON SURVIVING MUTANTS
 # Five survivors of the mutation runs are equivalent. The timebase copy's
 # load is not, and the copy is also proved to match the top's count when the

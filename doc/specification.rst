@@ -1226,6 +1226,10 @@ boundary_contention    both tones of every channel at the lanes' fastest rate,
 reset_skew             core resets with the top's synchronizer forced one edge
                        ahead of the channels and then one edge behind them, every
                        decision of each channel due 16 cycles after its timestamp
+reset_queued           shots queued in the top through a long lane reset and a
+                       minimum-length one in mid-shot, the lane clock running at
+                       7.2, 8.0 and 11 ns and at the core clock's period, each
+                       started on the first framed sample after the release
 r2_centroid_load       centroid loads in the cycles around prefetch, decision and
                        update write of a repeated shot on both tones of every
                        channel, bit 49, read-back of the loaded values
@@ -1251,8 +1255,8 @@ The reset runs check by properties rather than word for word, and the gate
 level runs of the sign-off repeat all runs from random start states. The
 goals are ``bench_decisions_per_16_cycles`` (at least 8) and
 ``bench_decision_latency_cycles`` (at most 17). ``scripts/bench_jitter.sh``
-(``make bench-jitter``) runs reset_lane, reset_all and reset_race with random
-synchronizer latency on seeds 1 to 8, in CI, and
+(``make bench-jitter``) runs reset_lane, reset_all, reset_race and
+reset_queued with random synchronizer latency on seeds 1 to 8, in CI, and
 ``make bench-jitter-bad`` shows reset_race failing with the status guard
 removed. reset_race fails at once without ``RDO_SYNC_JITTER`` and
 ``+jitter_seed``, because it cannot show the race there.

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 first_seed=${1:-1}
 last_seed=${2:-8}
 work=${JITTER_WORK:-build/bench_jitter}
-runs=${JITTER_RUNS:-"reset_lane reset_all reset_race"}
+runs=${JITTER_RUNS:-"reset_lane reset_all reset_race reset_queued"}
 jobs=${JITTER_JOBS:-4}
 status=0
 
