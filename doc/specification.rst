@@ -699,11 +699,12 @@ aspect of 2.2. The die is two channels and the spine wide and two channels and
 the band high, so W = 2 (Wc + 10) + 170.08 and H = 2 (Hc + 10) + 203.02 at
 W = 2.2 H give Wc = 2.2 Hc + 150.28 um. The channel's core, 4.80 um inside
 each side of the die and one row inside its top and bottom, must hold the
-cells and the four SRAMs at 53% with no allowance for growth. The frozen RTL
-gives 551,757 um2 of cells after scan replacement and the SRAMs take
-198,955 um2, which need 1,416,437 um2 of core. That is 204 rows, a die of
+cells and the four SRAMs at 53% with no allowance for growth. The RTL gives
+561,898 um2 of cells after scan replacement and the SRAMs take 198,955 um2,
+which need 1,435,571 um2 of core, or 204.8 rows. The rows are rounded down so
+that both dies stay within the die-area goals, and 204 rows give a die of
 1,863.84 x 778.68 um and a core of 1,429,842 um2, so the channel starts at
-52.5%.
+53.2%.
 
 The top's die is then 3,917.76 x 1,780.38 um (2.201:1). The top region is the
 band across the die and the spine above it, 929,522 um2. The top's cells after

@@ -10,7 +10,9 @@ set dbu [$design getDbUnitsPerMicron]
 # starting utilization fixes Wc x Hc. The cells are those of the netlist after
 # scan replacement, with no allowance for growth: the requirements' starting
 # utilization is that of the cells and SRAMs at the floorplan. The rows are
-# rounded up and the width follows them.
+# rounded down, so that the die stays within the specification's die-area
+# goals at both levels, and the width follows them. The start then lies up to
+# half a point above the figure.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$design getInsts] {
@@ -32,7 +34,7 @@ set a $die_ratio
 set b [expr {$width_offset - 2 * $core_margin_x - 2 * $core_margin_y * $die_ratio}]
 set c [expr {-($width_offset - 2 * $core_margin_x) * 2 * $core_margin_y - $needed}]
 set height_estimate [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set rows [expr {int(ceil(($height_estimate - 2 * $core_margin_y) / $row_height))}]
+set rows [expr {int(floor(($height_estimate - 2 * $core_margin_y) / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
 set track 0.48
 set die_width [expr {ceil(($die_ratio * $die_height + $width_offset) / $track) * $track}]
