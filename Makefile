@@ -329,6 +329,14 @@ bench-table-hold:
 bench-table-hold-bad:
 	tests/table_hold/table_hold.sh bad
 
+# REGISTER WRITES ACROSS A WINDOW
+.PHONY: bench-register-sweep bench-register-sweep-bad
+bench-register-sweep:
+	tests/register_sweep/register_sweep.sh good
+
+bench-register-sweep-bad:
+	tests/register_sweep/register_sweep.sh bad
+
 # PROOFS ON SURVIVING MUTANTS
 # Five survivors of the mutation runs are equivalent. The timebase copy's
 # load is not, and the copy is also proved to match the top's count when the

@@ -1212,6 +1212,8 @@ r6_table_write         table writes during long shots while other channels decid
 commands               registers of all tones, refused commands, table packets
                        that wrap, histogram reads with clear and centroid reads
                        while updates run
+register_sweep         a register of each tone written in every cycle around a
+                       window, and each result from the old or the new value alone
 =====================  ============================================================
 
 The reset runs check by properties rather than word for word, and the gate

@@ -55,6 +55,10 @@ step bench-core-reset-bad-input make bench-core-reset-bad
 step bench-table-hold make bench-table-hold
 step bench-table-hold-bad-input make bench-table-hold-bad
 
+# REGISTER WRITES ACROSS A WINDOW
+step bench-register-sweep make bench-register-sweep
+step bench-register-sweep-bad-input make bench-register-sweep-bad
+
 # PROOFS ON SURVIVING MUTANTS
 step formal make formal
 step formal-bad-input make formal-bad
@@ -108,7 +112,8 @@ lane() {
 }
 
 lane function 5 top-bench channel-bench
-lane top-benches 4 bench-jitter bench-jitter-bad-input bench-skew
+lane top-benches 4 bench-jitter bench-jitter-bad-input bench-skew bench-register-sweep \
+  bench-register-sweep-bad-input
 lane flow 4 channel-flow channel-floorplan-rules floorplan-rules-bad-input channel-early top-synth top-early \
   top-floorplan-rules bench-skew-bad-input
 lane checks 2 model bench-cfg bench-cfg-bad-input bench-turn bench-turn-bad-input bench-core-reset \

@@ -90,3 +90,9 @@ top = "rdo_top_tb"
 files = ["tb/rdo_top_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=boundary_contention"]
+
+[[extra_bench]]
+top = "rdo_top_tb"
+files = ["tb/rdo_top_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=register_sweep"]
