@@ -353,6 +353,14 @@ bench-reset-queued:
 bench-reset-queued-bad:
 	tests/reset_queued/reset_queued.sh bad
 
+# REGISTER WRITES ACROSS A WINDOW
+.PHONY: bench-register-sweep bench-register-sweep-bad
+bench-register-sweep:
+	tests/register_sweep/register_sweep.sh good
+
+bench-register-sweep-bad:
+	tests/register_sweep/register_sweep.sh bad
+
 # PROOFS ON SURVIVING MUTANTS
 # Five survivors of the mutation runs are equivalent. The timebase copy's
 # load is not, and the copy is also proved to match the top's count when the

@@ -250,8 +250,9 @@ Each tone of each channel has these registers. They reset to zero with the
 core reset and keep their value through a lane reset. A register holds only
 the bits listed, and a read returns them with zeros above. A read of an
 unlisted register returns zero, and a write to one has no effect. A tone
-register written while a window of its tone is open gives that window either
-its old or its new value, one value for the whole window.
+register other than ``PHASE_INC`` written while a window of its tone is open
+gives that window either its old or its new value, one value for the whole
+window. A ``PHASE_INC`` write acts as given in Signal processing.
 
 .. list-table::
    :header-rows: 1

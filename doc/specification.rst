@@ -1250,6 +1250,9 @@ sram_enables           core resets that fall 0.2 ns before a clock edge or at a
                        histogram increment writes and NCO table reads;
                        ``A_MEN``, ``A_WEN`` and ``A_REN`` of every channel SRAM
                        change only in the time step of a rising edge of ``A_CLK``
+register_sweep         TAIL_WEIGHT, SUM_SHIFT, PROJ_SHIFT or ALPHA of each tone
+                       written in every cycle around a window, and each result
+                       from the old or the new value alone
 =====================  ============================================================
 
 The reset runs check by properties rather than word for word, and the gate

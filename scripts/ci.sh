@@ -67,6 +67,10 @@ step bench-one-tone-bad-input make bench-one-tone-bad
 step bench-reset-queued make bench-reset-queued
 step bench-reset-queued-bad-input make bench-reset-queued-bad
 
+# REGISTER WRITES ACROSS A WINDOW
+step bench-register-sweep make bench-register-sweep
+step bench-register-sweep-bad-input make bench-register-sweep-bad
+
 # PROOFS ON SURVIVING MUTANTS
 step formal make formal
 step formal-bad-input make formal-bad
@@ -121,7 +125,8 @@ lane() {
 }
 
 lane function 5 top-bench channel-bench
-lane top-benches 4 bench-jitter bench-jitter-bad-input bench-skew bench-reset-queued
+lane top-benches 4 bench-jitter bench-jitter-bad-input bench-skew bench-reset-queued bench-register-sweep \
+  bench-register-sweep-bad-input
 lane flow 4 channel-flow channel-floorplan-rules floorplan-rules-bad-input channel-early top-synth top-early \
   top-floorplan-rules bench-skew-bad-input bench-reset-queued-bad-input
 lane checks 2 model bench-cfg bench-cfg-bad-input bench-turn bench-turn-bad-input bench-core-reset \

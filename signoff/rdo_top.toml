@@ -96,3 +96,9 @@ top = "rdo_top_tb"
 files = ["tb/rdo_top_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=reset_queued"]
+
+[[extra_bench]]
+top = "rdo_top_tb"
+files = ["tb/rdo_top_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=register_sweep"]

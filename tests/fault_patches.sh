@@ -22,3 +22,4 @@ write() {
 write sram_enables rtl/rdo_sram_64x64.sv rtl/rdo_sram_256x32.sv
 write one_tone rtl/rdo_decision.sv
 write reset_queued rtl/rdo_shot_control.sv rtl/rdo_channel.sv rtl/rdo_channel_result.sv
+write register_sweep rtl/rdo_decision_tail.sv
