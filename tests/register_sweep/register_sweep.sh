@@ -62,7 +62,7 @@ done
 # BUILD
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
   --top-module rdo_top_tb -Itb -I"$rtl_dir" --Mdir "$work/obj" -o bench -j 4 \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   $models $rtl $bench > "$work/build.log" 2>&1
 if [ ! -x "$work/obj/bench" ]; then
   tail -n 20 "$work/build.log"
