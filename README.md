@@ -59,6 +59,16 @@ run, and Release 1.1 against release 2.0 compares both releases.
 
 ## Status
 
+Revision 2.1 mends four RTL faults of release 2.0 (commit `9319c10`): a shot
+queued during a lane reset now waits for the first framed sample after it,
+a window takes one `TAIL_WEIGHT` for I and Q, the channel's SRAM enables
+are cleared at a clock edge in a core reset, and the decision unit's
+assertion holds with one tone. Each has a bench that fails on the release
+2.0 RTL and passes on the mended one (`bench-reset-queued`,
+`bench-register-sweep`, `bench-sram-enables`, `bench-one-tone`). The mended
+RTL is not yet laid out and signed off: the figures in the table above and
+the status below are those of release 2.0 and its RTL.
+
 Release 2.0 is signed off at both levels: SIGNOFF PASS for `rdo_channel`
 (29 checks, channel-route-13) and `rdo_top` (30 checks with levels,
 top-route-11), `signoff run --release` PASS at both levels (30 and 31
