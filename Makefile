@@ -135,11 +135,22 @@ $(CHANNEL)/6_eco2.inputs: $(CHANNEL)/6_eco1.odb flow/stages/finish.tcl flow/comm
     flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad,$(CHANNEL)/6_eco1.spef)
 
-$(CHANNEL)/6_final.odb: $(CHANNEL)/6_final.inputs
-	$(call run_stage,rdo_channel,6_final,FINISH_FROM=6_eco2 ECO_SCOPE=sizing $(OPENROAD) flow/stages/finish.tcl)
-$(CHANNEL)/6_final.inputs: $(CHANNEL)/6_eco2.odb flow/stages/finish.tcl flow/common/spef.tcl flow/rdo_channel/eco.tcl \
+$(CHANNEL)/6_eco3.odb: $(CHANNEL)/6_eco3.inputs
+	$(call run_stage,rdo_channel,6_eco3,FINISH_FROM=6_eco2 FINISH_TO=6_eco3 ECO_SCOPE=sizing $(OPENROAD) flow/stages/finish.tcl)
+$(CHANNEL)/6_eco3.inputs: $(CHANNEL)/6_eco2.odb flow/stages/finish.tcl flow/common/spef.tcl flow/rdo_channel/eco.tcl \
     flow/rdo_channel/useful_skew.tcl $(rdo_channel_FLOW) FORCE
 	$(call check_inputs,openroad,$(CHANNEL)/6_eco2.spef)
+
+# FIX
+# The sizing rounds repair no electrical limit, and one left three long nets
+# behind o21ai_1 cells and five single-strength flops over their slew or
+# capacitance limit (channel-route-15). A last scripted stage sizes such
+# drivers up or buffers their nets, reroutes what it touched, and fails if a
+# driver is still over its limit.
+$(CHANNEL)/6_final.odb: $(CHANNEL)/6_final.inputs
+	$(call run_stage,rdo_channel,6_final,FIX_FROM=6_eco3 $(OPENROAD) flow/rdo_channel/fix.tcl)
+$(CHANNEL)/6_final.inputs: $(CHANNEL)/6_eco3.odb flow/rdo_channel/fix.tcl flow/common/spef.tcl $(rdo_channel_FLOW) FORCE
+	$(call check_inputs,openroad,$(CHANNEL)/6_eco3.spef)
 
 # GDS
 # Streamed by KLayout from the DEF, with the kit's cell and SRAM layouts. The

@@ -1065,7 +1065,12 @@ electrical limits, setup with a 0.10 ns margin and hold with 0.03 ns. It then
 repairs electrical limits again, sizes up every single-strength driver whose
 load reads over 260 fF, and repairs hold once more. The last round only
 sizes cells and swaps pins for setup and adds hold buffers, so that the rest
-of the netlist and its wires stand as the round before left them.
+of the netlist and its wires stand as the round before left them. A last
+scripted stage then takes every driver that the timer still reports over its
+slew or capacitance limit: it gets the next strength of its footprint, or a
+``buf_4`` beside it that drives its net where no stronger size exists. The
+stage reroutes what it touched and fails if any driver is left over its
+limit.
 
 The top's ECO first balances the clock zones (section Clock trees). It then
 puts a ``buf_4`` beside every driver that carries more than 95% of its
