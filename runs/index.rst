@@ -442,6 +442,50 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 431,078 um2 cells, top region 66.4% at the end
      - `revision 2.0 closure`_, `release 2.0`_
+   * - channel-route-14
+     - rdo_channel
+     - 9319c10, the mended RTL, from a clean checkout by make -j2 signoff with --record
+     - stopped in global route: the floorplan took 205 rows (1,872.00 x 782.46 um, over the die-area goal) and failed the rows rule
+     -
+     -
+     -
+     -
+     -
+     - 561,898 um2 cells after scan replacement, 52.7% at the floorplan
+     - `revision 2.1`_
+   * - channel-route-15
+     - rdo_channel
+     - f98174c (rows rounded down), from a fresh clean checkout by make -j2 signoff with --record
+     - synthesis to GDS, three ECO rounds, sign-off stopped in its last checks (electrical and slack FAIL, rtl FAIL)
+     - -0.289 (sign-off), -0.223 after repair at global route
+     - -0.289
+     - +0.033 (flow, fast)
+     - 0
+     - 0 (router)
+     - 53.2% at the floorplan, 67% at the end
+     - `revision 2.1`_
+   * - top-route-12-trial
+     - rdo_top
+     - f98174c, on channel-route-15's views, in the same make
+     - placement, then stopped in the clock tree when channel-route-15 failed sign-off
+     - +0.039 (placement)
+     - 0
+     - -0.454 (placement, before hold repair)
+     -
+     -
+     - 91% of the top region in the flow's count at placement
+     - `revision 2.1`_
+   * - channel-route-16
+     - rdo_channel
+     - b099423, channel-route-15's checkout moved to the fix stage; make redid the third ECO round, the fix stage, GDS and views
+     - fix stage, GDS, full sign-off (SIGNOFF FAIL: rtl; 28 checks pass)
+     - +0.139 (sign-off)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 756,739 um2 cells, 66.8% at the end
+     - `revision 2.1`_
 
 Release 2.0 (tag ``release-2.0``, commit ``00b3c20``) is signed off by
 channel-route-13 and top-route-11. Its comparison with release 1.1 is in `release 1.1 against release 2.0`_.
@@ -462,3 +506,4 @@ and what was open at release are kept in `release 1.1`_.
 .. _revision 2.0 closure: revision_2_closure.rst
 .. _release 2.0: revision_2_closure.rst
 .. _release 1.1 against release 2.0: release_compare.rst
+.. _revision 2.1: revision_2_1.rst

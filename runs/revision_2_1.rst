@@ -1,0 +1,156 @@
+Revision 2.1: four RTL faults
+=============================
+
+Release 2.0 had four faults in its RTL. They were mended together
+(commit 9319c10) and the design was laid out once more from a clean
+checkout, in the outline of revision 2.0.
+
+Faults and mends
+----------------
+
+- Queued shots after a lane reset. A shot queued in the top needed about
+  seven cycles after the lane reset status cleared to become active
+  (registered ``shot_ready``, the scheduler's registered ready,
+  ``shot_valid``, the load, the promotion), while the FIFO was read from
+  the cycle after, so the first framed samples were discarded and the shot
+  started a frame later. ``shot_ready`` also waited for every aborted word,
+  which can wait for the windows in flight. The lane reset now ends the
+  shots that are live when its status arrives and moves their words to
+  abort records, so the slots are free at once and the top's queued shots
+  are armed during the reset. After the reset the FIFO is held until each
+  tone has its shot armed or has held ``shot_ready`` for eight cycles
+  without a load (at most until it is half full).
+- ``TAIL_WEIGHT`` was read for the I product and again a cycle later for the
+  Q product. The Q product now uses the weight held from the I cycle.
+  ``SUM_SHIFT``, ``PROJ_SHIFT`` and ``ALPHA`` are read in one cycle per
+  window. ``PHASE_INC`` steps the phase at each sample, as the interface
+  specification now says.
+- ``rdo_sram_64x64`` and ``rdo_sram_256x32`` cleared the registers that drive
+  ``A_MEN``, ``A_WEN`` and ``A_REN`` on the asynchronous core reset. They are
+  now cleared at the clock edge.
+- With ``TONES`` = 1 the decision unit's ``!(&update_writing)`` forbade every
+  update write. It now asserts that at most one bit is set.
+
+Tests
+-----
+
+Each test fails on the release 2.0 RTL and passes on the mended RTL; its
+``-bad`` twin applies a patch that puts the release 2.0 files back
+(tests/fault_patches.sh writes the patches).
+
+=====================  ==============================================  =====================================================
+make target            fault it shows                                  on the release 2.0 RTL
+=====================  ==============================================  =====================================================
+bench-reset-queued     queued shots after a long and a minimum-length  tone 0's shot does not start at the first framed
+                       lane reset, lane clock running, at 7.2, 8.0,    sample (72) after the long reset of lane 0 at 7.2 ns
+                       11 ns and ``clk_core``'s period
+bench-register-sweep   a tone register written in every cycle around   3 of 95 trials wrong, all TAIL_WEIGHT (for example
+                       a window's early end                            singlet with Pr = -816 where Pr = -2 is due)
+bench-sram-enables     SRAM enables only at a rising ``A_CLK`` edge    a centroid RAM's enables fall 6.943 ns after an edge
+                       while core resets fall between edges            on seeds 1 to 3
+bench-one-tone         ``TONES`` = 1, the latency case with the RTL's  the decision unit's assertion fails at the first
+                       assertions on                                   update write
+=====================  ==============================================  =====================================================
+
+reset_queued also runs with random synchronizer latency in bench-jitter
+(seeds 1 to 16 passed on the mended RTL), and reset_queued and
+register_sweep are extra benches of the top's sign-off, so they run on the
+netlists too. Every existing run and bench passed on the mended RTL.
+
+Runs
+----
+
+Every run below was made by ``make -j2 signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record`` in one clean checkout under /var/cache, with a copy
+of the locked files beside it.
+
+channel-route-14 (commit 9319c10, the mended RTL) was stopped at global
+route. The outline figures sized the channel from the mended netlist, which
+has about 10,100 um2 more cells (abort records, the held weight, the second
+abort time, the settling counts). At 53% that asked for 204.8 rows, and
+rounding up gave 205::
+
+   [INFO FLW-0020] cells 561898 um2, SRAMs 198955 um2, core needed 1435571 um2 at 53%, die 1872.00 x 782.46 um, 205 rows, core 1443174 um2, start 52.7%
+   FAIL rows                   205 rows of 3.78 um over the core, 205 row positions, expected one of {203, 204}
+
+That die is 1,464,765 um2 for the channel and 7,033,816 um2 for the top,
+over both die-area goals (1,460,000 and 7,000,000 um2). The rows are now
+rounded down (commit f98174c), which keeps revision 2.0's outline and
+starts the channel at 53.2%.
+
+channel-route-15 (a fresh clone of commit f98174c) built the channel to
+GDS. Global route had no overflow, and setup after its repair was
+-0.223 ns at slow (revision 2.0: -0.267 ns). Detailed routing ended clean
+in 28 minutes. The three ECO rounds left -0.359 ns at slow on one path, and
+sign-off failed on two checks::
+
+   fail slew/func/slow_1p08V_125C: 6 pins over; worst _51153_/A1 3.565 ns (at most 2.507), _51151_/Y 3.55 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_decision.g_tail[0].u_tail.x_i[13]$_DFF_P_/Q 317.6 fF (at most 300), res_data[52]$_DFF_P_/Q 314.9 fF (at most 300)
+   fail setup/func/slow_1p08V_125C: -0.28907 ns (at least 0), u_config.second_pending$_DFF_PN0_/Q to cfg_rdata[7]$_DFF_P_/D; 1 of 9277 endpoints miss, by 0.2891 ns in all
+
+Three ``o21ai_1`` cells, which have no stronger size, stood far from their
+one load (0.239 pF behind ``_51151_``), and five single-strength flops had
+grown over 300 fF. The first of those nets is the failing path, where the
+``o21ai_1`` took 2.641 ns. The two sizing rounds after the first repair no
+electrical limit, and the first round's 260 fF rule came before the loads
+grew. The flow's own timer reported the same pins with the same figures.
+The top, placed meanwhile on this channel's views (+0.039 ns of setup at
+slow), was stopped in its clock tree.
+
+A last scripted stage now takes every driver that the timer reports over
+its limit (commit b099423). On a copy of channel-route-15's last database it
+sized the five flops, put a ``buf_4`` beside each of the three cells, rerouted
+36 nets with no violation and left +0.052 ns of setup and +0.034 ns of hold
+in the flow's extraction.
+
+channel-route-16 is the same checkout moved to commit b099423. make redid
+the third round as ``6_eco3``, whose database hashes equal to the last
+database of channel-route-15, then the new stage, GDS and views::
+
+   [INFO FLW-0081] _51151_/Y (sg13g2_o21ai_1): _18663_ taken over by a buf_4
+   [INFO FLW-0080] res_data\[52\]$_DFF_P_: sg13g2_sdfrbpq_1 sized to sg13g2_sdfrbpq_2
+   [INFO FLW-0082] 5 drivers sized up, 3 nets buffered
+   [INFO FLW-0083] 36 nets rerouted by the fix
+
+Sign-off of channel-route-16 passed 28 checks and failed one::
+
+   FAIL  rtl          4 of 6 items passed, 409 s
+         fail registers: 1094 of 4480 registers' next states differ from the RTL: g_tone[0].sample_early, g_tone[0].sample_first, g_tone[0].u_shot_control.active_context[0], ...
+         fail macros: 32 of 740 macro inputs differ from the RTL: g_tone[1].u_nco.u_nco_table.u_macro/A_DIN[0], ...
+         note: 50 registers of the RTL have no partner: u_result.abort_wait[2], u_decision.boundary_grant[1], ...
+
+Setup is +0.139 ns at slow and hold +0.049 ns at fast; electrical, slack,
+equiv, gatesim (the bench on both netlists), DRC, LVS, antennas and IR all
+passed. The channel is therefore not signed off.
+
+To find the cause, the rtl check was run on netlists synthesized from
+variants of the RTL, each linked into a database without layout:
+
+==================================================  =========
+RTL                                                 rtl check
+==================================================  =========
+as laid out                                         fail
+release 2.0 SRAM wrappers                           fail
+release 2.0 tail and decision unit                  fail
+release 2.0 shot control, channel and result unit   pass
+as laid out, without the abort wait counter         pass
+as laid out, the counter loaded without             fail
+``windows_ended`` (equal whenever it loads)
+==================================================  =========
+
+The new counter ``abort_wait`` of ``rdo_channel_result``, which lets an
+aborted word wait for the windows in flight at the reset only, is what the
+check cannot pair: its bits are listed with no partner on both sides, and
+the registers that it reaches through ``abort_taken`` then read as
+different. Without the counter the check passes, but an aborted word then
+waits until no window at all is in flight, which back-to-back windows on
+both tones could put off without end. The SAT step of the check found no
+counterexample (its case file is empty), and the bench passes on both
+netlists, so no functional difference has been shown. Neither has the
+netlist been proved equal to the RTL, so the item stays failed, and the
+next step is a formulation of that wait that the check can pair, which
+needs the layout to be made again.
+
+The top was placed, given its clock tree and routed on channel-route-16's
+views in the same make (top-route-12); its sign-off reads the channel's
+report.

@@ -12,15 +12,18 @@ configured in-band over a 32-bit command stream.
 The block has two levels: the channel partition `rdo_channel`, hardened once
 and placed four times, and the top `rdo_top` with the command decoder, shot
 schedulers, result merge and a 512-word result buffer. It holds 18 SRAMs.
-Revision 2.0 keeps the frozen RTL, testbench and pin order of release 1.1 and
-floorplans both levels at the specified starting utilization: a channel of
-1,863.84 x 778.68 um in a die of 3,917.76 x 1,780.38 um (2.20:1).
+Release 2.0 floorplans both levels at the specified starting utilization: a
+channel of 1,863.84 x 778.68 um in a die of 3,917.76 x 1,780.38 um (2.20:1).
+Revision 2.1, on main, mends four faults of release 2.0's RTL in the same
+outline; its layout is made but not yet signed off (section Status).
 
 ![The routed top of revision 2.0: four channel copies, the spine at the top centre and the band with the two result banks](runs/rdo_top_routed_r2.png)
 
 ## Targets against results
 
-Every figure comes from the release run of revision 2.0: a clean checkout
+The table is release 2.0's, the last release signed off at both levels.
+Revision 2.1's figures are in the section Status. Every figure comes from the
+release run of revision 2.0: a clean checkout
 of commit `87af66c` built both levels with
 `make -j2 signoff NUM_THREADS=8 SIGNOFF_ARGS=--record` (channel-route-13),
 and the same checkout, moved to the top's two ECO fixes, redid the top's
@@ -61,25 +64,37 @@ run, and Release 1.1 against release 2.0 compares both releases.
 
 Revision 2.1 mends four RTL faults of release 2.0 (commit `9319c10`): a shot
 queued during a lane reset now waits for the first framed sample after it,
-a window takes one `TAIL_WEIGHT` for I and Q, the channel's SRAM enables
-are cleared at a clock edge in a core reset, and the decision unit's
-assertion holds with one tone. Each has a bench that fails on the release
-2.0 RTL and passes on the mended one (`bench-reset-queued`,
-`bench-register-sweep`, `bench-sram-enables`, `bench-one-tone`). The mended
-RTL is not yet laid out and signed off: the figures in the table above and
-the status below are those of release 2.0 and its RTL.
+a window takes one `TAIL_WEIGHT` for I and Q, the channel's SRAM enables are
+cleared at a clock edge in a core reset, and the decision unit's assertion
+holds with one tone. Each has a bench that fails on the release 2.0 RTL and
+passes on the mended one (`bench-reset-queued`, `bench-register-sweep`,
+`bench-sram-enables`, `bench-one-tone`), and the specification and the
+interface specification describe the mended design. The record Revision 2.1
+tells the faults, the tests and the runs.
+
+The mended RTL was laid out again from a clean checkout in the revision 2.0
+outline (channel-route-16 and top-route-12, commit `b099423`; the checkout
+began at `f98174c`, and make redid the channel's last ECO round and
+everything after it at `b099423`). The channel's sign-off passes 28 checks
+(setup +0.139 ns at slow, hold +0.049 ns at fast, no electrical, DRC, LVS
+or antenna violation, IR 0.059%, 21.92 mW on the workload) and fails one:
+`rtl` cannot pair the new abort-wait counter of the result unit, and reads
+the registers behind it as different from the RTL. No counterexample was
+found and the bench passes on both netlists, but the netlist is not proved
+equal to the RTL, so revision 2.1 is not signed off. The top on this channel (top-route-12) was still being built when this was
+written; the record Revision 2.1 gives what it reached.
 
 Release 2.0 is signed off at both levels: SIGNOFF PASS for `rdo_channel`
 (29 checks, channel-route-13) and `rdo_top` (30 checks with levels,
 top-route-11), `signoff run --release` PASS at both levels (30 and 31
 checks), and every own check passing. It is tagged `release-2.0` at commit
-`00b3c20`. This README and the records come from later commits, which change
-no flow input. CI passed on `f746c89` and on `4a5644d` (27 steps in about 13
-minutes beside the flow runs).
+`00b3c20`, and it has the four RTL faults that revision 2.1 mends. No ECO
+script or metal patch of release 2.0 is left out of the revision 2.1 flow:
+its ECO stages run again on every layout.
 
 Closed:
 - the reference model, the full-size RTL (`TONES` = 2, all 18 SRAMs) and the
-  self-checking testbench, frozen as in release 1.1;
+  self-checking testbench, with revision 2.1's four mends and their benches;
 - the revision 2.0 outline, sized from one set of outline figures at 53% in
   the channel and 51.8% in the top region (record Revision 2.0 outline);
 - both levels closed in it and signed off, with every own check passing
@@ -87,18 +102,41 @@ Closed:
 - an answer to every mutation survivor (specification, section Verification);
 - the specification, the interface specification, the integration notes and
   the design review, which includes the review of revision 2.0 (D1 to D3);
-- constraints for both levels in both modes, every exception with its reason.
+- constraints for both levels in both modes, every exception with its reason;
+- the channel's revision 2.1 layout up to sign-off, with a last scripted stage
+  that sizes up or buffers every driver left over its slew or capacitance
+  limit (channel-route-16).
 
 Open:
+- revision 2.1 is not signed off: the channel fails sign-off's `rtl` check
+  on the abort-wait counter (record Revision 2.1), which needs a new
+  formulation of that wait and a new layout of both levels;
 - nothing in signoff/pending;
-- weak: the release run is one clean checkout for both levels up to the
+- weak: after a lane reset that arrives while aborted words of an earlier one
+  still wait, the shots stay in their slots and `shot_ready` waits for those
+  words, so queued shots can miss the first frame then; if a third reset
+  arrives before they are taken, a shot armed in the second reset's first
+  cycle takes the second reset's time in its aborted word. No bench covers
+  either case;
+- weak: with `TONES` = 1 the shot scheduler reads `eligible[1]` out of range
+  and the decoder indexes its queue-full flags with a tone-1 command's tone
+  bit (found by reading the RTL for the one-tone bench; not mended, as they
+  lie outside the four faults, and the specification requires tone 0);
+- weak: `register_sweep` reaches every offset only with the command timing of
+  its set-up, so its tone 5 keeps a whole table written; with another set-up
+  the run fails on an offset it cannot reach rather than passing;
+- weak: the channel of revision 2.1 has 12% more wire than release 2.0's
+  (3.85 against 3.44 m), its global route took 80 minutes, mostly in antenna
+  repair, and sign-off's mutation run caught 14 of 20 control mutants, at the
+  bar;
+- weak: release 2.0's run is one clean checkout for both levels up to the
   top's routed database, with the top's finish stage and what follows redone
   at the two ECO fix commits in that checkout, not one make from a clean
   checkout of the release commit;
-- weak: flat setup at the top is +0.012 ns at slow on the kit's Liberty
+- weak: release 2.0's flat setup at the top is +0.012 ns at slow on the kit's Liberty
   (+0.108 ns at sign-off), on the command decoder's queue gate, whose clock
   the ECO takes up its zone's tree;
-- weak: sign-off's mutation run caught 15 of 20 control mutants of the
+- weak: release 2.0's sign-off caught 15 of 20 control mutants of the
   channel in the release run and 14 of 20 in the `--release` run of the same
   database, against a bar of 14;
 
@@ -108,11 +146,12 @@ Tools needed: the installed `signoff` command (the project's sign-off), Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with z3,
 KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
-The test command is `make ci` (about 12 minutes on 15 cores). It runs four
+The test command is `make ci` (about 17 minutes on 15 cores). It runs four
 lanes side by side, each pinned to its own CPUs: the testbench through
-`signoff run --only lock,design,bench,coverage,mutants`; the channel benches
+`signoff run --only lock,design,bench,coverage,mutants`; the benches
 (`bench-jitter`, `bench-skew`, `bench-cfg`, `bench-turn`, `bench-core-reset`,
-`bench-table-hold`); the SBY proofs on mutation survivors (`formal`), the
+`bench-table-hold`, `bench-reset-queued`, `bench-register-sweep`,
+`bench-sram-enables`, `bench-one-tone`); the SBY proofs on mutation survivors (`formal`), the
 four-state reset check (`xcheck`), the model tests and the stage-record test;
 and the channel's flow through global placement with the floorplan and scan
 rules of both levels and `signoff run --early` at both levels. Each own test
