@@ -268,3 +268,20 @@ slower a stage than the flow platform's copy that sign-off reads: func setup
 uncertainty to the block's should check the block's flat paths with it.
 The hand-off views were written from channel-route-13 and top-route-11 and
 each was read back by its consumer (22 files in the manifest).
+
+Release 2.0 has four RTL faults, which the next release mends:
+
+- a shot queued in the top while a lane is in reset starts one frame late
+  when the front-end frames the first samples after the release;
+- a ``TAIL_WEIGHT`` write in the two cycles at the end of a window's early
+  part can weight that window's I and Q apart;
+- a core reset that falls within about 0.4 ns of a clock edge can leave the
+  addressed word of a centroid, histogram or NCO table SRAM undefined, since
+  the SRAM enables are cleared asynchronously;
+- the one-tone build's decision unit asserts on every update write.
+
+Until then a chip should frame the first samples after a lane reset only
+once the queued shots have had 40 cycles to arm, write tone registers only
+between windows, assert ``rst_core_n`` away from ``clk_core``'s rising edge
+or write the tables and centroids again after a core reset, and build with
+two tones.
