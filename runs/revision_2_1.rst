@@ -136,6 +136,9 @@ release 2.0 shot control, channel and result unit   pass
 as laid out, without the abort wait counter         pass
 as laid out, the counter loaded without             fail
 ``windows_ended`` (equal whenever it loads)
+as laid out, the counter two bits wide               fail
+as laid out, the slots' state registers kept         pass
+unencoded (``fsm_encoding = "none"``)
 ==================================================  =========
 
 The new counter ``abort_wait`` of ``rdo_channel_result``, which lets an
@@ -144,12 +147,18 @@ check cannot pair: its bits are listed with no partner on both sides, and
 the registers that it reaches through ``abort_taken`` then read as
 different. Without the counter the check passes, but an aborted word then
 waits until no window at all is in flight, which back-to-back windows on
-both tones could put off without end. The SAT step of the check found no
-counterexample (its case file is empty), and the bench passes on both
-netlists, so no functional difference has been shown. Neither has the
-netlist been proved equal to the RTL, so the item stays failed, and the
-next step is a formulation of that wait that the check can pair, which
-needs the layout to be made again.
+both tones could put off without end. Yosys recodes the slots' state
+machines (one-hot for tone 1), and with the mends their transitions read
+each other's aborted words, and the counter reads both. Kept unencoded, the
+state registers pair by name and the check passes. The SAT step of the
+failing check found no counterexample (its case file is empty), and the
+bench passes on both netlists, so no functional difference has been shown;
+neither has the laid-out netlist been proved equal to the RTL, so the item
+stays failed for channel-route-16.
+
+Commit 3ea9a5b keeps the two state registers unencoded. It changes no
+behaviour, and it is not laid out: the next layout of both levels starts
+from it.
 
 The top was placed, given its clock tree and routed on channel-route-16's
 views in the same make (top-route-12); its sign-off reads the channel's

@@ -108,9 +108,11 @@ Closed:
   limit (channel-route-16).
 
 Open:
-- revision 2.1 is not signed off: the channel fails sign-off's `rtl` check
-  on the abort-wait counter (record Revision 2.1), which needs a new
-  formulation of that wait and a new layout of both levels;
+- revision 2.1 is not signed off: channel-route-16 fails sign-off's `rtl`
+  check on the abort-wait counter (record Revision 2.1). Commit `3ea9a5b`
+  keeps the slots' state registers unencoded, with which a netlist
+  synthesized without layout passes that check; it is not laid out, and the
+  next step is a layout of both levels from it;
 - nothing in signoff/pending;
 - weak: after a lane reset that arrives while aborted words of an earlier one
   still wait, the shots stay in their slots and `shot_ready` waits for those
