@@ -119,9 +119,14 @@ Sign-off of channel-route-16 passed 28 checks and failed one::
          fail macros: 32 of 740 macro inputs differ from the RTL: g_tone[1].u_nco.u_nco_table.u_macro/A_DIN[0], ...
          note: 50 registers of the RTL have no partner: u_result.abort_wait[2], u_decision.boundary_grant[1], ...
 
+.. image:: rdo_channel_routed_r21.png
+
 Setup is +0.139 ns at slow and hold +0.049 ns at fast; electrical, slack,
 equiv, gatesim (the bench on both netlists), DRC, LVS, antennas and IR all
-passed. The channel is therefore not signed off.
+passed. The channel is therefore not signed off. Its routing spreads wider
+than release 2.0's (picture above, against the record Revision 2.0
+closure's), with 3.85 m of wire against 3.44 m, and global route took
+80 minutes, most of it in antenna repair.
 
 To find the cause, the rtl check was run on netlists synthesized from
 variants of the RTL, each linked into a database without layout:
