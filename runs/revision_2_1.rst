@@ -161,9 +161,19 @@ bench passes on both netlists, so no functional difference has been shown;
 neither has the laid-out netlist been proved equal to the RTL, so the item
 stays failed for channel-route-16.
 
-Commit 3ea9a5b keeps the two state registers unencoded. It changes no
-behaviour, and it is not laid out: the next layout of both levels starts
-from it.
+Commit 3ea9a5b kept the two state registers unencoded. It changes no
+behaviour, but the channel's synthesis then grew by 4,656 um2 of cells
+(566,554 um2), the outline figures asked for more than 205 rows even
+rounded down, and CI's floorplan rule failed on 205 rows::
+
+   FAIL rows                   205 rows of 3.78 um over the core, 205 row positions, expected one of {203, 204}
+
+The attribute was taken out again (commit 2eda34a), so the RTL on main is
+the one that channel-route-16 laid out. The next layout needs a way for the
+check to pair the counter that keeps the channel within 204 rows: the
+attribute with rows capped by the die-area goal (53.5% at the start, within
+the rule's tolerance), or a formulation of the wait that keeps the slots'
+transitions apart from the other tone's state.
 
 The top was placed, given its clock tree and routed on channel-route-16's
 views in the same make (top-route-12); its sign-off reads the channel's

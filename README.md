@@ -109,10 +109,12 @@ Closed:
 
 Open:
 - revision 2.1 is not signed off: channel-route-16 fails sign-off's `rtl`
-  check on the abort-wait counter (record Revision 2.1). Commit `3ea9a5b`
-  keeps the slots' state registers unencoded, with which a netlist
-  synthesized without layout passes that check; it is not laid out, and the
-  next step is a layout of both levels from it;
+  check on the abort-wait counter (record Revision 2.1). With the slots'
+  state registers kept unencoded a netlist synthesized without layout passes
+  that check, but the channel then needs 205 rows, over the die-area goal,
+  so that change (commit `3ea9a5b`) was taken out again. The next step is a
+  form of the wait that the check pairs within 204 rows, and a layout of
+  both levels from it;
 - nothing in signoff/pending;
 - weak: after a lane reset that arrives while aborted words of an earlier one
   still wait, the shots stay in their slots and `shot_ready` waits for those
