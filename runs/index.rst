@@ -473,7 +473,7 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - -0.454 (placement, before hold repair)
      -
      -
-     - 91% of the top region in the flow's count at placement
+     - synthesis netlist unchanged from release 2.0
      - `revision 2.1`_
    * - channel-route-16
      - rdo_channel
@@ -485,6 +485,17 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0
      - 0 (sign-off DRC)
      - 756,739 um2 cells, 66.8% at the end
+     - `revision 2.1`_
+   * - top-route-12
+     - rdo_top
+     - b099423, on channel-route-16's views, in the same make
+     - floorplan to global route; stopped in detailed routing, when the make was ended with another one
+     - +0.002 after the tree, -0.106 after repair at global route
+     - -0.200
+     - +0.051 after the tree (fast)
+     - 0
+     -
+     - synthesis netlist unchanged from release 2.0
      - `revision 2.1`_
 
 Release 2.0 (tag ``release-2.0``, commit ``00b3c20``) is signed off by

@@ -175,6 +175,11 @@ attribute with rows capped by the die-area goal (53.5% at the start, within
 the rule's tolerance), or a formulation of the wait that keeps the slots'
 transitions apart from the other tone's state.
 
-The top was placed, given its clock tree and routed on channel-route-16's
-views in the same make (top-route-12); its sign-off reads the channel's
-report.
+The top was built on channel-route-16's views in the same make
+(top-route-12): setup +0.002 ns and hold +0.051 ns after its clock tree,
+global route with no overflow (Metal2 and Metal3 at 41%), and -0.106 ns of
+setup at slow after the repair on global-route wires, close to revision
+2.0's top on early views. It was stopped in detailed routing when the make
+was ended together with another one, and it was not made again, since its
+sign-off would read the channel's failed report. The top's RTL and
+synthesis netlist are release 2.0's.

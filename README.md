@@ -81,8 +81,9 @@ or antenna violation, IR 0.059%, 21.92 mW on the workload) and fails one:
 `rtl` cannot pair the new abort-wait counter of the result unit, and reads
 the registers behind it as different from the RTL. No counterexample was
 found and the bench passes on both netlists, but the netlist is not proved
-equal to the RTL, so revision 2.1 is not signed off. The top on this channel (top-route-12) was still being built when this was
-written; the record Revision 2.1 gives what it reached.
+equal to the RTL, so revision 2.1 is not signed off. The top on this channel (top-route-12) reached global route with no
+overflow and -0.106 ns of setup after repair there, and was stopped in
+detailed routing; it is not signed off either.
 
 Release 2.0 is signed off at both levels: SIGNOFF PASS for `rdo_channel`
 (29 checks, channel-route-13) and `rdo_top` (30 checks with levels,
