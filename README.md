@@ -81,9 +81,10 @@ or antenna violation, IR 0.059%, 21.92 mW on the workload) and fails one:
 `rtl` cannot pair the new abort-wait counter of the result unit, and reads
 the registers behind it as different from the RTL. No counterexample was
 found and the bench passes on both netlists, but the netlist is not proved
-equal to the RTL, so revision 2.1 is not signed off. The top on this channel (top-route-12) reached global route with no
-overflow and -0.106 ns of setup after repair there, and was stopped in
-detailed routing; it is not signed off either.
+equal to the RTL, so revision 2.1 is not signed off. The top on this
+channel (top-route-12) reached global route with no overflow and -0.106 ns
+of setup after repair there, and was stopped in detailed routing; it is not
+signed off either.
 
 Release 2.0 is signed off at both levels: SIGNOFF PASS for `rdo_channel`
 (29 checks, channel-route-13) and `rdo_top` (30 checks with levels,
@@ -104,9 +105,9 @@ Closed:
 - the specification, the interface specification, the integration notes and
   the design review, which includes the review of revision 2.0 (D1 to D3);
 - constraints for both levels in both modes, every exception with its reason;
-- the channel's revision 2.1 layout up to sign-off, with a last scripted stage
-  that sizes up or buffers every driver left over its slew or capacitance
-  limit (channel-route-16).
+- a last scripted stage of the channel's flow that sizes up or buffers every
+  driver left over its slew or capacitance limit, which cleared the
+  electrical and setup failures of channel-route-15 in channel-route-16.
 
 Open:
 - revision 2.1 is not signed off: channel-route-16 fails sign-off's `rtl`
@@ -138,9 +139,9 @@ Open:
   top's routed database, with the top's finish stage and what follows redone
   at the two ECO fix commits in that checkout, not one make from a clean
   checkout of the release commit;
-- weak: release 2.0's flat setup at the top is +0.012 ns at slow on the kit's Liberty
-  (+0.108 ns at sign-off), on the command decoder's queue gate, whose clock
-  the ECO takes up its zone's tree;
+- weak: release 2.0's flat setup at the top is +0.012 ns at slow on the
+  kit's Liberty (+0.108 ns at sign-off), on the command decoder's queue
+  gate, whose clock the ECO takes up its zone's tree;
 - weak: release 2.0's sign-off caught 15 of 20 control mutants of the
   channel in the release run and 14 of 20 in the `--release` run of the same
   database, against a bar of 14;
@@ -156,8 +157,9 @@ lanes side by side, each pinned to its own CPUs: the testbench through
 `signoff run --only lock,design,bench,coverage,mutants`; the benches
 (`bench-jitter`, `bench-skew`, `bench-cfg`, `bench-turn`, `bench-core-reset`,
 `bench-table-hold`, `bench-reset-queued`, `bench-register-sweep`,
-`bench-sram-enables`, `bench-one-tone`); the SBY proofs on mutation survivors (`formal`), the
-four-state reset check (`xcheck`), the model tests and the stage-record test;
+`bench-sram-enables`, `bench-one-tone`); the SBY proofs on mutation
+survivors (`formal`), the four-state reset check (`xcheck`), the model tests
+and the stage-record test;
 and the channel's flow through global placement with the floorplan and scan
 rules of both levels and `signoff run --early` at both levels. Each own test
 runs beside its failing-input twin (`-bad`). `make formal-fifo-never-full`
