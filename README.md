@@ -84,7 +84,9 @@ found and the bench passes on both netlists, but the netlist is not proved
 equal to the RTL, so revision 2.1 is not signed off. The top on this
 channel (top-route-12) reached global route with no overflow and -0.106 ns
 of setup after repair there, and was stopped in detailed routing; it is not
-signed off either.
+signed off either. CI passed on commit `0ef5211` (35 steps in 771 s on a
+clean clone with an empty HOME); the commits after it change only the
+README and runs/.
 
 Release 2.0 is signed off at both levels: SIGNOFF PASS for `rdo_channel`
 (29 checks, channel-route-13) and `rdo_top` (30 checks with levels,
