@@ -51,8 +51,12 @@ module rdo_shot_control (
     ARMED_ABORTING
   } armed_state_t;
 
-  active_state_t active_state;
-  armed_state_t  armed_state;
+  // The state registers keep their encoding, so that the netlist's registers
+  // pair with the RTL's: recoded, the two tones' slots, whose transitions read
+  // each other's aborted words, left sign-off's RTL comparison unable to pair
+  // the result unit's abort-wait counter.
+  (* fsm_encoding = "none" *) active_state_t active_state;
+  (* fsm_encoding = "none" *) armed_state_t  armed_state;
 
   // ARMED SLOT
   logic [4:0]  armed_context;

@@ -10,9 +10,9 @@ set dbu [$design getDbUnitsPerMicron]
 # starting utilization fixes Wc x Hc. The cells are those of the netlist after
 # scan replacement, with no allowance for growth: the requirements' starting
 # utilization is that of the cells and SRAMs at the floorplan. The rows are
-# rounded down, so that the die stays within the specification's die-area
-# goals at both levels, and the width follows them. The start then lies up to
-# half a point above the figure.
+# rounded down, and no more are taken than keep the die within the
+# specification's die-area goals at both levels; the width follows them. The
+# start then lies above the figure, by up to half a point for the rounding.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$design getInsts] {
@@ -35,10 +35,27 @@ set b [expr {$width_offset - 2 * $core_margin_x - 2 * $core_margin_y * $die_rati
 set c [expr {-($width_offset - 2 * $core_margin_x) * 2 * $core_margin_y - $needed}]
 set height_estimate [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set rows [expr {int(floor(($height_estimate - 2 * $core_margin_y) / $row_height))}]
-set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
 set track 0.48
-set die_width [expr {ceil(($die_ratio * $die_height + $width_offset) / $track) * $track}]
-set die_width [format %.2f $die_width]
+proc outline_for_rows {rows} {
+  upvar row_height row_height core_margin_y core_margin_y die_ratio die_ratio \
+    width_offset width_offset track track partition_halo partition_halo \
+    spine_width spine_width band_height band_height
+  set height [expr {$rows * $row_height + 2 * $core_margin_y}]
+  set width [format %.2f [expr {ceil(($die_ratio * $height + $width_offset) / $track) * $track}]]
+  set top_area [expr {(2 * ($width + $partition_halo) + $spine_width) *
+    (2 * ($height + $partition_halo) + $band_height)}]
+  return [list $width $height [expr {$width * $height}] $top_area]
+}
+# Fewer rows where the die would pass a die-area goal at either level; the
+# start then lies above the figure.
+while {$rows > 1} {
+  lassign [outline_for_rows $rows] die_width die_height channel_area top_area
+  if {$channel_area <= $channel_die_area_goal && $top_area <= $top_die_area_goal} break
+  utl::info FLW 22 [format "%d rows give a die of %.0f um2 and a top of %.0f um2, over the goals %.0f and %.0f: one row fewer" \
+    $rows $channel_area $top_area $channel_die_area_goal $top_die_area_goal]
+  incr rows -1
+}
+lassign [outline_for_rows $rows] die_width die_height
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 set core_area [expr {$core_width * $rows * $row_height}]
 utl::info FLW 20 [format "cells %.0f um2, SRAMs %.0f um2, core needed %.0f um2 at %.0f%%, die %.2f x %.2f um, %d rows, core %.0f um2, start %.1f%%" \
