@@ -84,7 +84,8 @@ done
 
 # OUTLINE WITH THE OLD ALLOWANCE
 # The channel's floorplan stage, run from a copy of the flow whose sizing
-# grows the cells by the planning allowance again, as release 1.1 did.
+# grows the cells by the planning allowance again and takes its rows with no
+# die-area cap, as release 1.1 did.
 copy=$work/old_allowance
 rm -rf $copy
 mkdir -p $copy/build/rdo_channel
@@ -100,6 +101,15 @@ if text.count(sizing) != 1:
     print("sizing line found %d times" % text.count(sizing))
     sys.exit(1)
 open(path, "w").write(text.replace(sizing, grown))
+outline_path = path.replace("rdo_channel/floorplan.tcl", "common/outline.tcl")
+outline = open(outline_path).read()
+goals = ["set channel_die_area_goal 1460000.0", "set top_die_area_goal 7000000.0"]
+for goal in goals:
+    if outline.count(goal) != 1:
+        print("goal line found %d times: %s" % (outline.count(goal), goal))
+        sys.exit(1)
+    outline = outline.replace(goal, goal.split(" ")[0] + " " + goal.split(" ")[1] + " 1e12")
+open(outline_path, "w").write(outline)
 print("planted")
 PY
 )
