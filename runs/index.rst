@@ -497,6 +497,17 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      -
      - synthesis netlist unchanged from release 2.0
      - `revision 2.1`_
+   * - channel-route-17
+     - rdo_channel
+     - f6e0209 (state registers unencoded, rows capped by the die-area goals), from a fresh clean checkout by make -j2 signoff with --record
+     - synthesis to GDS, full sign-off (SIGNOFF PASS, 29 checks); --release FAIL on the own bench's control mutants (13 of 20), mended in the bench at 01823cf
+     - +0.100 (sign-off), -0.155 after repair at global route
+     - 0
+     - +0.061 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 53.5% at the floorplan, 760,330 um2 cells, 67.1% at the end
+     - `revision 2.1`_
 
 Release 2.0 (tag ``release-2.0``, commit ``00b3c20``) is signed off by
 channel-route-13 and top-route-11. Its comparison with release 1.1 is in `release 1.1 against release 2.0`_.

@@ -183,3 +183,64 @@ setup at slow after the repair on global-route wires, close to revision
 was ended together with another one, and it was not made again, since its
 sign-off would read the channel's failed report. The top's RTL and
 synthesis netlist are release 2.0's.
+
+channel-route-17 and top-route-13
+---------------------------------
+
+Commit f6e0209 keeps the slots' state registers unencoded again and caps
+the channel's rows by the die-area goals: the floorplan takes no more rows
+than keep the channel's die and the top's die, built from it with the
+outline figures, within 1,460,000 and 7,000,000 um2. A fresh clone of that
+commit, with a copy of the locked files beside it, ran
+``make -j2 signoff NUM_THREADS=8 SIGNOFF_ARGS=--record``. The floorplan::
+
+   [INFO FLW-0022] 205 rows give a die of 1464765 um2 and a top of 7033899 um2, over the goals 1460000 and 7000000: one row fewer
+   [INFO FLW-0020] cells 566554 um2, SRAMs 198955 um2, core needed 1444355 um2 at 53%, die 1863.84 x 778.68 um, 204 rows, core 1429842 um2, start 53.5%
+
+Before the layout went on, the synthesis netlist of this run was linked
+into a database without layout and sign-off's rtl check passed on it (7 of
+7 items).
+
+The channel (channel-route-17) took 63 minutes from synthesis to its views
+on 8 threads (runtime.txt of the run): global route 11 minutes with no
+overflow, setup -0.155 ns at slow after its repair (channel-route-15:
+-0.223 ns), detailed route 16 minutes, the three ECO rounds 21 minutes
+(-0.450 ns before the first, +0.123 ns after the third in the flow's
+extraction), and the fix stage sized two drivers and rerouted 8 nets.
+Its sign-off::
+
+   SIGNOFF PASS rdo_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   setup/func/slow_1p08V_125C 0.10048 ns (at least 0), u_config.queue[68]$_DFF_P_/Q to u_decision.g_tone[0].copy_s_q_bank[12]$_DFF_P_/D
+   hold/shift/fast_1p32V_m40C 0.061434 ns (at least 0), u_decision.g_tail[0].u_tail.weighted_i[11]$_DFF_P_/Q to u_decision.g_tail[0].u_tail.y_i[11]$_DFF_P_/SCD
+   rtl registers 4228 of 4503 registers' next states proved equal to the RTL
+   rtl random 0 differences from the RTL in 64 random runs of 20000 cycles
+
+The rest of the rtl check's 4,503 registers rest on its random cycles, as
+before the mends. Cell area 760,330 um2, 67.1% of the core at the end,
+3.74 m of wire (channel-route-16 3.85 m, release 2.0 3.44 m), IR drop
+0.051%, 21.90 mW on the workload, no DRC, LVS, antenna or electrical
+violation.
+
+.. image:: rdo_channel_routed_r21_17.png
+
+``signoff run --release`` on the same database failed one check, mutants:
+the release counts only the design's own bench, which caught 13 of 20
+control mutants (bar 14). Sign-off without --release passed at 14 of 20,
+one of them caught by the channel's configuration bench. The survivor that
+the own bench could catch made every register write of tone 0 also write
+tone 1's registers; the bench's set-up always wrote tone 0 first, so tone
+1's own writes hid it. Commit 01823cf makes ``reset_core`` set up tone 1
+first before the reset and tone 0 first after it, and the own bench then
+catches 14 of 20. A check that the channel's ``cfg_rvalid`` falls with the
+core reset would catch one more (``cfg_rvalid`` without its reset), but it
+reads the channel's port inside the top, and sign-off's design check refuses
+a bench that reaches inside the design, so it was not kept. The other
+survivors of the own bench: the FIFO's half-full flag stuck at 0 (caught by
+bench-table-hold at a lane as fast as clk_core, outside the requirements'
+lane rate), the fixed boundary turn (bench-turn), ``resume_pending`` never
+cleared after a lane reset (read from the RTL, not simulated: the FIFO is
+then also held in the first seven cycles after a tone's slots fall idle,
+giving way at half full, which shifts samples in time but, with no shot
+armed, changes no result that a bench compares), the boundary grant
+(SBY proof in make formal), and ``second_pending`` without its reset
+(bench-core-reset). None of those project benches counts at a release.
