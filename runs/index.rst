@@ -508,6 +508,17 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 0 (sign-off DRC)
      - 53.5% at the floorplan, 760,330 um2 cells, 67.1% at the end
      - `revision 2.1`_
+   * - top-route-13
+     - rdo_top
+     - f6e0209, on channel-route-17's views, in the same make; sign-off and own checks at bbdb85b
+     - floorplan to GDS (detailed route 82 minutes, 68 of them in one tile after the antenna diodes); sign-off had passed 26 checks, DRC, LVS and levels not ended at the commit of this row
+     - +0.011 after repair at global route, +0.084 (flow, final)
+     - 0
+     - +0.030 (flow, fast)
+     - 0
+     - 0 (router)
+     - synthesis netlist unchanged from release 2.0
+     - `revision 2.1`_
 
 Release 2.0 (tag ``release-2.0``, commit ``00b3c20``) is signed off by
 channel-route-13 and top-route-11. Its comparison with release 1.1 is in `release 1.1 against release 2.0`_.

@@ -244,3 +244,44 @@ giving way at half full, which shifts samples in time but, with no shot
 armed, changes no result that a bench compares), the boundary grant
 (SBY proof in make formal), and ``second_pending`` without its reset
 (bench-core-reset). None of those project benches counts at a release.
+
+The top (top-route-13) was built in the same make on channel-route-17's
+views: setup -0.344 ns at slow after its clock tree (the flow's estimate on placement wires), global route with no
+overflow and +0.011 ns of setup after repair there. Its detailed route took
+82 minutes: the first full route ended clean in 4 minutes with 27 nets over
+the antenna rule; after their 38 diodes the second full route spent 68
+minutes of one thread in one tile of its fourth pass (peak 10.5 GB) before
+it ended with no violation, and two more rounds of diodes left 2 nets over,
+which the finish stage's ECO cleared (0 antenna nets, no router violation).
+Copies of the first routed database were used to find the stall: the same
+second route on 4 threads, with the diodes' nets taken up first, with a
+seed for the net order, and with the margin of the global-route antenna
+repair at 50 instead of 30 all reached the same fourth pass and stopped
+there. Limited to three passes, the reroute left 21 shorts in the band, and
+a route of their 20 nets in a fresh session ended clean in minutes. That
+form is not in the flow, since the layout was made without it.
+
+The finish stage (34 minutes) left +0.084 ns of setup at slow and +0.030 ns
+of hold at fast in the flow's extraction. Sign-off of the top::
+
+   PASS  lock, size, design, placement, antenna, grid, structure, parasitics, corners,
+         electrical, slack, crossings, equiv, clocks, constrained, sdc, exceptions,
+         macros, routing, bench, coverage, power, rtl, gatesim, ir, mutants (26 checks)
+   drc, lvs, levels: not ended when this record was committed
+
+.. image:: rdo_top_routed_r21.png
+
+Own checks on the final databases of both levels, from the checkout at
+bbdb85b (make -k own-checks NUM_THREADS=8, started by hand while the top's
+sign-off ran its DRC decks)::
+
+   scan_shift: 9 passed, 0 failed      (rdo_channel)
+   scan_shift: 46 passed, 0 failed     (rdo_top)
+   clock_report: 15 passed, 0 failed   (rdo_channel)
+   the top's clock report, lane capture, flat timing, TopMetal2 spacing and
+   floorplan rules: not ended when this record was committed
+
+The top's ``signoff run --release`` was not run: its DRC decks had run for
+over 90 minutes in the sign-off run, and the session had no room for a
+second pass. So the top of revision 2.1 is not signed off. The channel's ``--release`` run at bbdb85b passed 30 checks,
+with the own bench's control mutants at 14 of 20.

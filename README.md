@@ -15,7 +15,7 @@ schedulers, result merge and a 512-word result buffer. It holds 18 SRAMs.
 Release 2.0 floorplans both levels at the specified starting utilization: a
 channel of 1,863.84 x 778.68 um in a die of 3,917.76 x 1,780.38 um (2.20:1).
 Revision 2.1, on main, mends four faults of release 2.0's RTL in the same
-outline; its layout is made but not yet signed off (section Status).
+outline; its channel is signed off, its top laid out (section Status).
 
 ![The routed top of revision 2.0: four channel copies, the spine at the top centre and the band with the two result banks](runs/rdo_top_routed_r2.png)
 
@@ -72,54 +72,68 @@ passes on the mended one (`bench-reset-queued`, `bench-register-sweep`,
 interface specification describe the mended design. The record Revision 2.1
 tells the faults, the tests and the runs.
 
-The mended RTL was laid out again from a clean checkout in the revision 2.0
-outline (channel-route-16 and top-route-12, commit `b099423`; the checkout
-began at `f98174c`, and make redid the channel's last ECO round and
-everything after it at `b099423`). The channel's sign-off passes 28 checks
-(setup +0.139 ns at slow, hold +0.049 ns at fast, no electrical, DRC, LVS
-or antenna violation, IR 0.059%, 21.92 mW on the workload) and fails one:
-`rtl` cannot pair the new abort-wait counter of the result unit, and reads
-the registers behind it as different from the RTL. No counterexample was
-found and the bench passes on both netlists, but the netlist is not proved
-equal to the RTL, so revision 2.1 is not signed off. The top on this
-channel (top-route-12) reached global route with no overflow and -0.106 ns
-of setup after repair there, and was stopped in detailed routing; it is not
-signed off either. CI passed on commit `0ef5211` (35 steps in 771 s on a
-clean clone with an empty HOME); the commits after it change only the
-README and runs/.
+Revision 2.1 is laid out at both levels and its channel is signed off
+(channel-route-17 and top-route-13, record Revision 2.1). A fresh clone of commit `f6e0209`, which
+keeps the shot slots' state registers unencoded so that sign-off's `rtl`
+check pairs the result unit's abort-wait counter and caps the channel's
+rows by the die-area goals, ran `make -j2 signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record`. During the top's finish stage the checkout moved to
+commit `bbdb85b`, whose changes from `f6e0209` are a bench set-up order in
+`reset_core`, the floorplan rules' bad input and documents (no flow input),
+and the channel's sign-off was run again there with the same command; the
+top's sign-off and the own checks ran at that commit. Results:
 
-Release 2.0 is signed off at both levels: SIGNOFF PASS for `rdo_channel`
-(29 checks, channel-route-13) and `rdo_top` (30 checks with levels,
-top-route-11), `signoff run --release` PASS at both levels (30 and 31
-checks), and every own check passing. It is tagged `release-2.0` at commit
-`00b3c20`, and it has the four RTL faults that revision 2.1 mends. No ECO
-script or metal patch of release 2.0 is left out of the revision 2.1 flow:
-its ECO stages run again on every layout.
+- `rdo_channel`: SIGNOFF PASS, 29 checks; `signoff run --release` SIGNOFF
+  PASS, 30 checks (its control mutants 14 of 20 by the design's own bench,
+  at the bar);
+- `rdo_top`: laid out (top-route-13); when this README was committed its sign-off run had passed 26 checks (lock, size, design, placement, antenna, grid, structure, parasitics, corners, electrical, slack, crossings, equiv, clocks, constrained, sdc, exceptions, macros, routing, bench, coverage, power, rtl, gatesim, ir, mutants) and its DRC decks, LVS and the levels check had not ended, so the top of revision 2.1 is not signed off;
+- own checks on the final databases (`make -k own-checks NUM_THREADS=8`, started by hand while the top's DRC decks ran): scan shift 9 of 9 in the channel and 46 of 46 at the top, clock report 15 of 15 in the channel; the top's clock report, lane capture, flat timing, TopMetal2 spacing and floorplan rules had not ended when this README was committed;
+- the top's `signoff run --release` was not run: the top's DRC decks had
+  run for over 90 minutes in the sign-off run, and the session had no room
+  for a second pass;
+- CI passed on commit `01823cf` (35 steps in 708 s on a clean clone with an
+  empty HOME); the commits after it change only the README, doc/ and runs/.
+
+Release 2.0 is signed off at both levels (channel-route-13 and top-route-11)
+and tagged `release-2.0` at commit `00b3c20`; it has the four RTL faults
+that revision 2.1 mends. No ECO script or metal patch of release 2.0 is left
+out of the revision 2.1 flow: its ECO stages run again on every layout.
 
 Closed:
 - the reference model, the full-size RTL (`TONES` = 2, all 18 SRAMs) and the
   self-checking testbench, with revision 2.1's four mends and their benches;
 - the revision 2.0 outline, sized from one set of outline figures at 53% in
-  the channel and 51.8% in the top region (record Revision 2.0 outline);
-- both levels closed in it and signed off, with every own check passing
-  (record Revision 2.0 closure);
-- an answer to every mutation survivor (specification, section Verification);
+  the channel and 51.8% in the top region (record Revision 2.0 outline),
+  which revision 2.1 keeps, its channel capped at 204 rows by the die-area
+  goals (53.5% at the start);
+- revision 2.1's channel laid out and signed off, with `--release` (section
+  above, record Revision 2.1);
+- an answer to every mutation survivor of release 2.0's samples
+  (specification, section Verification);
 - the specification, the interface specification, the integration notes and
   the design review, which includes the review of revision 2.0 (D1 to D3);
 - constraints for both levels in both modes, every exception with its reason;
 - a last scripted stage of the channel's flow that sizes up or buffers every
-  driver left over its slew or capacitance limit, which cleared the
-  electrical and setup failures of channel-route-15 in channel-route-16.
+  driver left over its slew or capacitance limit.
 
 Open:
-- revision 2.1 is not signed off: channel-route-16 fails sign-off's `rtl`
-  check on the abort-wait counter (record Revision 2.1). With the slots'
-  state registers kept unencoded a netlist synthesized without layout passes
-  that check, but the channel then needs 205 rows, over the die-area goal,
-  so that change (commit `3ea9a5b`) was taken out again. The next step is a
-  form of the wait that the check pairs within 204 rows, and a layout of
-  both levels from it;
+- revision 2.1's top: its sign-off run and the rest of the own checks had not
+  ended at this commit, and its `signoff run --release` was not run (above);
 - nothing in signoff/pending;
+- weak: the channel's control mutants stand at 14 of 20 by the design's own
+  bench, at the bar. Of the six survivors, `resume_pending` never cleared
+  after a lane reset has no test that catches it; the others are caught by
+  project benches that sign-off does not count at a release
+  (`bench-table-hold`, `bench-turn`, `bench-core-reset`) or answered by a
+  proof (`make formal`). A check that `cfg_rvalid` falls with the core reset
+  would catch one more, but it reads the channel's port inside the top,
+  which sign-off's design check refuses in the design's bench;
+- weak: the top's detailed route of top-route-13 took 82 minutes: after the
+  antenna diodes the second full route spent 68 minutes in one tile of its
+  fourth pass before it ended clean. A form of the stage that reroutes only
+  the diodes' nets in three passes and then the nets of any violation left
+  ended clean in minutes on a copy of its database; it is not in the flow,
+  since the signed-off layout was made without it;
 - weak: after a lane reset that arrives while aborted words of an earlier one
   still wait, the shots stay in their slots and `shot_ready` waits for those
   words, so queued shots can miss the first frame then; if a third reset
@@ -133,20 +147,11 @@ Open:
 - weak: `register_sweep` reaches every offset only with the command timing of
   its set-up, so its tone 5 keeps a whole table written; with another set-up
   the run fails on an offset it cannot reach rather than passing;
-- weak: the channel of revision 2.1 has 12% more wire than release 2.0's
-  (3.85 against 3.44 m), its global route took 80 minutes, mostly in antenna
-  repair, and sign-off's mutation run caught 14 of 20 control mutants, at the
-  bar;
-- weak: release 2.0's run is one clean checkout for both levels up to the
-  top's routed database, with the top's finish stage and what follows redone
-  at the two ECO fix commits in that checkout, not one make from a clean
-  checkout of the release commit;
-- weak: release 2.0's flat setup at the top is +0.012 ns at slow on the
-  kit's Liberty (+0.108 ns at sign-off), on the command decoder's queue
-  gate, whose clock the ECO takes up its zone's tree;
-- weak: release 2.0's sign-off caught 15 of 20 control mutants of the
-  channel in the release run and 14 of 20 in the `--release` run of the same
-  database, against a bar of 14;
+- weak: the channel of revision 2.1 has 9% more wire than release 2.0's
+  (3.74 against 3.44 m);
+- weak: revision 2.1's sign-off run is one clean checkout of `f6e0209` moved
+  to `bbdb85b` before the top's sign-off (bench and documents only), not one
+  make from a clean checkout of the final commit.
 
 ## Building and testing
 
