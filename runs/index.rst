@@ -511,7 +511,7 @@ repaired there. The commit is the one whose scripts and RTL made the run.
    * - top-route-13
      - rdo_top
      - f6e0209, on channel-route-17's views, in the same make; sign-off and own checks at bbdb85b
-     - floorplan to GDS (detailed route 82 minutes, 68 of them in one tile after the antenna diodes); sign-off had passed 26 checks, DRC, LVS and levels not ended at the commit of this row
+     - floorplan to GDS (detailed route 82 minutes, 68 of them in one tile after the antenna diodes); sign-off had passed 26 checks, DRC, LVS and levels not ended at the commit of this row; own checks FAIL: lane capture spread 0.736 to 0.893 ns at slow, flat setup -0.101 ns
      - +0.011 after repair at global route, +0.084 (flow, final)
      - 0
      - +0.030 (flow, fast)

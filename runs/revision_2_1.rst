@@ -275,11 +275,35 @@ Own checks on the final databases of both levels, from the checkout at
 bbdb85b (make -k own-checks NUM_THREADS=8, started by hand while the top's
 sign-off ran its DRC decks)::
 
-   scan_shift: 9 passed, 0 failed      (rdo_channel)
-   scan_shift: 46 passed, 0 failed     (rdo_top)
-   clock_report: 15 passed, 0 failed   (rdo_channel)
-   the top's clock report, lane capture, flat timing, TopMetal2 spacing and
-   floorplan rules: not ended when this record was committed
+   scan_shift: 9 passed, 0 failed
+   scan_shift: 46 passed, 0 failed
+   clock_report: 15 passed, 0 failed
+   clock_report: 24 passed, 0 failed
+   PASS clk_core skew shift slow: 0.701 ns from 3.807 at u_command_decoder.queue_entry[245]$_DFF_P_/CLK to 4.508 at u_channel2/u_lane_fifo.storage[54]$_DFF_P_/CLK (limit 0.8 ns)
+   lane_capture: 9 passed, 0 failed
+   PASS spread lane slow: 0.589 ns over 13 bits, 4.129 at lane_data[11] to 4.717 at lane_data[10] (limit 0.6 ns)
+   FAIL spread lane0 slow: 0.793 ns over 13 bits, 3.590 at lane_data0[6] to 4.383 at lane_data0[10] (limit 0.6 ns)
+   FAIL spread lane1 slow: 0.837 ns over 13 bits, 3.630 at lane_data1[6] to 4.467 at lane_data1[9] (limit 0.6 ns)
+   FAIL spread lane2 slow: 0.893 ns over 13 bits, 3.645 at lane_data2[11] to 4.537 at lane_data2[9] (limit 0.6 ns)
+   FAIL spread lane3 slow: 0.736 ns over 13 bits, 3.638 at lane_data3[3] to 4.374 at lane_data3[10] (limit 0.6 ns)
+   lane_capture: 32 passed, 4 failed
+   FAIL setup clk_core func slow: -0.101 ns worst slack (limit 0), u_channel2/u_config.queue[68]$_DFF_P_/Q to u_channel2/u_decision.g_tone[0].copy_s_q_bank[12]$_DFF_P_/D
+   PASS hold clk_core func fast: 0.030 ns worst slack (limit 0), u_result_buffer.u_result_bank1.address_q[4]$_DFF_P_/Q to u_result_buffer.u_result_bank1.u_macro/A_ADDR[4]
+   flat_timing: 27 passed, 1 failed
+   tm2_spacing: 1 passed, 0 failed
+   floorplan check: 0 failed   (each of the four runs of both levels)
+
+The lane spread comes from the channel: in every lane, bits 5, 9 and 10
+reach their capture flops about 0.5 ns after the others. Traced on the
+channel's final database, those three flops stand beside the pins
+(x about 1,838 um, against 1,661 um for bit 4), and hold repair gave each
+of their paths a second ``sg13g2_dlygate4sd3_1`` besides the one at the
+pin. The channel alone spreads 0.589 ns at slow, and the top's routes add
+the rest. The flat setup miss is sign-off's worst path of the channel
+(+0.100 ns there), timed on the kit's Liberty, which is 1 to 4% slower a
+stage than the flow platform's that sign-off reads. Both need a new channel
+layout: the capture flops kept together or one delay gate a bit, and that
+path closed with margin for the kit's Liberty.
 
 The top's ``signoff run --release`` was not run: its DRC decks had run for
 over 90 minutes in the sign-off run, and the session had no room for a

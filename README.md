@@ -15,7 +15,8 @@ schedulers, result merge and a 512-word result buffer. It holds 18 SRAMs.
 Release 2.0 floorplans both levels at the specified starting utilization: a
 channel of 1,863.84 x 778.68 um in a die of 3,917.76 x 1,780.38 um (2.20:1).
 Revision 2.1, on main, mends four faults of release 2.0's RTL in the same
-outline; its channel is signed off, its top laid out (section Status).
+outline; its channel is signed off, its top laid out, and two own checks
+fail (section Status).
 
 ![The routed top of revision 2.0: four channel copies, the spine at the top centre and the band with the two result banks](runs/rdo_top_routed_r2.png)
 
@@ -73,8 +74,8 @@ interface specification describe the mended design. The record Revision 2.1
 tells the faults, the tests and the runs.
 
 Revision 2.1 is laid out at both levels and its channel is signed off
-(channel-route-17 and top-route-13, record Revision 2.1). A fresh clone of commit `f6e0209`, which
-keeps the shot slots' state registers unencoded so that sign-off's `rtl`
+(channel-route-17 and top-route-13, record Revision 2.1). A fresh clone of
+commit `f6e0209`, which keeps the shot slots' state registers unencoded so that sign-off's `rtl`
 check pairs the result unit's abort-wait counter and caps the channel's
 rows by the die-area goals, ran `make -j2 signoff NUM_THREADS=8
 SIGNOFF_ARGS=--record`. During the top's finish stage the checkout moved to
@@ -86,8 +87,32 @@ top's sign-off and the own checks ran at that commit. Results:
 - `rdo_channel`: SIGNOFF PASS, 29 checks; `signoff run --release` SIGNOFF
   PASS, 30 checks (its control mutants 14 of 20 by the design's own bench,
   at the bar);
-- `rdo_top`: laid out (top-route-13); when this README was committed its sign-off run had passed 26 checks (lock, size, design, placement, antenna, grid, structure, parasitics, corners, electrical, slack, crossings, equiv, clocks, constrained, sdc, exceptions, macros, routing, bench, coverage, power, rtl, gatesim, ir, mutants) and its DRC decks, LVS and the levels check had not ended, so the top of revision 2.1 is not signed off;
-- own checks on the final databases (`make -k own-checks NUM_THREADS=8`, started by hand while the top's DRC decks ran): scan shift 9 of 9 in the channel and 46 of 46 at the top, clock report 15 of 15 in the channel; the top's clock report, lane capture, flat timing, TopMetal2 spacing and floorplan rules had not ended when this README was committed;
+- `rdo_top`: laid out (top-route-13); when this README was committed its
+  sign-off run had passed 26 checks (lock, size, design, placement,
+  antenna, grid, structure, parasitics, corners, electrical, slack,
+  crossings, equiv, clocks, constrained, sdc, exceptions, macros, routing,
+  bench, coverage, power, rtl, gatesim, ir, mutants) and its DRC decks, LVS
+  and the levels check had not ended, so the top of revision 2.1 is not
+  signed off;
+- own checks on the final databases (`make -k own-checks NUM_THREADS=8`,
+  started by hand while the top's DRC decks ran): scan shift 9 of 9 and
+  46 of 46, clock report 15 of 15 and 24 of 24 (clk_core 4.508 ns insertion
+  and 0.701 ns skew in shift at slow, lane clock 2.600 ns), lane capture 9
+  of 9 in the channel, TopMetal2 spacing and the floorplan rules of both
+  levels (channel 53.5%, top region 51.8% at the start) pass. Two fail:
+  - lane capture at the top, 32 of 36: the spread at slow is 0.736 to
+    0.893 ns against 0.6 ns (typ 0.456 to 0.551 ns, fast 0.314 to
+    0.366 ns). In the channel, bits 5, 9 and 10 of `lane_data` reach their
+    capture flops about 0.5 ns after the others: those three flops were
+    placed beside the pins, and hold repair gave each path a second
+    `dlygate4sd3_1`. The channel alone spreads 0.589 ns at slow, so its own
+    check passes by 0.011 ns, and the top's routes to the pins add the
+    rest;
+  - flat timing, 27 of 28: setup -0.101 ns at slow in func inside
+    `u_channel2`, `u_config.queue[68]` to
+    `u_decision.g_tone[0].copy_s_q_bank[12]`, the path that sign-off passes
+    at +0.100 ns on the flow platform's Liberty; the flat check times the
+    kit's Liberty, 1 to 4% slower a stage. Hold is +0.030 ns at fast;
 - the top's `signoff run --release` was not run: the top's DRC decks had
   run for over 90 minutes in the sign-off run, and the session had no room
   for a second pass;
@@ -117,8 +142,12 @@ Closed:
   driver left over its slew or capacitance limit.
 
 Open:
-- revision 2.1's top: its sign-off run and the rest of the own checks had not
-  ended at this commit, and its `signoff run --release` was not run (above);
+- revision 2.1 is not signed off: the top's sign-off run had not ended at
+  this commit, its `signoff run --release` was not run, and two own checks
+  fail (above). The lane capture spread needs the channel's capture flops
+  kept together (or its hold repair held to one delay gate a bit) and the
+  flat setup miss needs the channel's `queue` to `copy_s_q_bank` path
+  closed on the kit's Liberty, each in a new channel layout;
 - nothing in signoff/pending;
 - weak: the channel's control mutants stand at 14 of 20 by the design's own
   bench, at the bar. Of the six survivors, `resume_pending` never cleared
