@@ -511,12 +511,12 @@ repaired there. The commit is the one whose scripts and RTL made the run.
    * - top-route-13
      - rdo_top
      - f6e0209, on channel-route-17's views, in the same make; sign-off and own checks at bbdb85b
-     - floorplan to GDS (detailed route 82 minutes, 68 of them in one tile after the antenna diodes); sign-off had passed 26 checks, DRC, LVS and levels not ended at the commit of this row; own checks FAIL: lane capture spread 0.736 to 0.893 ns at slow, flat setup -0.101 ns
-     - +0.011 after repair at global route, +0.084 (flow, final)
+     - floorplan to GDS (detailed route 82 minutes, 68 of them in one tile after the antenna diodes); sign-off FAIL (27 checks pass; drc: metal1_pin_Offgrid, lvs and levels: the channel's report was being rewritten); own checks FAIL: lane capture spread 0.736 to 0.893 ns at slow, flat setup -0.101 ns
+     - +0.130 (sign-off), +0.011 after repair at global route
      - 0
-     - +0.030 (flow, fast)
+     - +0.041 (sign-off)
      - 0
-     - 0 (router)
+     - 10,240 (sign-off DRC, metal1_pin_Offgrid)
      - synthesis netlist unchanged from release 2.0
      - `revision 2.1`_
 

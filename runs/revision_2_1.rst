@@ -264,10 +264,21 @@ form is not in the flow, since the layout was made without it.
 The finish stage (34 minutes) left +0.084 ns of setup at slow and +0.030 ns
 of hold at fast in the flow's extraction. Sign-off of the top::
 
-   PASS  lock, size, design, placement, antenna, grid, structure, parasitics, corners,
-         electrical, slack, crossings, equiv, clocks, constrained, sdc, exceptions,
-         macros, routing, bench, coverage, power, rtl, gatesim, ir, mutants (26 checks)
-   drc, lvs, levels: not ended when this record was committed
+   FAIL  drc          3 of 4 items passed, 7293 s
+         fail rule/metal1_pin_Offgrid: 10240 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (3487.71, 1691.42) in rdo_top, (3487.71, 1692.02) in rdo_top, (3488.31, 1692.02) in rdo_top and 10237 more
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail rdo_channel: no run of its own has judged this GDS; see 'signoff help levels'
+   lvs: inside/rdo_channel error, nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   figures: synth_cells=9386 die_area_um2=6.9751e+06 cell_area_um2=4.2693e+05 wire_length_um=1.9182e+06 power_mw=16.354 setup_slack_ns=0.1299 hold_slack_ns=0.040814
+   SIGNOFF FAIL rdo_top (not signed off): 27 passed; failed: drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
+
+The lvs and levels failures come from the order of runs: the channel's
+second sign-off run (at bbdb85b, for the bench change) started eight
+minutes before the top's and emptied the channel's report folder, so the
+top's run found no channel run that had judged the channel's GDS. A top
+run made after the channel's has ended would read it. The DRC markers lie
+inside channel 3's area (the north-east copy) and were not traced in this
+session; the channel's own DRC found none.
 
 .. image:: rdo_top_routed_r21.png
 
@@ -305,7 +316,7 @@ stage than the flow platform's that sign-off reads. Both need a new channel
 layout: the capture flops kept together or one delay gate a bit, and that
 path closed with margin for the kit's Liberty.
 
-The top's ``signoff run --release`` was not run: its DRC decks had run for
-over 90 minutes in the sign-off run, and the session had no room for a
-second pass. So the top of revision 2.1 is not signed off. The channel's ``--release`` run at bbdb85b passed 30 checks,
+The top's ``signoff run --release`` was not run: its DRC decks took 121
+minutes in the sign-off run, and the session had no room for a second
+pass. So the top of revision 2.1 is not signed off. The channel's ``--release`` run at bbdb85b passed 30 checks,
 with the own bench's control mutants at 14 of 20.

@@ -15,8 +15,8 @@ schedulers, result merge and a 512-word result buffer. It holds 18 SRAMs.
 Release 2.0 floorplans both levels at the specified starting utilization: a
 channel of 1,863.84 x 778.68 um in a die of 3,917.76 x 1,780.38 um (2.20:1).
 Revision 2.1, on main, mends four faults of release 2.0's RTL in the same
-outline; its channel is signed off, its top laid out, and two own checks
-fail (section Status).
+outline; its channel is signed off, its top is laid out and fails sign-off,
+and two own checks fail (section Status).
 
 ![The routed top of revision 2.0: four channel copies, the spine at the top centre and the band with the two result banks](runs/rdo_top_routed_r2.png)
 
@@ -87,13 +87,16 @@ top's sign-off and the own checks ran at that commit. Results:
 - `rdo_channel`: SIGNOFF PASS, 29 checks; `signoff run --release` SIGNOFF
   PASS, 30 checks (its control mutants 14 of 20 by the design's own bench,
   at the bar);
-- `rdo_top`: laid out (top-route-13); when this README was committed its
-  sign-off run had passed 26 checks (lock, size, design, placement,
-  antenna, grid, structure, parasitics, corners, electrical, slack,
-  crossings, equiv, clocks, constrained, sdc, exceptions, macros, routing,
-  bench, coverage, power, rtl, gatesim, ir, mutants) and its DRC decks, LVS
-  and the levels check had not ended, so the top of revision 2.1 is not
-  signed off;
+- `rdo_top`: SIGNOFF FAIL, 27 checks passed (setup +0.130 ns at slow,
+  hold +0.041 ns at fast, electrical, antenna, rtl, equiv, gatesim, IR and
+  mutants among them) and three failed. `drc` (121 minutes) found 10,240
+  markers of the rule `metal1_pin_Offgrid` (pin shapes off the 5 nm
+  drawing grid), the first at (3487.71, 1691.42) um, inside channel 3's
+  area; they are not traced yet, and the channel's own DRC is clean. `lvs`
+  (`inside/rdo_channel`) and `levels` failed because no run of the channel
+  had judged its GDS when the top's run read it: the channel's second
+  sign-off run was rewriting its report folder at that time. The top of
+  revision 2.1 is therefore not signed off;
 - own checks on the final databases (`make -k own-checks NUM_THREADS=8`,
   started by hand while the top's DRC decks ran): scan shift 9 of 9 and
   46 of 46, clock report 15 of 15 and 24 of 24 (clk_core 4.508 ns insertion
@@ -113,9 +116,9 @@ top's sign-off and the own checks ran at that commit. Results:
     `u_decision.g_tone[0].copy_s_q_bank[12]`, the path that sign-off passes
     at +0.100 ns on the flow platform's Liberty; the flat check times the
     kit's Liberty, 1 to 4% slower a stage. Hold is +0.030 ns at fast;
-- the top's `signoff run --release` was not run: the top's DRC decks had
-  run for over 90 minutes in the sign-off run, and the session had no room
-  for a second pass;
+- the top's `signoff run --release` was not run: the top's DRC decks took
+  121 minutes in the sign-off run, and the session had no room for a
+  second pass;
 - CI passed on commit `01823cf` (35 steps in 708 s on a clean clone with an
   empty HOME); the commits after it change only the README, doc/ and runs/.
 
@@ -142,9 +145,10 @@ Closed:
   driver left over its slew or capacitance limit.
 
 Open:
-- revision 2.1 is not signed off: the top's sign-off run had not ended at
-  this commit, its `signoff run --release` was not run, and two own checks
-  fail (above). The lane capture spread needs the channel's capture flops
+- revision 2.1 is not signed off: the top's sign-off fails on `drc`
+  (`metal1_pin_Offgrid`, not traced) and on `lvs` and `levels`, which need
+  a top run made after the channel's run has written its report; its
+  `signoff run --release` was not run; and two own checks fail (above). The lane capture spread needs the channel's capture flops
   kept together (or its hold repair held to one delay gate a bit) and the
   flat setup miss needs the channel's `queue` to `copy_s_q_bank` path
   closed on the kit's Liberty, each in a new channel layout;
