@@ -364,6 +364,14 @@ bench-reset-queued:
 bench-reset-queued-bad:
 	tests/reset_queued/reset_queued.sh bad
 
+# QUEUED SHOTS THROUGH TWO LANE RESETS IN A ROW
+.PHONY: bench-reset-twice bench-reset-twice-bad
+bench-reset-twice:
+	tests/reset_twice/reset_twice.sh good
+
+bench-reset-twice-bad:
+	tests/reset_twice/reset_twice.sh bad
+
 # REGISTER WRITES ACROSS A WINDOW
 .PHONY: bench-register-sweep bench-register-sweep-bad
 bench-register-sweep:

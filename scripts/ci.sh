@@ -67,6 +67,10 @@ step bench-one-tone-bad-input make bench-one-tone-bad
 step bench-reset-queued make bench-reset-queued
 step bench-reset-queued-bad-input make bench-reset-queued-bad
 
+# QUEUED SHOTS THROUGH TWO LANE RESETS IN A ROW
+step bench-reset-twice make bench-reset-twice
+step bench-reset-twice-bad-input make bench-reset-twice-bad
+
 # REGISTER WRITES ACROSS A WINDOW
 step bench-register-sweep make bench-register-sweep
 step bench-register-sweep-bad-input make bench-register-sweep-bad
@@ -104,9 +108,10 @@ step top-floorplan-rules make check-floorplan-top-start
 # No two lanes may make the same target, so every step that builds or reads
 # either level's databases stays in the flow lane: channel-flow first, the
 # top's synthesis before top-early, and the top's floorplan, on views of the
-# placed channel, last. The flow lane then runs bench-skew-bad-input and
-# bench-reset-queued-bad-input, which build their own simulators in
-# build/reset_skew/bad and build/reset_queued/bad.
+# placed channel, last. The flow lane then runs bench-skew-bad-input,
+# bench-reset-queued-bad-input and bench-reset-twice-bad-input, which build
+# their own simulators in build/reset_skew/bad, build/reset_queued/bad and
+# build/reset_twice/bad.
 lanes=()
 declare -A width_of steps_of
 lane() {
@@ -125,10 +130,10 @@ lane() {
 }
 
 lane function 5 top-bench channel-bench
-lane top-benches 4 bench-jitter bench-jitter-bad-input bench-skew bench-reset-queued bench-register-sweep \
-  bench-register-sweep-bad-input
+lane top-benches 4 bench-jitter bench-jitter-bad-input bench-skew bench-reset-queued bench-reset-twice \
+  bench-register-sweep bench-register-sweep-bad-input
 lane flow 4 channel-flow channel-floorplan-rules floorplan-rules-bad-input channel-early top-synth top-early \
-  top-floorplan-rules bench-skew-bad-input bench-reset-queued-bad-input
+  top-floorplan-rules bench-skew-bad-input bench-reset-queued-bad-input bench-reset-twice-bad-input
 lane checks 2 model bench-cfg bench-cfg-bad-input bench-turn bench-turn-bad-input bench-core-reset \
   bench-core-reset-bad-input bench-table-hold bench-table-hold-bad-input bench-sram-enables \
   bench-sram-enables-bad-input bench-one-tone bench-one-tone-bad-input formal formal-bad-input xcheck \

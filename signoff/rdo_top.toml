@@ -101,4 +101,10 @@ plusargs = ["+test=reset_queued"]
 top = "rdo_top_tb"
 files = ["tb/rdo_top_tb.sv"]
 inc = ["tb"]
+plusargs = ["+test=reset_twice"]
+
+[[extra_bench]]
+top = "rdo_top_tb"
+files = ["tb/rdo_top_tb.sv"]
+inc = ["tb"]
 plusargs = ["+test=register_sweep"]
