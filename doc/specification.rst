@@ -1237,6 +1237,14 @@ reset_queued           shots queued in the top through a long lane reset and a
                        minimum-length one in mid-shot, the lane clock running at
                        7.2, 8.0 and 11 ns and at the core clock's period, each
                        started on the first framed sample after the release
+reset_twice            two minimum-length lane resets in a row in mid-shot, the
+                       first 0 to 7 core cycles after the capture of a window's
+                       last sample and the second once the core side has seen the
+                       first release, the lane clock at 8.0, 7.2 and 11 ns and at
+                       the core clock's period, each tone's first queued shot left
+                       after them started on the first framed sample (the first or
+                       second sample kept), and each aborted word stamped by its
+                       own reset
 r2_centroid_load       centroid loads in the cycles around prefetch, decision and
                        update write of a repeated shot on both tones of every
                        channel, bit 49, read-back of the loaded values

@@ -196,10 +196,10 @@ The test command is `make ci` (about 17 minutes on 15 cores). It runs four
 lanes side by side, each pinned to its own CPUs: the testbench through
 `signoff run --only lock,design,bench,coverage,mutants`; the benches
 (`bench-jitter`, `bench-skew`, `bench-cfg`, `bench-turn`, `bench-core-reset`,
-`bench-table-hold`, `bench-reset-queued`, `bench-register-sweep`,
-`bench-sram-enables`, `bench-one-tone`); the SBY proofs on mutation
-survivors (`formal`), the four-state reset check (`xcheck`), the model tests
-and the stage-record test;
+`bench-table-hold`, `bench-reset-queued`, `bench-reset-twice`,
+`bench-register-sweep`, `bench-sram-enables`, `bench-one-tone`); the SBY
+proofs on mutation survivors (`formal`), the four-state reset check
+(`xcheck`), the model tests and the stage-record test;
 and the channel's flow through global placement with the floorplan and scan
 rules of both levels and `signoff run --early` at both levels. Each own test
 runs beside its failing-input twin (`-bad`). `make formal-fifo-never-full`
