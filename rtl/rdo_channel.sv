@@ -234,7 +234,10 @@ module rdo_channel
   logic [TONES-1:0]       abort_start;
   logic [TONES-1:0]       abort_valid;
   logic [TONES-1:0]       abort_slot;
-  logic [TONES-1:0]       abort_recorded;
+  logic [TONES-1:0][ABORT_BANKS-1:0] abort_banked;
+  logic                   record_allowed;
+  logic [1:0]             record_bank;
+  logic [1:0]             take_bank;
   logic [TONES-1:0]       shot_settled;
   logic [TONES-1:0][4:0]  abort_context;
   logic [TONES-1:0][15:0] abort_count;
@@ -290,11 +293,13 @@ module rdo_channel
       .sample_flag     (sample_flag),
       .window_end      (window_end[tone]),
       .window_context  (window_context[tone]),
-      .abort_pending   (|abort_valid),
+      .record_allowed  (record_allowed),
+      .record_bank     (record_bank),
+      .take_bank       (take_bank),
       .abort_start     (abort_start[tone]),
       .abort_valid     (abort_valid[tone]),
       .abort_slot      (abort_slot[tone]),
-      .abort_recorded  (abort_recorded[tone]),
+      .abort_banked    (abort_banked[tone]),
       .abort_context   (abort_context[tone]),
       .abort_count     (abort_count[tone]),
       .abort_taken     (abort_taken[tone])
@@ -455,10 +460,13 @@ module rdo_channel
     .abort_start         (abort_start),
     .abort_valid         (abort_valid),
     .abort_slot          (abort_slot),
-    .abort_recorded      (abort_recorded),
+    .abort_banked        (abort_banked),
     .abort_context       (abort_context),
     .abort_count         (abort_count),
     .abort_taken         (abort_taken),
+    .record_allowed      (record_allowed),
+    .record_bank         (record_bank),
+    .take_bank           (take_bank),
     .res_valid           (res_valid),
     .res_ready           (res_ready),
     .res_data            (res_data)

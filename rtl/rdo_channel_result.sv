@@ -21,10 +21,13 @@ module rdo_channel_result
   input  logic [TONES-1:0]       abort_start,
   input  logic [TONES-1:0]       abort_valid,
   input  logic [TONES-1:0]       abort_slot,
-  input  logic [TONES-1:0]       abort_recorded,
+  input  logic [TONES-1:0][ABORT_BANKS-1:0] abort_banked,
   input  logic [TONES-1:0][4:0]  abort_context,
   input  logic [TONES-1:0][15:0] abort_count,
   output logic [TONES-1:0]       abort_taken,
+  output logic                   record_allowed,
+  output logic [1:0]             record_bank,
+  output logic [1:0]             take_bank,
   // port
   output logic                   res_valid,
   input  logic                   res_ready,
@@ -44,35 +47,95 @@ module rdo_channel_result
     logic [31:0] timestamp;
   } entry_t;
 
+  // RECORD BANKS
+  // The shots ended by one lane reset go to one bank of records, and the banks
+  // fill in turn. A bank is free once every record in it has been taken. The
+  // oldest bank in use is the first one in use after the next to fill.
+  logic [ABORT_BANKS-1:0] bank_busy;
+  logic                   any_banked;
+
+  always_comb begin
+    bank_busy = '0;
+    for (int tone = 0; tone < TONES; tone++) begin
+      bank_busy = bank_busy | abort_banked[tone];
+    end
+  end
+
+  assign any_banked = |bank_busy;
+
+  always_comb begin
+    record_allowed = !(|abort_slot);
+    for (int bank = 0; bank < ABORT_BANKS; bank++) begin
+      if (record_bank == 2'(bank) && bank_busy[bank]) begin
+        record_allowed = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_bank <= '0;
+    end else if (|abort_start && record_allowed) begin
+      record_bank <= record_bank == 2'(ABORT_BANKS - 1) ? 2'd0 : record_bank + 2'd1;
+    end
+  end
+
+  always_comb begin
+    take_bank = record_bank;
+    for (int step = ABORT_BANKS - 1; step >= 0; step--) begin
+      for (int bank = 0; bank < ABORT_BANKS; bank++) begin
+        if (bank_busy[bank] && bank == (int'(record_bank) + step) % ABORT_BANKS) begin
+          take_bank = 2'(bank);
+        end
+      end
+    end
+  end
+
   // ABORT TIME
   // All shots ended by one lane reset carry the time at which the first of
-  // them ended. Shots ended while earlier aborted words still wait stay in
-  // their slots and take the second time.
-  logic [31:0] abort_time;
+  // them ended, kept with their bank. Shots left in their slots take the slot
+  // time.
+  logic [ABORT_BANKS-1:0][31:0] bank_time;
   logic [31:0] slot_abort_time;
-  logic        abort_time_clock;
+  logic [31:0] take_time;
   logic        slot_abort_time_clock;
 
-  rdo_clock_gate u_abort_time_gate (
-    .clk         (clk),
-    .enable      (|abort_start && !(|abort_valid)),
-    .test_enable (test_enable),
-    .gated_clk   (abort_time_clock)
-  );
+  for (genvar bank = 0; bank < ABORT_BANKS; bank++) begin : g_bank_time
+    logic [31:0] saved_time;
+    logic        time_clock;
+
+    rdo_clock_gate u_time_gate (
+      .clk         (clk),
+      .enable      (|abort_start && record_allowed && record_bank == 2'(bank)),
+      .test_enable (test_enable),
+      .gated_clk   (time_clock)
+    );
+
+    always_ff @(posedge time_clock) begin
+      saved_time <= timebase;
+    end
+
+    assign bank_time[bank] = saved_time;
+  end
 
   rdo_clock_gate u_slot_abort_time_gate (
     .clk         (clk),
-    .enable      (|abort_start && |abort_valid && !(|abort_slot)),
+    .enable      (|abort_start && !record_allowed && !(|abort_slot)),
     .test_enable (test_enable),
     .gated_clk   (slot_abort_time_clock)
   );
 
-  always_ff @(posedge abort_time_clock) begin
-    abort_time <= timebase;
-  end
-
   always_ff @(posedge slot_abort_time_clock) begin
     slot_abort_time <= timebase;
+  end
+
+  always_comb begin
+    take_time = slot_abort_time;
+    for (int bank = 0; bank < ABORT_BANKS; bank++) begin
+      if (any_banked && take_bank == 2'(bank)) begin
+        take_time = bank_time[bank];
+      end
+    end
   end
 
   // WINDOWS IN FLIGHT
@@ -116,7 +179,25 @@ module rdo_channel_result
   entry_t abort_entry;
   logic [3:0] count;
 
-  assign abort_tone = TONES > 1 && !abort_valid[0];
+  // Records are taken bank by bank, tone 0 first within a bank, and slots
+  // only once every bank is empty.
+  logic [TONES-1:0] abort_here;
+
+  for (genvar tone = 0; tone < TONES; tone++) begin : g_abort_here
+    always_comb begin
+      abort_here[tone] = abort_slot[tone];
+      if (any_banked) begin
+        abort_here[tone] = 1'b0;
+        for (int bank = 0; bank < ABORT_BANKS; bank++) begin
+          if (take_bank == 2'(bank)) begin
+            abort_here[tone] = abort_banked[tone][bank];
+          end
+        end
+      end
+    end
+  end
+
+  assign abort_tone = TONES > 1 && !abort_here[0];
   assign abort_take = |abort_valid && abort_wait == '0 && !decision_valid && !count[3];
   assign push = decision_valid || abort_take;
 
@@ -143,7 +224,7 @@ module rdo_channel_result
     table_flag: 1'b0,
     skipped:    1'b0,
     value:      abort_count[abort_tone],
-    timestamp:  abort_recorded[abort_tone] ? abort_time : slot_abort_time
+    timestamp:  take_time
   };
 
   // QUEUE

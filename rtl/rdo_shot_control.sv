@@ -1,5 +1,7 @@
 // Armed and active shot of one tone, and the window position of each sample.
-module rdo_shot_control (
+module rdo_shot_control
+  import rdo_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
@@ -28,11 +30,13 @@ module rdo_shot_control (
   output logic        window_end,
   output logic [4:0]  window_context,
   // aborted shots
-  input  logic        abort_pending,      // an aborted word of either tone waits
+  input  logic        record_allowed,     // the shots that a lane reset ends can move to a record bank
+  input  logic [1:0]  record_bank,
+  input  logic [1:0]  take_bank,          // oldest bank that holds a record of either tone
   output logic        abort_start,
   output logic        abort_valid,
   output logic        abort_slot,         // an aborted word is held in a shot slot
-  output logic        abort_recorded,     // the next aborted word comes from a record
+  output logic [ABORT_BANKS-1:0] abort_banked,
   output logic [4:0]  abort_context,
   output logic [15:0] abort_count,
   input  logic        abort_taken
@@ -84,12 +88,6 @@ module rdo_shot_control (
   logic        waiting;
   logic        reset_seen;
   logic        reset_start;
-  logic        active_recorded;
-  logic        armed_recorded;
-  logic [4:0]  active_record_context;
-  logic [15:0] active_record_count;
-  logic [4:0]  armed_record_context;
-  logic [15:0] armed_record_count;
   logic        start;
   logic        part_end;
   logic        shot_end;
@@ -97,6 +95,7 @@ module rdo_shot_control (
   logic        abort_armed;
   logic        record;
   logic        record_taken;
+  logic        take_recorded;
   logic        promote;
   logic        active_taken;
   logic        armed_taken;
@@ -114,9 +113,9 @@ module rdo_shot_control (
   assign shot_end = window_end && remaining == 16'd1;
   // A lane reset ends the shots that are active or armed when its status
   // arrives. Shots loaded while the lane is in reset wait for its end. The
-  // ended shots move to the records and free their slots at once, so that
-  // queued shots are armed before the lane leaves reset. While an earlier
-  // aborted word still waits, they stay in their slots instead.
+  // ended shots move to a record bank and free their slots at once, so that
+  // queued shots are armed before the lane leaves reset. With every bank in
+  // use, they stay in their slots instead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
@@ -128,9 +127,9 @@ module rdo_shot_control (
   assign reset_start = lane_in_reset && !reset_seen;
   assign abort_active = reset_start && (running || waiting);
   assign abort_armed = reset_start && armed_state == ARMED;
-  assign record = !abort_pending;
+  assign record = record_allowed;
   assign promote = armed_state == ARMED && !lane_in_reset && (active_state == IDLE || shot_end);
-  assign record_taken = abort_taken && (active_recorded || armed_recorded);
+  assign record_taken = abort_taken && take_recorded;
   assign active_taken = abort_taken && !record_taken && active_state == ABORTING;
   assign armed_taken = abort_taken && !record_taken && active_state != ABORTING && armed_state == ARMED_ABORTING;
 
@@ -248,37 +247,93 @@ module rdo_shot_control (
   end
 
   // ABORT RECORDS
-  logic        record_clock;
+  logic [ABORT_BANKS-1:0]       active_recorded;
+  logic [ABORT_BANKS-1:0]       armed_recorded;
+  logic [ABORT_BANKS-1:0][4:0]  active_record_context;
+  logic [ABORT_BANKS-1:0][15:0] active_record_count;
+  logic [ABORT_BANKS-1:0][4:0]  armed_record_context;
+  logic [ABORT_BANKS-1:0][15:0] armed_record_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active_recorded <= 1'b0;
-      armed_recorded <= 1'b0;
-    end else if (reset_start && record) begin
-      active_recorded <= abort_active;
-      armed_recorded <= abort_armed;
-    end else if (record_taken) begin
-      if (active_recorded) begin
-        active_recorded <= 1'b0;
-      end else begin
-        armed_recorded <= 1'b0;
+  for (genvar bank = 0; bank < ABORT_BANKS; bank++) begin : g_bank
+    logic record_here;
+    logic taken_here;
+    logic active_flag;
+    logic armed_flag;
+    logic [4:0]  active_saved_context;
+    logic [15:0] active_saved_count;
+    logic [4:0]  armed_saved_context;
+    logic [15:0] armed_saved_count;
+    logic record_clock;
+
+    assign record_here = reset_start && record && record_bank == 2'(bank);
+    assign taken_here = record_taken && take_bank == 2'(bank);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active_flag <= 1'b0;
+        armed_flag <= 1'b0;
+      end else if (record_here) begin
+        active_flag <= abort_active;
+        armed_flag <= abort_armed;
+      end else if (taken_here) begin
+        if (active_flag) begin
+          active_flag <= 1'b0;
+        end else begin
+          armed_flag <= 1'b0;
+        end
+      end
+    end
+
+    rdo_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_here),
+      .test_enable (test_enable),
+      .gated_clk   (record_clock)
+    );
+
+    always_ff @(posedge record_clock) begin
+      active_saved_context <= active_context;
+      active_saved_count <= remaining;
+      armed_saved_context <= armed_context;
+      armed_saved_count <= armed_repeat;
+    end
+
+    assign active_recorded[bank] = active_flag;
+    assign armed_recorded[bank] = armed_flag;
+    assign active_record_context[bank] = active_saved_context;
+    assign active_record_count[bank] = active_saved_count;
+    assign armed_record_context[bank] = armed_saved_context;
+    assign armed_record_count[bank] = armed_saved_count;
+  end
+
+  // Records of the bank that the result unit takes from
+  logic        take_active;
+  logic        take_armed;
+  logic [4:0]  take_active_context;
+  logic [15:0] take_active_count;
+  logic [4:0]  take_armed_context;
+  logic [15:0] take_armed_count;
+
+  always_comb begin
+    take_active = 1'b0;
+    take_armed = 1'b0;
+    take_active_context = '0;
+    take_active_count = '0;
+    take_armed_context = '0;
+    take_armed_count = '0;
+    for (int bank = 0; bank < ABORT_BANKS; bank++) begin
+      if (take_bank == 2'(bank)) begin
+        take_active = active_recorded[bank];
+        take_armed = armed_recorded[bank];
+        take_active_context = active_record_context[bank];
+        take_active_count = active_record_count[bank];
+        take_armed_context = armed_record_context[bank];
+        take_armed_count = armed_record_count[bank];
       end
     end
   end
 
-  rdo_clock_gate u_record_gate (
-    .clk         (clk),
-    .enable      (reset_start && record),
-    .test_enable (test_enable),
-    .gated_clk   (record_clock)
-  );
-
-  always_ff @(posedge record_clock) begin
-    active_record_context <= active_context;
-    active_record_count <= remaining;
-    armed_record_context <= armed_context;
-    armed_record_count <= armed_repeat;
-  end
+  assign take_recorded = take_active || take_armed;
 
   // SETTLING AFTER A LANE RESET
   // The top offers a queued shot within five cycles of shot_ready, so a tone
@@ -324,16 +379,16 @@ module rdo_shot_control (
   assign window_context = active_context;
   assign abort_start = abort_active || abort_armed;
   assign abort_slot = active_state == ABORTING || armed_state == ARMED_ABORTING;
-  assign abort_recorded = active_recorded || armed_recorded;
-  assign abort_valid = abort_recorded || abort_slot;
+  assign abort_banked = active_recorded | armed_recorded;
+  assign abort_valid = |abort_banked || abort_slot;
 
   always_comb begin
-    if (active_recorded) begin
-      abort_context = active_record_context;
-      abort_count = active_record_count;
-    end else if (armed_recorded) begin
-      abort_context = armed_record_context;
-      abort_count = armed_record_count;
+    if (take_active) begin
+      abort_context = take_active_context;
+      abort_count = take_active_count;
+    end else if (take_armed) begin
+      abort_context = take_armed_context;
+      abort_count = take_armed_count;
     end else if (active_state == ABORTING) begin
       abort_context = active_context;
       abort_count = remaining;
