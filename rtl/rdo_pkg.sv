@@ -11,7 +11,7 @@ package rdo_pkg;
   localparam int WINDOW_MAX = 4096;
   localparam int LATE_MIN = 4;             // samples after the early part
   localparam int SHOT_QUEUE_DEPTH = 4;     // per tone, in the top
-  localparam int ABORT_BANKS = 3;          // lane resets whose aborted words can wait at once
+  localparam int ABORT_BANKS = 2;          // lane resets whose aborted words can wait at once
 
   // COMMAND OPCODES
   localparam logic [3:0] OP_REG_WRITE      = 4'h1;

@@ -7,13 +7,15 @@
 set design [ord::get_db_block]
 
 # SETTINGS
-# The ECO reads the extraction with sign-off's capacitance scale, so these
-# margins cover only what its own reroute changes: detours of the rebuilt
-# nets and the next round's extraction.
+# The ECO reads the extraction with sign-off's capacitance scale, so the
+# slew, capacitance and hold margins cover only what its own reroute changes:
+# detours of the rebuilt nets and the next round's extraction. The setup
+# margin also covers the kit's Liberty, which flat timing reads and which is
+# 1 to 4% slower a stage than the platform's.
 set eco_slew_margin 10
 set eco_cap_margin 20                   ;# percent
 set eco_hold_margin 0.03                ;# ns
-set eco_setup_margin 0.10               ;# ns
+set eco_setup_margin 0.25               ;# ns
 
 # Pins and places of every net's connections, to find what the ECO touched.
 proc net_signatures {} {

@@ -25,7 +25,7 @@ foreach inst [$design getInsts] {
   }
 }
 set row_height 3.78
-set core_margin_x 4.80
+set core_margin_x 0.96                 ;# two sites: the die is fixed, so the rows take its width
 set core_margin_y [expr {$row_height}]
 set needed [expr {($cell_area + $macro_area) / $target_utilization}]
 
@@ -134,8 +134,8 @@ place_macro -macro_name [$centroids getName] -location [list $x [expr {$core_top
 cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_side_halo
 foreach inst [concat $nco_tables $histogram $centroids] {
   set box [$inst getBBox]
-  set left [expr {[$box xMin] / double($dbu) - $macro_side_halo}]
-  set right [expr {[$box xMax] / double($dbu) + $macro_side_halo}]
+  set left [expr {max(0.0, [$box xMin] / double($dbu) - $macro_side_halo)}]
+  set right [expr {min($die_width, [$box xMax] / double($dbu) + $macro_side_halo)}]
   if {[$inst getOrient] eq "MX"} {
     set low [expr {[$box yMax] / double($dbu)}]
   } else {
@@ -187,6 +187,59 @@ foreach group $groups {
   }
   set x [expr {$x - $group_gap}]
 }
+
+# LANE CAPTURE FLOPS
+# The capture flops are fixed in a block of two columns above the lane pins.
+# Left to the placer, some stood beside the pins and others 190 um away next
+# to the FIFO, and hold repair then gave their paths different delays, which
+# spread the bits' arrival beyond the lane's window.
+set capture_flops {}
+foreach pin [concat $lane_data lane_frame] {
+  set net [[$design findBTerm $pin] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match sg13g2_sdf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    utl::error FLW 24 "$pin does not drive exactly one capture flop"
+  }
+  set pin_box [[lindex [[$design findBTerm $pin] getBPins] 0] getBBox]
+  lappend capture_flops [list [[lindex $loads 0] getInst] [$pin_box xMin]]
+}
+set capture_flops [lsort -integer -index 1 $capture_flops]
+set flop_master [[lindex $capture_flops 0 0] getMaster]
+set flop_width [$flop_master getWidth]
+set row_height [$flop_master getHeight]
+set site_width [[[lindex [$design getRows] 0] getSite] getWidth]
+set core [$design getCoreArea]
+set middle [expr {([lindex $capture_flops 0 1] + [lindex $capture_flops end 1]) / 2}]
+set left_x [expr {(($middle - $flop_width) / $site_width - 1) * $site_width}]
+set right_x [expr {($middle / $site_width + 1) * $site_width}]
+set column_rows [expr {([llength $capture_flops] + 1) / 2}]
+foreach entry $capture_flops index [lsearch -all $capture_flops *] {
+  set inst [lindex $entry 0]
+  if {$index < $column_rows} {
+    set x $left_x
+    set row $index
+  } else {
+    set x $right_x
+    set row [expr {$index - $column_rows}]
+  }
+  set y [expr {[$core yMin] + $row * $row_height}]
+  if {$x < [$core xMin] || $x + $flop_width > [$core xMax]} {
+    utl::error FLW 25 "capture flop [$inst getName] at x [expr {$x / double($dbu)}] is outside the core"
+  }
+  set orient {}
+  foreach site_row [$design getRows] {
+    if {[[$site_row getBBox] yMin] == $y} {
+      set orient [$site_row getOrient]
+    }
+  }
+  if {$orient eq {}} {
+    utl::error FLW 26 "no row at y [expr {$y / double($dbu)}] for capture flop [$inst getName]"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 31 "[llength $capture_flops] lane capture flops fixed in two columns of $column_rows rows from x [expr {$left_x / double($dbu)}] um"
 
 # POWER GRID
 # Metal1 rails are fed by TopMetal1 straps, which are the supply pins that the

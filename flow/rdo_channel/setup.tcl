@@ -22,7 +22,7 @@ set scan_band 40.0                     ;# serpentine row height of the chains
 
 # PLACEMENT
 set place_density 0.62
-set setup_margin 0.0
+set setup_margin 0.05
 
 # CLOCK TREE AND REPAIR
 set hold_margin 0.06
