@@ -192,12 +192,12 @@ reset               clears                  length   clk_core  lane clock
 ==================  ======================  =======  ========  ================
 ``rst_core_n``      the top, every          32 ns    5 cycles  4 cycles of
                     channel's core side,    (func),  (func),   each
-                    every lane's capture    160 ns   4 cycles
-                    and FIFO write side;    (shift)  (shift)
+                    every lane's FIFO       160 ns   4 cycles
+                    write side;             (shift)  (shift)
                     queued and running
                     shots are lost
-``lane_rstN_n``     lane N's capture and    32 ns    5 cycles  4 cycles of
-                    FIFO; channel N's                          ``lane_clkN``
+``lane_rstN_n``     lane N's FIFO;          32 ns    5 cycles  4 cycles of
+                    channel N's                                ``lane_clkN``
                     active and armed shots
                     end with aborted words
 ==================  ======================  =======  ========  ================

@@ -417,7 +417,10 @@ Result buffer
 
 Result words pass through a buffer of 512 words. Words from one source (each
 channel, and the command decoder) keep their order; the order between sources
-is free. Words are dropped only while all 512 entries are full. Decision and
+is free. A channel's words of one tone come in timestamp order. Its aborted
+words come reset by reset, each after the decisions of every window whose
+last sample left the FIFO before that reset, and tone 0's words of one reset
+before tone 1's. Words are dropped only while all 512 entries are full. Decision and
 aborted words of a channel are then dropped and counted, and a dropped-words
 word for that channel is sent once there is room. It comes ahead of the
 channel's next word that is not dropped.
@@ -445,11 +448,12 @@ Resets
    * - ``lane_rstN_n``
      - 32 ns (four periods of the slower of its lane clock and ``clk_core``),
        160 ns in shift
-     - resets lane N's capture and FIFO; ends channel N's active and armed
+     - resets lane N's FIFO; ends channel N's active and armed
        shots of both tones, each with one aborted word
 
 Each reset asserts at once and is released on the second rising edge of each
-clock that it reaches. The FIFO restarts empty on both sides after either
+clock that it reaches. The first sample after a lane or core reset is the one
+captured on the lane clock edge that releases it. The FIFO restarts empty on both sides after either
 reset. The state that each reset leaves is given in the table below. A
 lane reset of a channel that is already under the core reset adds nothing, so
 all resets together leave the same state as the core reset.
@@ -516,7 +520,9 @@ point is decided as usual. Any other window of an active shot counts as not
 completed, as do all windows of an armed shot, and no centroid or histogram
 update follows from them. Shots still queued in the top wait, and each
 starts at the first sample with the frame bit set that leaves the FIFO after
-the release.
+the release. This holds for two lane resets in a row. A third that arrives
+while the aborted words of both earlier ones still wait makes the queued
+shots wait for those words, as stated in the specification, section Resets.
 
 Ordering rules
 --------------

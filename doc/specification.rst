@@ -107,8 +107,8 @@ and releases on the second rising edge of that domain's clock. The domains are
 reset as follows:
 
 - the core side of the top and of all four channels by ``rst_core_n``,
-- the write side of lane N (capture register, write pointer, read pointer
-  synchronizer) by ``lane_rstN_n`` or ``rst_core_n``,
+- the write side of lane N (write pointer, read pointer synchronizer) by
+  ``lane_rstN_n`` or ``rst_core_n``,
 - the read side of channel N's FIFO by ``rst_core_n`` or the lane reset
   status, which is the write side's reset state brought into the core domain
   by a two-flop synchronizer.
@@ -121,17 +121,19 @@ signal. The effects at the ports are stated in the interface specification,
 section Resets.
 
 A lane reset ends the shots that are active or armed when its status reaches
-the core side. Their aborted words move to two abort records per tone, so the
-shot slots are free at once and ``shot_ready`` does not wait for the lane.
+the core side. Their aborted words move to a bank of records, two per tone,
+so the shot slots are free at once and ``shot_ready`` does not wait for the
+lane. There are two banks, filled in turn, each with its lane reset's time,
+so a second lane reset that arrives while the words of the first still wait
+frees its slots in the same way.
 A shot that the top offers during the reset is armed and waits for the reset
 to end. Once the status clears, the FIFO is not read until each tone has its
 shot armed or has held ``shot_ready`` for eight cycles without a load, which
 is longer than the top takes to offer a queued shot. A queued shot therefore
 waits for the first framed sample after the release. Like the table-write
 hold, this hold gives way once the FIFO is half full, so no sample is lost.
-A lane reset that arrives while aborted words of an earlier one still wait
-leaves its shots in their slots, and ``shot_ready`` stays low until their
-words are taken.
+A lane reset that arrives while both banks still hold words leaves its shots
+in their slots, and ``shot_ready`` stays low until their words are taken.
 
 ===============  ===============================  ============  =============
 reset            clocks it reaches                min. in func  min. in shift
