@@ -69,7 +69,7 @@ fi
 # early_q. Each proof must fail on bad.
 rm -rf "$work"
 mkdir -p "$work/src"
-cp rtl/rdo_clock_gate.sv rtl/rdo_shot_control.sv rtl/rdo_integrator.sv rtl/rdo_decision_tail.sv \
+cp rtl/rdo_pkg.sv rtl/rdo_clock_gate.sv rtl/rdo_shot_control.sv rtl/rdo_integrator.sv rtl/rdo_decision_tail.sv \
    tb/rdo_kit_cells.sv $here/global_step.v $here/miter.sv $here/tail_reads.sv \
    $here/early_clear.sby $here/tail_reads.sby "$work/src/"
 mutant=$work/src/rdo_integrator_mutant.sv
@@ -104,7 +104,7 @@ if [ "$(diff rtl/rdo_integrator.sv "$mutant" | grep -c '^>')" != 2 ] ||
   echo "FAIL early_clear: the mutation did not apply to the RTL"
   exit 1
 fi
-for file in rdo_kit_cells.sv rdo_clock_gate.sv rdo_shot_control.sv rdo_integrator.sv \
+for file in rdo_pkg.sv rdo_kit_cells.sv rdo_clock_gate.sv rdo_shot_control.sv rdo_integrator.sv \
             rdo_integrator_mutant.sv global_step.v miter.sv; do
   echo "$file" >> "$work/src/early_clear.sby"
 done
