@@ -55,8 +55,9 @@ $(TOP)/5_1_grt.inputs: $(TOP)/4_cts.odb flow/rdo_top/run_route.tcl $(rdo_top_FLO
 	$(check_top_inputs)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.inputs
-	$(call run_stage,rdo_top,5_route,$(OPENROAD) flow/rdo_top/run_detail_route.tcl)
-$(TOP)/5_route.inputs: $(TOP)/5_1_grt.odb flow/rdo_top/run_detail_route.tcl $(rdo_top_FLOW) FORCE
+	$(call run_stage,rdo_top,5_route,OPENROAD="$(OPENROAD)" flow/rdo_top/detail_route.sh)
+$(TOP)/5_route.inputs: $(TOP)/5_1_grt.odb flow/rdo_top/run_detail_route.tcl flow/rdo_top/detail_route.sh \
+    $(rdo_top_FLOW) FORCE
 	$(check_top_inputs)
 
 # The GDS needs the channel's own; without it the stage stops after the
