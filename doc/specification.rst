@@ -693,21 +693,23 @@ Sizes
 Utilization is measured at the floorplan, as the cells after scan replacement
 and the SRAMs or banks over the region's area, by the floorplan rules of each
 level. The tie cells that the flow's tie repair places at every constant input
-are counted apart (32,812 um2 in the channel and 27,811 um2 in the top).
+are counted apart (33,653 um2 in the channel and 27,811 um2 in the top).
 
 Both levels are sized from one set of outline figures: the band of 203.02 um
 and the spine of 170.08 um between the channels' 10 um halos, and the die's
 aspect of 2.2. The die is two channels and the spine wide and two channels and
 the band high, so W = 2 (Wc + 10) + 170.08 and H = 2 (Hc + 10) + 203.02 at
-W = 2.2 H give Wc = 2.2 Hc + 150.28 um. The channel's core, 4.80 um inside
-each side of the die and one row inside its top and bottom, must hold the
-cells and the four SRAMs at 53% with no allowance for growth. The RTL gives
-566,554 um2 of cells after scan replacement and the SRAMs take 198,955 um2,
-which need 1,444,355 um2 of core, or 205.1 rows. The rows are rounded down,
-and the floorplan takes no more than keep both dies within the die-area goals:
-205 rows would give a channel of 1,464,765 um2 and a top of 7,033,899 um2, so
-204 rows give a die of 1,863.84 x 778.68 um and a core of 1,429,842 um2, and
-the channel starts at 53.5%.
+W = 2.2 H give Wc = 2.2 Hc + 150.28 um. The channel's core, two sites
+(0.96 um) inside each side of the die and one row inside its top and bottom,
+must hold the cells and the four SRAMs at 53% with no allowance for growth.
+The RTL gives 575,854 um2 of cells after scan replacement and the SRAMs take
+198,955 um2, which need 1,461,904 um2 of core, or 207.7 rows. The rows are
+rounded down, and the floorplan takes no more than keep both dies within the
+die-area goals: 205 rows would give a channel of 1,464,765 um2 and a top of
+7,033,899 um2, so 204 rows give a die of 1,863.84 x 778.68 um and a core of
+1,435,764 um2, and the channel starts at 54.0%. The outline was fixed before
+the record banks were added, so the start lies a point above the figure,
+at the floorplan rule's ceiling.
 
 The top's die is then 3,917.76 x 1,780.38 um (2.201:1). The top region is the
 band across the die and the spine above it, 929,522 um2. The top's cells after
