@@ -333,9 +333,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 # flat timing on the kit's Liberty, which is slower than the copy that
 # sign-off reads. On each path within slow_stage_slack of failing, a cell
 # slower than slow_stage_delay into more than slow_stage_load gets a buffer
-# beside it for all of its loads.
-set slow_stage_slack 0.15        ;# ns at slow
-set slow_stage_delay 0.8         ;# ns at slow
+# beside it for all of its loads. In top-route-14 the same nor3_2 took
+# 0.799 ns into 0.100 pF after the ECO's reroute and missed by 0.076 ns in
+# flat timing, while it had stood under the former 0.8 ns and 0.15 ns here.
+set slow_stage_slack 0.25        ;# ns at slow
+set slow_stage_delay 0.6         ;# ns at slow
 set slow_stage_load 0.08         ;# pF
 set slow_stage_buffer sg13g2_buf_8
 sta::set_cmd_scene [sta::find_scene $balance_scene]
