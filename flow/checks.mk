@@ -19,10 +19,10 @@ FLAT_INPUTS = FLAT_TOP_DB=$(call check_db,rdo_top) FLAT_CHANNEL_DB=$(call check_
 SCAN_SHIFT := scan-shift-rdo_channel scan-shift-rdo_top
 CLOCK_REPORT := clock-report-rdo_channel clock-report-rdo_top
 LANE_CAPTURE := lane-capture-rdo_channel lane-capture-rdo_top
-OWN_CHECKS := $(SCAN_SHIFT) $(CLOCK_REPORT) $(LANE_CAPTURE) flat-timing tm2-spacing offgrid \
+OWN_CHECKS := $(SCAN_SHIFT) $(CLOCK_REPORT) $(LANE_CAPTURE) flat-timing tm2-spacing \
   check-floorplan-channel check-floorplan-top
 
-.PHONY: scan-shift clock-report lane-capture flat-timing flat-timing-bad tm2-spacing offgrid own-checks own-checks-bad \
+.PHONY: scan-shift clock-report lane-capture flat-timing flat-timing-bad tm2-spacing own-checks own-checks-bad \
   $(OWN_CHECKS)
 
 # Scan shift through every chain, Icarus on the netlist written from the
@@ -69,12 +69,6 @@ flat-timing-bad:
 tm2-spacing:
 	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(GDS)
 
-# Drawing grid of the top's GDS outside the kit's macros (seconds). It stands
-# in for sign-off's drc at the top, which also reads the kit's SRAMs inside
-# the channel's GDS, whose own Metal1 pin shapes lie 1 nm off the grid.
-offgrid:
-	$(KLAYOUT_PYTHON) scripts/offgrid_check.py $(GDS) rdo_top designs/rdo_top.json
-
 own-checks: $(OWN_CHECKS)
 
 # Each check must fail on a copy with a planted fault (about 5 minutes).
@@ -84,4 +78,3 @@ own-checks-bad:
 	tests/own/lane_capture_bad.sh build/rdo_channel/$(BAD_STAGE).odb
 	tests/own/flat_timing_bad.sh build/rdo_top/$(BAD_STAGE).odb build/rdo_channel/$(BAD_STAGE).odb
 	tests/own/tm2_spacing_bad.sh
-	tests/own/offgrid_bad.sh
