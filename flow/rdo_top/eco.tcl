@@ -334,8 +334,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 # sign-off reads. On each path within slow_stage_slack of failing, a cell
 # slower than slow_stage_delay into more than slow_stage_load gets a buffer
 # beside it for all of its loads. In top-route-14 the same nor3_2 took
-# 0.799 ns into 0.100 pF after the ECO's reroute and missed by 0.076 ns in
-# flat timing, while it had stood under the former 0.8 ns and 0.15 ns here.
+# 0.799 ns into 0.100 pF and missed by 0.076 ns in flat timing: its net has
+# bus brackets in its name, which the database keeps escaped, so the lookup
+# by the timer's name found no net and the step passed it by.
 set slow_stage_slack 0.25        ;# ns at slow
 set slow_stage_delay 0.6         ;# ns at slow
 set slow_stage_load 0.08         ;# pF
@@ -352,6 +353,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
         $arrival - $previous > $slow_stage_delay} {
       set net_name [get_full_name [get_nets -of_objects $pin]]
       set net [$design findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [$design findNet [string map {[ \\[ ] \\]} $net_name]]
+      }
       set load [expr {$net ne "NULL" && $net_name ni $buffered_nets ? [net_load $net_name] : 0.0}]
       if {$load > $slow_stage_load} {
         set driver [$net getFirstOutput]
