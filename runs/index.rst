@@ -519,6 +519,39 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 10,240 (sign-off DRC, metal1_pin_Offgrid)
      - synthesis netlist unchanged from release 2.0
      - `revision 2.1`_
+   * - channel-route-18
+     - rdo_channel
+     - e8be801 (two record banks, capture flops fixed by the lane pins, setup margins 0.05 and 0.25 ns), by make rdo_channel-final in the working checkout; sign-off in make -j2 signoff at 8e5b49d with --record
+     - synthesis to GDS, full sign-off (SIGNOFF PASS, 29 checks); --release PASS (30 checks, control mutants 14 of 20)
+     - +0.165 (sign-off), -0.498 at global route before repair
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 54.0% at the floorplan, 758,142 um2 cells
+     - `revision 2.2`_
+   * - top-route-14
+     - rdo_top
+     - 8e5b49d, on channel-route-18's views, in the same make
+     - floorplan to GDS (detailed route 16 minutes in sessions); sign-off PASS (30 checks); own checks pass but flat timing (setup -0.076 ns at slow on the kit's Liberty)
+     - +0.055 (sign-off), +0.037 after repair at global route
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 427,246 um2 cells
+     - `revision 2.2`_
+   * - top-route-15
+     - rdo_top
+     - 5b2007a (slow-stage buffers found by escaped net names), finish stage run again on top-route-14's routed database
+     - finish and GDS; sign-off PASS (30 checks), --release PASS (31 checks); every own check passes (flat setup +0.002 ns at slow)
+     - +0.131 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 427,298 um2 cells
+     - `revision 2.2`_
 
 Release 2.0 (tag ``release-2.0``, commit ``00b3c20``) is signed off by
 channel-route-13 and top-route-11. Its comparison with release 1.1 is in `release 1.1 against release 2.0`_.
@@ -539,4 +572,5 @@ and what was open at release are kept in `release 1.1`_.
 .. _revision 2.0 closure: revision_2_closure.rst
 .. _release 2.0: revision_2_closure.rst
 .. _release 1.1 against release 2.0: release_compare.rst
+.. _revision 2.2: revision_2_2.rst
 .. _revision 2.1: revision_2_1.rst

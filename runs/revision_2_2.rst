@@ -78,21 +78,18 @@ Flow changes
   as in top-route-13 (68 minutes); the fresh session routed 21 nets from
   159 violations to none in about three minutes, and two rounds ended with
   no antenna net and no violation in 20 minutes.
-- Sign-off's drc at the top counts ``metal1_pin_Offgrid`` markers inside the
-  kit's SRAMs in the channel's GDS (10,240 in top-route-13): the kit draws
-  some of their Metal1 pin shapes 1 nm off the 5 nm grid
-  (``RM_IHPSG13_1P_BLDRV``). The channel's own run, and the top's run for
-  its own SRAM banks, leave those macros out as the kit's. The item is a
-  tool row in signoff/pending, and ``make offgrid`` stands in for it: every
-  shape and placement outside the kit's macros on the grid.
 
 Runs
 ----
 
 One ``make -j2 signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` in the working
-checkout; the channel's stages up to its timing views had been made there
-by ``make rdo_channel-final NUM_THREADS=8`` at commit e8be801, and no input
-of them changed after it.
+checkout at commit 8e5b49d; the channel's stages up to its timing views had
+been made there by ``make rdo_channel-final NUM_THREADS=8`` at commit
+e8be801, and no input of them changed after it. The channel's ``signoff run
+--release`` ran into a folder of its own once its sign-off had ended::
+
+   SIGNOFF PASS rdo_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   note: survivor 99 (control): rtl/rdo_channel.sv:375: bit 0 of a constant inverted in 'resume_pending <= 1'b0;', in the logic of resume_pending
 
 channel-route-18 (commit e8be801): synthesis 40 s, placement 3.4 minutes,
 tree 4 minutes, global route 6 minutes (setup -0.498 ns at slow, against
@@ -118,3 +115,89 @@ wire                         3.74 m                 3.74 m
 power                        21.90 mW               21.81 mW
 lane capture spread, slow    0.589 ns               0.097 ns
 ===========================  =====================  =====================
+
+top-route-14 (commit 8e5b49d, on channel-route-18's views, in the same
+make): placement 4.8 minutes, tree 40 minutes (setup -0.036 ns at slow in
+the flow's estimate), global route 1.4 minutes (+0.037 ns, no overflow).
+The detailed route took 16 minutes in all, against 82 in top-route-13::
+
+   [INFO FLW-0084] 24 nets with new diodes rerouted
+   [INFO FLW-0085] 26 nets of router violations rerouted
+   detail_route: no antenna violation after round 2
+
+The finish stage took 37 minutes. Sign-off, started after the channel's
+run had ended::
+
+   PASS  drc          3 of 3 items passed, 1005 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rdo_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: synth_cells=9386 die_area_um2=6.9751e+06 cell_area_um2=4.2725e+05 wire_length_um=1.9276e+06 power_mw=104.06 setup_slack_ns=0.054744 hold_slack_ns=0.055324
+
+The drc decks took 17 minutes here against 121 in top-route-13. That run's
+10,240 ``metal1_pin_Offgrid`` markers, like its lvs and levels failures,
+came from the channel's report folder being empty when the top's run read
+it: with no clean run standing for the channel, the top's drc read the
+channel's GDS whole, the kit's SRAMs inside it too, whose own Metal1 pin
+shapes lie 1 nm off the 5 nm grid.
+
+The own checks on channel-route-18 and top-route-14 (``make -k own-checks
+NUM_THREADS=8``, by hand, after the top's run had extracted its parasitics)
+pass but for flat timing::
+
+   PASS spread lane0 slow: 0.335 ns over 13 bits, 4.226 at lane_data0[6] to 4.561 at lane_data0[11] (limit 0.6 ns)
+   PASS spread lane2 slow: 0.329 ns over 13 bits, 4.236 at lane_data2[6] to 4.565 at lane_data2[9] (limit 0.6 ns)
+   PASS clk_core skew shift slow: 0.753 ns from 3.887 at u_command_decoder.queue_entry[189]$_DFF_P_/CLK to 4.639 at u_channel0/u_lane_fifo.storage[99]$_DFF_P_/CLK (limit 0.8 ns)
+   FAIL setup clk_core func slow: -0.076 ns worst slack (limit 0), u_command_decoder.header[26]$_DFF_P_/Q to u_shot_scheduler0.g_tone[1].g_slot[2].u_entry_gate.u_cell/GATE
+   PASS hold clk_core func fast: 0.010 ns worst slack (limit 0), u_channel2/res_data[9]$_DFF_P_/Q to u_result_merge.g_channel[2].u_input.landing_data[9]$_DFF_P_/D
+   flat_timing: 27 passed, 1 failed
+
+Sign-off reads that path at +0.055 ns. On it a ``nor3_2``, which has no
+stronger size, drives 0.100 pF into the entry gate's enable in 0.799 ns.
+The finish stage's ECO buffers such slow stages, but it looked the net up
+by the timer's name, and the database keeps the bus brackets of
+``u_shot_scheduler0.g_tone\[1\].g_slot\[2\].u_entry_gate.enable``
+escaped, so it found no net and passed the stage by. With the lookup mended,
+and the step taking stages from 0.6 ns on paths within 0.25 ns of failing
+(were 0.8 and 0.15 ns; the stage read 0.796 ns at the ECO's start), the
+finish stage was run again on top-route-14's routed database
+(top-route-15)::
+
+   [INFO FLW-0096] _09580_/Y: 0.796 ns into 99.7 fF on a path at 0.033 ns, 3 loads behind a buffer
+   [INFO FLW-0096] _09734_/Y: 0.840 ns into 100.7 fF on a path at 0.249 ns, 1 loads behind a buffer
+   [INFO FLW-0097] 2 slow stages buffered
+
+The setup worst slack of the flow's own report went from -0.076 ns to
++0.091 ns at slow. Sign-off of top-route-15 (the same command, after the
+channel's run) and its ``--release`` run into a folder of their own::
+
+   SIGNOFF PASS rdo_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: synth_cells=9386 cell_area_um2=4.273e+05 wire_length_um=1.9276e+06 power_mw=104.06 setup_slack_ns=0.13139 hold_slack_ns=0.055324
+   SIGNOFF PASS rdo_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The own checks on channel-route-18 and top-route-15 all pass::
+
+   PASS setup clk_core func slow: 0.002 ns worst slack (limit 0), u_channel0/u_config.read_pointer$_DFFE_PN0P_/Q to u_channel0/u_decision.g_tone[0].copy_n_i_bank[15]$_DFF_P_/D
+   PASS hold clk_core func fast: 0.010 ns worst slack (limit 0), u_channel2/res_data[9]$_DFF_P_/Q to u_result_merge.g_channel[2].u_input.landing_data[9]$_DFF_P_/D
+   flat_timing: 28 passed, 0 failed
+   lane_capture: 36 passed, 0 failed
+   clock_report: 24 passed, 0 failed
+   scan_shift: 46 passed, 0 failed
+
+The flat setup margin is thin: 0.002 ns on the kit's Liberty, inside the
+channel, where sign-off's worst is +0.165 ns.
+
+===========================  =====================  =====================
+top                          top-route-13           top-route-15
+===========================  =====================  =====================
+detailed route               82 minutes             16 minutes
+setup at slow, sign-off      +0.130 ns              +0.131 ns
+hold at fast, sign-off       +0.041 ns              +0.055 ns
+sign-off verdict             FAIL (drc, lvs,        PASS, and --release
+                             levels)                PASS
+lane capture spread, slow    0.736 to 0.893 ns      0.282 to 0.333 ns
+flat setup, kit's Liberty    -0.101 ns              +0.002 ns
+wire                         1.918 m                1.928 m
+===========================  =====================  =====================
+
+The layout pictures are rdo_channel_routed_r22.png and
+rdo_top_routed_r22.png.

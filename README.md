@@ -14,9 +14,9 @@ and placed four times, and the top `rdo_top` with the command decoder, shot
 schedulers, result merge and a 512-word result buffer. It holds 18 SRAMs.
 Release 2.0 floorplans both levels at the specified starting utilization: a
 channel of 1,863.84 x 778.68 um in a die of 3,917.76 x 1,780.38 um (2.20:1).
-Revision 2.1, on main, mends four faults of release 2.0's RTL in the same
-outline; its channel is signed off, its top is laid out and fails sign-off,
-and two own checks fail (section Status).
+Revision 2.2, on main, mends four faults of release 2.0's RTL and a further
+case of the first, in the same outline, and is signed off at both levels
+(section Status).
 
 ![The routed top of revision 2.0: four channel copies, the spine at the top centre and the band with the two result banks](runs/rdo_top_routed_r2.png)
 
@@ -63,79 +63,75 @@ run, and Release 1.1 against release 2.0 compares both releases.
 
 ## Status
 
-Revision 2.1 mends four RTL faults of release 2.0 (commit `9319c10`): a shot
-queued during a lane reset now waits for the first framed sample after it,
+Revision 2.1 mended four RTL faults of release 2.0 (commit `9319c10`): a
+shot queued during a lane reset waits for the first framed sample after it,
 a window takes one `TAIL_WEIGHT` for I and Q, the channel's SRAM enables are
 cleared at a clock edge in a core reset, and the decision unit's assertion
-holds with one tone. Each has a bench that fails on the release 2.0 RTL and
-passes on the mended one (`bench-reset-queued`, `bench-register-sweep`,
-`bench-sram-enables`, `bench-one-tone`), and the specification and the
-interface specification describe the mended design. The record Revision 2.1
-tells the faults, the tests and the runs.
+holds with one tone. Revision 2.2 mends a further case of the first
+(commits `517d065` and `e8be801`): after two lane resets in a row a queued
+shot missed the first framed sample, since the second reset's shots stayed in their slots while
+the first reset's aborted words waited. The ended shots now go to one of two
+record banks, one for each reset. Each mend has a bench that fails on the
+RTL before it and passes after it (`bench-reset-queued`,
+`bench-register-sweep`, `bench-sram-enables`, `bench-one-tone`,
+`bench-reset-twice`), and the specification and the interface specification
+describe the mended design. The records Revision 2.1 and Revision 2.2 tell
+the faults, the tests and the runs.
 
-Revision 2.1 is laid out at both levels and its channel is signed off
-(channel-route-17 and top-route-13, record Revision 2.1). A fresh clone of
-commit `f6e0209`, which keeps the shot slots' state registers unencoded so that sign-off's `rtl`
-check pairs the result unit's abort-wait counter and caps the channel's
-rows by the die-area goals, ran `make -j2 signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record`. During the top's finish stage the checkout moved to
-commit `bbdb85b`, whose changes from `f6e0209` are a bench set-up order in
-`reset_core`, the floorplan rules' bad input and documents (no flow input),
-and the channel's sign-off was run again there with the same command; the
-top's sign-off and the own checks ran at that commit. Results:
+Revision 2.2 is laid out and signed off at both levels (channel-route-18
+and top-route-15, record Revision 2.2). One `make -j2 signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record` in the working checkout at commit `8e5b49d` built
+the top (top-route-14) on the channel whose stages it had made there at
+commit `e8be801`, no input of them changed since, and signed both off.
+Flat timing then failed on one top path that the finish stage's ECO should
+have buffered; with that step mended (commit `5b2007a`), the finish stage
+was run again on top-route-14's routed database (top-route-15), and the
+top's sign-off and the own checks were run again on it. Results:
 
-- `rdo_channel`: SIGNOFF PASS, 29 checks; `signoff run --release` SIGNOFF
-  PASS, 30 checks (its control mutants 14 of 20 by the design's own bench,
-  at the bar);
-- `rdo_top`: SIGNOFF FAIL, 27 checks passed (setup +0.130 ns at slow,
-  hold +0.041 ns at fast, electrical, antenna, rtl, equiv, gatesim, IR and
-  mutants among them) and three failed. `drc` (121 minutes) found 10,240
-  markers of the rule `metal1_pin_Offgrid` (pin shapes off the 5 nm
-  drawing grid), the first at (3487.71, 1691.42) um, inside channel 3's
-  area; they are not traced yet, and the channel's own DRC is clean. `lvs`
-  (`inside/rdo_channel`) and `levels` failed because no run of the channel
-  had judged its GDS when the top's run read it: the channel's second
-  sign-off run was rewriting its report folder at that time. The top of
-  revision 2.1 is therefore not signed off;
-- own checks on the final databases (`make -k own-checks NUM_THREADS=8`,
-  started by hand while the top's DRC decks ran): scan shift 9 of 9 and
-  46 of 46, clock report 15 of 15 and 24 of 24 (clk_core 4.508 ns insertion
-  and 0.701 ns skew in shift at slow, lane clock 2.600 ns), lane capture 9
-  of 9 in the channel, TopMetal2 spacing and the floorplan rules of both
-  levels (channel 53.5%, top region 51.8% at the start) pass. Two fail:
-  - lane capture at the top, 32 of 36: the spread at slow is 0.736 to
-    0.893 ns against 0.6 ns (typ 0.456 to 0.551 ns, fast 0.314 to
-    0.366 ns). In the channel, bits 5, 9 and 10 of `lane_data` reach their
-    capture flops about 0.5 ns after the others: those three flops were
-    placed beside the pins, and hold repair gave each path a second
-    `dlygate4sd3_1`. The channel alone spreads 0.589 ns at slow, so its own
-    check passes by 0.011 ns, and the top's routes to the pins add the
-    rest;
-  - flat timing, 27 of 28: setup -0.101 ns at slow in func inside
-    `u_channel2`, `u_config.queue[68]` to
-    `u_decision.g_tone[0].copy_s_q_bank[12]`, the path that sign-off passes
-    at +0.100 ns on the flow platform's Liberty; the flat check times the
-    kit's Liberty, 1 to 4% slower a stage. Hold is +0.030 ns at fast;
-- the top's `signoff run --release` was not run: the top's DRC decks took
-  121 minutes in the sign-off run, and the session had no room for a
-  second pass;
-- CI passed on commit `01823cf` (35 steps in 708 s on a clean clone with an
-  empty HOME); the commits after it change only the README, doc/ and runs/.
+- `rdo_channel`: SIGNOFF PASS, 29 checks (setup +0.165 ns at slow, hold
+  +0.055 ns at fast, 758,142 um2 of cells, 21.81 mW); `signoff run
+  --release` SIGNOFF PASS, 30 checks, its control mutants 14 of 20 by the
+  design's own bench, at the bar;
+- `rdo_top`, top-route-15: SIGNOFF PASS, 30 checks (setup +0.131 ns at
+  slow, hold +0.055 ns at fast, drc in 17 minutes, 153,219 cells over both
+  levels, 104.1 mW for the block); `signoff run --release` SIGNOFF PASS,
+  31 checks. top-route-14 had passed the same 30 checks (setup +0.055 ns);
+- own checks on channel-route-18 and top-route-15 (`make -k own-checks
+  NUM_THREADS=8`, by hand, after the top's sign-off had extracted its
+  parasitics), all passing: scan shift 9 of 9 and 46 of 46, clock report
+  15 of 15 and 24 of 24 (clk_core 4.639 ns insertion and 0.753 ns skew in
+  shift at slow), lane capture 9 of 9 and 36 of 36 (spread at slow 0.097 ns
+  in the channel, 0.282 to 0.333 ns at the top), flat timing 28 of 28
+  (setup +0.002 ns at slow inside `u_channel0`, hold +0.010 ns at fast, on
+  the kit's Liberty), TopMetal2 spacing, and the floorplan rules of both
+  levels (channel 54.0%, top region 51.8% at the start);
+- CI passed on commit `8e5b49d` (37 steps in 913 s on a clean clone with an
+  empty HOME); the commits after it change the top's ECO step, remove an
+  own check and change documents and records.
 
 Release 2.0 is signed off at both levels (channel-route-13 and top-route-11)
 and tagged `release-2.0` at commit `00b3c20`; it has the four RTL faults
-that revision 2.1 mends. No ECO script or metal patch of release 2.0 is left
-out of the revision 2.1 flow: its ECO stages run again on every layout.
+that revisions 2.1 and 2.2 mend. No ECO script or metal patch of release 2.0
+is left out of the revision 2.2 flow: its ECO stages run again on every
+layout.
 
 Closed:
 - the reference model, the full-size RTL (`TONES` = 2, all 18 SRAMs) and the
-  self-checking testbench, with revision 2.1's four mends and their benches;
+  self-checking testbench, with the mends and their benches;
 - the revision 2.0 outline, sized from one set of outline figures at 53% in
   the channel and 51.8% in the top region (record Revision 2.0 outline),
-  which revision 2.1 keeps, its channel capped at 204 rows by the die-area
-  goals (53.5% at the start);
-- revision 2.1's channel laid out and signed off, with `--release` (section
-  above, record Revision 2.1);
+  which revision 2.2 keeps; the channel is capped at 204 rows by the
+  die-area goals, and with the record banks it starts at 54.0%, the
+  floorplan rule's ceiling;
+- revision 2.2 laid out and signed off at both levels, with `--release`,
+  and every own check passing on its final databases;
+- the lane capture spread: the channel's capture flops are fixed by the
+  lane pins (0.097 ns in the channel at slow, against 0.589 ns in revision
+  2.1);
+- the top's detailed route in sessions: 16 minutes in top-route-14, against
+  82 minutes in top-route-13;
+- the finish stage's slow-stage buffers, which missed nets with bus
+  brackets in their names (mended at `5b2007a`, top-route-15);
 - an answer to every mutation survivor of release 2.0's samples
   (specification, section Verification);
 - the specification, the interface specification, the integration notes and
@@ -145,14 +141,22 @@ Closed:
   driver left over its slew or capacitance limit.
 
 Open:
-- revision 2.1 is not signed off: the top's sign-off fails on `drc`
-  (`metal1_pin_Offgrid`, not traced) and on `lvs` and `levels`, which need
-  a top run made after the channel's run has written its report; its
-  `signoff run --release` was not run; and two own checks fail (above). The lane capture spread needs the channel's capture flops
-  kept together (or its hold repair held to one delay gate a bit) and the
-  flat setup miss needs the channel's `queue` to `copy_s_q_bank` path
-  closed on the kit's Liberty, each in a new channel layout;
+- no release is named for revision 2.2: release 2.0 stays the tagged
+  release;
 - nothing in signoff/pending;
+- weak: flat timing passes by 0.002 ns at slow on the kit's Liberty, inside
+  the channel (`u_config.read_pointer` to
+  `u_decision.g_tone[0].copy_n_i_bank[15]`); sign-off's worst setup slack
+  in the channel is +0.165 ns, on the platform's copy of the Liberty;
+- weak: a third lane reset that arrives while both record banks still hold
+  words leaves its shots in their slots, and queued shots then wait for
+  those words and can miss the first frame; a shot armed in that reset's
+  first cycle then takes the previous reset's time in its aborted word. No
+  bench covers a third reset. Three banks would cover it, but they put the
+  channel's start at 54.5% inside the fixed outline;
+- weak: `bench-reset-twice` catches the unmended fault in about 5% of its
+  64 cases (case 6 on its seed), since the fault needs tone 1's shot to be
+  loaded in the very cycle in which the FIFO reaches half full;
 - weak: the channel's control mutants stand at 14 of 20 by the design's own
   bench, at the bar. Of the six survivors, `resume_pending` never cleared
   after a lane reset has no test that catches it; the others are caught by
@@ -161,30 +165,18 @@ Open:
   proof (`make formal`). A check that `cfg_rvalid` falls with the core reset
   would catch one more, but it reads the channel's port inside the top,
   which sign-off's design check refuses in the design's bench;
-- weak: the top's detailed route of top-route-13 took 82 minutes: after the
-  antenna diodes the second full route spent 68 minutes in one tile of its
-  fourth pass before it ended clean. A form of the stage that reroutes only
-  the diodes' nets in three passes and then the nets of any violation left
-  ended clean in minutes on a copy of its database; it is not in the flow,
-  since the signed-off layout was made without it;
-- weak: after a lane reset that arrives while aborted words of an earlier one
-  still wait, the shots stay in their slots and `shot_ready` waits for those
-  words, so queued shots can miss the first frame then; if a third reset
-  arrives before they are taken, a shot armed in the second reset's first
-  cycle takes the second reset's time in its aborted word. No bench covers
-  either case;
 - weak: with `TONES` = 1 the shot scheduler reads `eligible[1]` out of range
   and the decoder indexes its queue-full flags with a tone-1 command's tone
   bit (found by reading the RTL for the one-tone bench; not mended, as they
-  lie outside the four faults, and the specification requires tone 0);
+  lie outside the mended faults, and the specification requires tone 0);
 - weak: `register_sweep` reaches every offset only with the command timing of
   its set-up, so its tone 5 keeps a whole table written; with another set-up
   the run fails on an offset it cannot reach rather than passing;
-- weak: the channel of revision 2.1 has 9% more wire than release 2.0's
+- weak: the channel of revision 2.2 has 9% more wire than release 2.0's
   (3.74 against 3.44 m);
-- weak: revision 2.1's sign-off run is one clean checkout of `f6e0209` moved
-  to `bbdb85b` before the top's sign-off (bench and documents only), not one
-  make from a clean checkout of the final commit.
+- weak: revision 2.2's layout was made in the working checkout, not from a
+  clean checkout of the final commit, and its top is top-route-14's routed
+  database with the finish stage of commit `5b2007a` run again on it.
 
 ## Building and testing
 
@@ -192,7 +184,7 @@ Tools needed: the installed `signoff` command (the project's sign-off), Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with z3,
 KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
-The test command is `make ci` (about 17 minutes on 15 cores). It runs four
+The test command is `make ci` (about 15 minutes on 15 cores). It runs four
 lanes side by side, each pinned to its own CPUs: the testbench through
 `signoff run --only lock,design,bench,coverage,mutants`; the benches
 (`bench-jitter`, `bench-skew`, `bench-cfg`, `bench-turn`, `bench-core-reset`,
@@ -208,7 +200,8 @@ and its `-bad` twin (about 12 minutes together) run outside CI.
 `make all` builds both levels to GDS, with a database under build/ after each
 stage. `make signoff` also runs `signoff run` on each level (into
 build/signoff/LEVEL) and the own checks on the final databases (scan shift,
-clock report, lane capture, flat timing, TopMetal2 spacing, floorplan rules),
+clock report, lane capture, flat timing, TopMetal2 spacing, the off-grid
+stand-in, floorplan rules),
 in about three hours. `make -j2 signoff` signs the channel off while the top
 is built; `SIGNOFF_ARGS=--record` renews runs/signoff.csv after a change that
 moves the figures, and `SIGNOFF_ARGS=--release` applies the release bars.
