@@ -200,8 +200,7 @@ and its `-bad` twin (about 12 minutes together) run outside CI.
 `make all` builds both levels to GDS, with a database under build/ after each
 stage. `make signoff` also runs `signoff run` on each level (into
 build/signoff/LEVEL) and the own checks on the final databases (scan shift,
-clock report, lane capture, flat timing, TopMetal2 spacing, the off-grid
-stand-in, floorplan rules),
+clock report, lane capture, flat timing, TopMetal2 spacing, floorplan rules),
 in about three hours. `make -j2 signoff` signs the channel off while the top
 is built; `SIGNOFF_ARGS=--record` renews runs/signoff.csv after a change that
 moves the figures, and `SIGNOFF_ARGS=--release` applies the release bars.
