@@ -105,9 +105,9 @@ top's sign-off and the own checks were run again on it. Results:
   (setup +0.002 ns at slow inside `u_channel0`, hold +0.010 ns at fast, on
   the kit's Liberty), TopMetal2 spacing, and the floorplan rules of both
   levels (channel 54.0%, top region 51.8% at the start);
-- CI passed on commit `8e5b49d` (37 steps in 913 s on a clean clone with an
-  empty HOME); the commits after it change the top's ECO step, remove an
-  own check and change documents and records.
+- CI passed on commit `8e5b49d` (37 steps in 913 s) and on commit
+  `5b2007a` (37 steps in 967 s), each on a clean clone with an empty HOME;
+  the commits after `5b2007a` change only the README and runs/.
 
 Release 2.0 is signed off at both levels (channel-route-13 and top-route-11)
 and tagged `release-2.0` at commit `00b3c20`; it has the four RTL faults
