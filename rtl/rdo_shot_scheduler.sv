@@ -78,7 +78,14 @@ module rdo_shot_scheduler
   // channel took it, otherwise the shot is offered again later.
   assign eligible = ~queue_empty & ready_seen & {TONES{~shot_valid & ~checking}};
   assign start = |eligible;
-  assign start_tone = eligible[1] & (~eligible[0] | ~shot_tone);
+
+  // Tone 1 is offered when it alone is eligible, or when both are and tone 0
+  // had the last offer. With one tone there is no tone 1 to read.
+  if (TONES > 1) begin : g_two_tones
+    assign start_tone = eligible[1] & (~eligible[0] | ~shot_tone);
+  end else begin : g_one_tone
+    assign start_tone = 1'b0;
+  end
   assign taken = checking & ready_seen[shot_tone];
 
   always_ff @(posedge clk or negedge rst_n) begin
