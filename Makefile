@@ -282,9 +282,15 @@ include flow/checks.mk
 include flow/handoff.mk
 
 # FOUR-STATE RESET CHECK
-.PHONY: xcheck xcheck-bad xcheck-netlist
+# xcheck-one-tone runs a one-tone build (TONES = 1) through one shot and
+# checks the result words; its elaboration refuses any index past a vector's
+# bounds. xcheck-bad plants faults in both.
+.PHONY: xcheck xcheck-one-tone xcheck-bad xcheck-netlist
 xcheck:
 	scripts/xcheck.sh rtl
+
+xcheck-one-tone:
+	scripts/xcheck.sh one-tone
 
 xcheck-bad:
 	tests/xcheck/xcheck_bad.sh

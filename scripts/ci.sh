@@ -81,6 +81,7 @@ step formal-bad-input make formal-bad
 
 # FOUR-STATE RESET CHECK
 step xcheck make xcheck
+step xcheck-one-tone make xcheck-one-tone
 step xcheck-bad-input make xcheck-bad
 
 # STAGE RECORDS
@@ -137,7 +138,7 @@ lane flow 4 channel-flow channel-floorplan-rules floorplan-rules-bad-input chann
 lane checks 2 model bench-cfg bench-cfg-bad-input bench-turn bench-turn-bad-input bench-core-reset \
   bench-core-reset-bad-input bench-table-hold bench-table-hold-bad-input bench-sram-enables \
   bench-sram-enables-bad-input bench-one-tone bench-one-tone-bad-input formal formal-bad-input xcheck \
-  xcheck-bad-input stage-records
+  xcheck-one-tone xcheck-bad-input stage-records
 
 width=0
 for name in "${lanes[@]}"; do

@@ -6,6 +6,11 @@ mode=${1:-}
 shift || true
 work=${XCHECK_WORK:-build/xcheck/$mode}
 bench=tests/xcheck/rdo_xcheck_tb.sv
+bench_top=rdo_xcheck_tb
+if [ "$mode" = one-tone ]; then
+  bench=tests/xcheck_one_tone/rdo_xcheck_one_tone_tb.sv
+  bench_top=rdo_xcheck_one_tone_tb
+fi
 run_limit=${XCHECK_SECONDS:-100}
 failures=()
 
@@ -32,9 +37,9 @@ finish() {
 }
 
 case $mode in
-  rtl|netlist) ;;
+  rtl|netlist|one-tone) ;;
   *)
-    fail usage "scripts/xcheck.sh rtl [RTL_DIR] | netlist FILE..."
+    fail usage "scripts/xcheck.sh rtl [RTL_DIR] | one-tone [RTL_DIR] | netlist FILE..."
     finish
     ;;
 esac
@@ -44,7 +49,7 @@ mkdir -p "$work"
 
 # TOOLS AND KIT
 tools="iverilog vvp timeout"
-[ "$mode" = rtl ] && tools="$tools yosys python3"
+[ "$mode" != netlist ] && tools="$tools yosys python3"
 for tool in $tools; do
   command -v $tool > /dev/null || fail tools "$tool is not installed"
 done
@@ -55,8 +60,28 @@ for file in $cell_models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 done
 [ ${#failures[@]} -eq 0 ] || finish
 
+# ONE TONE
+# The one-tone mode runs on a copy of the RTL with TONES set to 1 in rdo_pkg.
+if [ "$mode" = one-tone ]; then
+  source_dir=${1:-rtl}
+  package_line="  localparam int TONES = 2;                // tones per channel, 1 to 2"
+  if [ ! -d "$source_dir" ]; then
+    fail inputs "cannot read $source_dir"
+  elif [ "$(grep -cxF "$package_line" "$source_dir/rdo_pkg.sv" 2>/dev/null)" != 1 ]; then
+    fail inputs "expected one '$package_line' in $source_dir/rdo_pkg.sv"
+  fi
+  [ ${#failures[@]} -eq 0 ] || finish
+  cp -r "$source_dir" "$work/rtl"
+  sed -i 's/^  localparam int TONES = 2; /  localparam int TONES = 1; /' "$work/rtl/rdo_pkg.sv"
+  if [ "$(grep -c '^  localparam int TONES = 1; ' "$work/rtl/rdo_pkg.sv")" != 1 ]; then
+    fail inputs "TONES was not set to 1 in $work/rtl/rdo_pkg.sv"
+    finish
+  fi
+  set -- "$work/rtl"
+fi
+
 # DESIGN SOURCES
-if [ "$mode" = rtl ]; then
+if [ "$mode" != netlist ]; then
   rtl_dir=${1:-rtl}
   sources=$(python3 -c '
 import json, sys
@@ -73,7 +98,10 @@ print(" ".join(sys.argv[1] + "/" + name.split("/", 1)[1] for name in design["fil
   # plain Verilog first. No optimization runs, so no unknown value is folded
   # away. An unknown select then gives an unknown mux output, as in gates,
   # where the RTL would take the else branch. Assertions are left out because
-  # they fire on the unknown state before reset.
+  # they fire on the unknown state before reset. The front end refuses a
+  # constant index past a vector's bounds. XCHECK_SLANG_OPTIONS adds options
+  # to it: tests/xcheck/xcheck_bad.sh makes that refusal a warning with
+  # -Wno-error=index-oob, to show the unknown value that such a read gives.
   libraries="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
   for macro in $(grep -ohE 'RM_IHPSG13_\w+' $sources | sort -u); do
     libraries="$libraries $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib"
@@ -83,7 +111,7 @@ print(" ".join(sys.argv[1] + "/" + name.split("/", 1)[1] for name in design["fil
     script="$script read_liberty -lib $library;"
   done
   script="$script plugin -i slang;"
-  script="$script read_slang --threads 4 --top rdo_top --keep-hierarchy --ignore-assertions -I $rtl_dir $sources;"
+  script="$script read_slang --threads 4 ${XCHECK_SLANG_OPTIONS:-} --top rdo_top --keep-hierarchy --ignore-assertions -I $rtl_dir $sources;"
   script="$script hierarchy -check -top rdo_top; proc;"
   script="$script write_verilog -noattr $work/rdo_top_rtl.v"
   if ! timeout 60 yosys -q -l "$work/elaborate.log" -p "$script" > /dev/null 2>&1; then
@@ -122,7 +150,7 @@ sram_models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 for macro in $(grep -ohE 'RM_IHPSG13_\w+' $design_files | sort -u); do
   sram_models="$sram_models $kit/sg13g2_sram/verilog/$macro.v"
 done
-if ! iverilog -g2012 -DFUNCTIONAL -s rdo_xcheck_tb -o "$work/xcheck.vvp" \
+if ! iverilog -g2012 -DFUNCTIONAL -s $bench_top -o "$work/xcheck.vvp" \
     $bench $design_files $cell_models $sram_models > "$work/compile.log" 2>&1; then
   fail compile "iverilog stopped, see $work/compile.log"
   grep -v 'ifnone with an edge-sensitive path' "$work/compile.log" | head -n 10

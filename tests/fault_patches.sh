@@ -32,3 +32,4 @@ write one_tone rtl/rdo_decision.sv
 write reset_queued rtl/rdo_shot_control.sv rtl/rdo_channel.sv rtl/rdo_channel_result.sv
 write register_sweep rtl/rdo_decision_tail.sv
 write_from 84c77c9 reset_twice rtl/rdo_shot_control.sv rtl/rdo_channel.sv rtl/rdo_channel_result.sv
+write_from 3a3219f xcheck_one_tone rtl/rdo_shot_scheduler.sv
