@@ -269,7 +269,7 @@ uncertainty to the block's should check the block's flat paths with it.
 The hand-off views were written from channel-route-13 and top-route-11 and
 each was read back by its consumer (22 files in the manifest).
 
-Release 2.0 has four RTL faults, which the next release mends:
+Release 2.0 has five RTL faults, which the next release mends:
 
 - a shot queued in the top while a lane is in reset starts one frame late
   when the front-end frames the first samples after the release;
@@ -278,7 +278,10 @@ Release 2.0 has four RTL faults, which the next release mends:
 - a core reset that falls within about 0.4 ns of a clock edge can leave the
   addressed word of a centroid, histogram or NCO table SRAM undefined, since
   the SRAM enables are cleared asynchronously;
-- the one-tone build's decision unit asserts on every update write.
+- the one-tone build's decision unit asserts on every update write;
+- the one-tone build's shot scheduler reads the state of a tone 1 that does
+  not exist, so a four-state simulation gives unknown results after the
+  first shot, and synthesis is free to offer shots to that tone.
 
 Until then a chip should frame the first samples after a lane reset only
 once the queued shots have had 40 cycles to arm, write tone registers only

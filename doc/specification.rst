@@ -1409,16 +1409,20 @@ floorplan rules              utilization of each channel and of the top region,
 TopMetal2 spacing            parallel TopMetal2 lines on the final layout
 scan shift simulation        a pattern through each of the 20 chains
 four-state reset simulation  in Icarus, no control output unknown after reset
+four-state one-tone run      in Icarus, ``TONES`` = 1 through one shot: no
+                             control output unknown after reset, the words
+                             against the interface specification, and no
+                             constant index past a vector's bounds
 ===========================  ==================================================
 
 CI runs the model tests, ``signoff run --only lock,design,bench,coverage,mutants``
 on the top and ``--only lock,design,bench`` on the channel, the four-state
-reset simulation and its failing-input test, and the test of the stage
-records. It runs the channel's flow through global placement with the
+reset simulation and one-tone run with their failing-input test, and the
+test of the stage records. It runs the channel's flow through global placement with the
 channel's floorplan rules and their failing-input test, and
 ``signoff run --early`` on the channel's placed database and on the top's
 synthesized netlist. ``make signoff`` rebuilds both levels from a clean
 checkout and runs the command, flat timing, the lane capture and clock
 reports, the TopMetal2 check and the scan shift simulation. The four-state
-reset simulation runs in CI on the RTL. The top's floorplan rules run in
+simulations run in CI on the RTL. The top's floorplan rules run in
 neither CI nor ``make signoff``.
