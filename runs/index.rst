@@ -553,6 +553,11 @@ repaired there. The commit is the one whose scripts and RTL made the run.
      - 427,298 um2 cells
      - `revision 2.2`_
 
+Revision 2.3 (commit ``c470735``) changes only the one-tone build, and its
+two-tone netlists equal revision 2.2's, so channel-route-18 and top-route-15
+stand for it. Both were signed off again at that commit, with
+``--release``, and every own check passed again (`revision 2.3`_).
+
 Release 2.0 (tag ``release-2.0``, commit ``00b3c20``) is signed off by
 channel-route-13 and top-route-11. Its comparison with release 1.1 is in `release 1.1 against release 2.0`_.
 
@@ -573,4 +578,5 @@ and what was open at release are kept in `release 1.1`_.
 .. _release 2.0: revision_2_closure.rst
 .. _release 1.1 against release 2.0: release_compare.rst
 .. _revision 2.2: revision_2_2.rst
+.. _revision 2.3: revision_2_3.rst
 .. _revision 2.1: revision_2_1.rst

@@ -14,7 +14,7 @@ and placed four times, and the top `rdo_top` with the command decoder, shot
 schedulers, result merge and a 512-word result buffer. It holds 18 SRAMs.
 Release 2.0 floorplans both levels at the specified starting utilization: a
 channel of 1,863.84 x 778.68 um in a die of 3,917.76 x 1,780.38 um (2.20:1).
-Revision 2.2, on main, mends four faults of release 2.0's RTL and a further
+Revision 2.3, on main, mends five faults of release 2.0's RTL and a further
 case of the first, in the same outline, and is signed off at both levels
 (section Status).
 
@@ -71,36 +71,48 @@ holds with one tone. Revision 2.2 mends a further case of the first
 (commits `517d065` and `e8be801`): after two lane resets in a row a queued
 shot missed the first framed sample, since the second reset's shots stayed in their slots while
 the first reset's aborted words waited. The ended shots now go to one of two
-record banks, one for each reset. Each mend has a bench that fails on the
-RTL before it and passes after it (`bench-reset-queued`,
+record banks, one for each reset. Revision 2.3 (commit `c470735`) mends
+the one-tone build's shot scheduler, which read tone 1's eligibility past
+the vector's bounds, so that a four-state simulation of a one-tone build
+left every result after its first shot unknown. Each mend has a bench that fails on
+the RTL before it and passes after it (`bench-reset-queued`,
 `bench-register-sweep`, `bench-sram-enables`, `bench-one-tone`,
-`bench-reset-twice`), and the specification and the interface specification
-describe the mended design. The records Revision 2.1 and Revision 2.2 tell
-the faults, the tests and the runs.
+`bench-reset-twice`, `xcheck-one-tone`), and the specification and the
+interface specification describe the mended design. The records Revision
+2.1, Revision 2.2 and Revision 2.3 tell the faults, the tests and the runs.
 
-Revision 2.2 is laid out and signed off at both levels (channel-route-18
-and top-route-15, record Revision 2.2). One `make -j2 signoff NUM_THREADS=8
+Revision 2.3's two-tone netlists are revision 2.2's: the top's synthesis
+of the mended RTL writes the same netlist byte for byte, and the channel's
+RTL does not hold the scheduler. Revision 2.2's layout (channel-route-18
+and top-route-15) therefore stands for revision 2.3, with no ECO, and
+every stage record of both levels is up to date at commit `c470735`. At
+that commit both levels were signed off again on those databases, with
+`--release`, and every own check was run again, with the figures below
+unchanged to the last digit (record Revision 2.3).
+
+Revision 2.2's layout was made as follows. One `make -j2 signoff NUM_THREADS=8
 SIGNOFF_ARGS=--record` in the working checkout at commit `8e5b49d` built
 the top (top-route-14) on the channel whose stages it had made there at
 commit `e8be801`, no input of them changed since, and signed both off.
 Flat timing then failed on one top path that the finish stage's ECO should
 have buffered; with that step mended (commit `5b2007a`), the finish stage
 was run again on top-route-14's routed database (top-route-15), and the
-top's sign-off and the own checks were run again on it. Results:
+top's sign-off and the own checks were run again on it. Results, from the
+runs at commit `c470735`:
 
 - `rdo_channel`: SIGNOFF PASS, 29 checks (setup +0.165 ns at slow, hold
   +0.055 ns at fast, 758,142 um2 of cells, 21.81 mW); `signoff run
   --release` SIGNOFF PASS, 30 checks, its control mutants 14 of 20 by the
   design's own bench, at the bar;
 - `rdo_top`, top-route-15: SIGNOFF PASS, 30 checks (setup +0.131 ns at
-  slow, hold +0.055 ns at fast, drc in 17 minutes, 153,219 cells over both
+  slow, hold +0.055 ns at fast, drc in 18 minutes, 153,219 cells over both
   levels, 104.1 mW for the block); `signoff run --release` SIGNOFF PASS,
   31 checks. top-route-14 had passed the same 30 checks (setup +0.055 ns);
 - own checks on channel-route-18 and top-route-15 (`make -k own-checks
   NUM_THREADS=8`, by hand, after the top's sign-off had extracted its
-  parasitics), all passing: scan shift 9 of 9 and 46 of 46, clock report
-  15 of 15 and 24 of 24 (clk_core 4.639 ns insertion and 0.753 ns skew in
-  shift at slow), lane capture 9 of 9 and 36 of 36 (spread at slow 0.097 ns
+  parasitics), all passing, as they did at commit `5b2007a`: scan shift 9
+  of 9 and 46 of 46, clock report 15 of 15 and 24 of 24 (clk_core 4.639 ns
+  insertion and 0.753 ns skew in shift at slow), lane capture 9 of 9 and 36 of 36 (spread at slow 0.097 ns
   in the channel, 0.282 to 0.333 ns at the top), flat timing 28 of 28
   (setup +0.002 ns at slow inside `u_channel0`, hold +0.010 ns at fast, on
   the kit's Liberty), TopMetal2 spacing, and the floorplan rules of both
@@ -110,9 +122,9 @@ top's sign-off and the own checks were run again on it. Results:
   the commits after `5b2007a` change only the README and runs/.
 
 Release 2.0 is signed off at both levels (channel-route-13 and top-route-11)
-and tagged `release-2.0` at commit `00b3c20`; it has the four RTL faults
-that revisions 2.1 and 2.2 mend. No ECO script or metal patch of release 2.0
-is left out of the revision 2.2 flow: its ECO stages run again on every
+and tagged `release-2.0` at commit `00b3c20`; it has the five RTL faults
+that revisions 2.1 to 2.3 mend. No ECO script or metal patch of release 2.0
+is left out of the revision 2.3 flow: its ECO stages run again on every
 layout.
 
 Closed:
@@ -124,7 +136,10 @@ Closed:
   die-area goals, and with the record banks it starts at 54.0%, the
   floorplan rule's ceiling;
 - revision 2.2 laid out and signed off at both levels, with `--release`,
-  and every own check passing on its final databases;
+  and every own check passing on its final databases; signed off again,
+  with every own check, at revision 2.3's commit `c470735`;
+- the one-tone build's shot scheduler, whose out-of-range read left a
+  four-state simulation's results unknown (`c470735`, `xcheck-one-tone`);
 - the lane capture spread: the channel's capture flops are fixed by the
   lane pins (0.097 ns in the channel at slow, against 0.589 ns in revision
   2.1);
@@ -141,8 +156,8 @@ Closed:
   driver left over its slew or capacitance limit.
 
 Open:
-- no release is named for revision 2.2: release 2.0 stays the tagged
-  release;
+- no release is named for revision 2.2 or 2.3: release 2.0 stays the
+  tagged release;
 - nothing in signoff/pending;
 - weak: flat timing passes by 0.002 ns at slow on the kit's Liberty, inside
   the channel (`u_config.read_pointer` to
@@ -165,18 +180,20 @@ Open:
   proof (`make formal`). A check that `cfg_rvalid` falls with the core reset
   would catch one more, but it reads the channel's port inside the top,
   which sign-off's design check refuses in the design's bench;
-- weak: with `TONES` = 1 the shot scheduler reads `eligible[1]` out of range
-  and the decoder indexes its queue-full flags with a tone-1 command's tone
-  bit (found by reading the RTL for the one-tone bench; not mended, as they
-  lie outside the mended faults, and the specification requires tone 0);
+- weak: in a one-tone build, a command that names tone 1, which the
+  specification forbids there, indexes per-tone vectors past their bounds
+  (the decoder's queue-full flags, the decision unit's update state), so
+  what it does is unknown in a four-state simulation and left to synthesis
+  in a netlist (found by reading the RTL; no check covers illegal tones);
 - weak: `register_sweep` reaches every offset only with the command timing of
   its set-up, so its tone 5 keeps a whole table written; with another set-up
   the run fails on an offset it cannot reach rather than passing;
 - weak: the channel of revision 2.2 has 9% more wire than release 2.0's
   (3.74 against 3.44 m);
-- weak: revision 2.2's layout was made in the working checkout, not from a
-  clean checkout of the final commit, and its top is top-route-14's routed
-  database with the finish stage of commit `5b2007a` run again on it.
+- weak: revision 2.2's layout, which stands for revision 2.3, was made in
+  the working checkout, not from a clean checkout of the final commit, and
+  its top is top-route-14's routed database with the finish stage of commit
+  `5b2007a` run again on it.
 
 ## Building and testing
 
@@ -191,7 +208,8 @@ lanes side by side, each pinned to its own CPUs: the testbench through
 `bench-table-hold`, `bench-reset-queued`, `bench-reset-twice`,
 `bench-register-sweep`, `bench-sram-enables`, `bench-one-tone`); the SBY
 proofs on mutation survivors (`formal`), the four-state reset check
-(`xcheck`), the model tests and the stage-record test;
+(`xcheck`) and one-tone run (`xcheck-one-tone`), the model tests and the
+stage-record test;
 and the channel's flow through global placement with the floorplan and scan
 rules of both levels and `signoff run --early` at both levels. Each own test
 runs beside its failing-input twin (`-bad`). `make formal-fifo-never-full`
