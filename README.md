@@ -117,9 +117,8 @@ runs at commit `c470735`:
   (setup +0.002 ns at slow inside `u_channel0`, hold +0.010 ns at fast, on
   the kit's Liberty), TopMetal2 spacing, and the floorplan rules of both
   levels (channel 54.0%, top region 51.8% at the start);
-- CI passed on commit `8e5b49d` (37 steps in 913 s) and on commit
-  `5b2007a` (37 steps in 967 s), each on a clean clone with an empty HOME;
-  the commits after `5b2007a` change only the README and runs/.
+- CI passed on commit `6c7864f` (38 steps in 870 s), on a clean clone
+  with an empty HOME; the commits after it change only the README.
 
 Release 2.0 is signed off at both levels (channel-route-13 and top-route-11)
 and tagged `release-2.0` at commit `00b3c20`; it has the five RTL faults
