@@ -556,7 +556,9 @@ repaired there. The commit is the one whose scripts and RTL made the run.
 Revision 2.3 (commit ``c470735``) changes only the one-tone build, and its
 two-tone netlists equal revision 2.2's, so channel-route-18 and top-route-15
 stand for it. Both were signed off again at that commit, with
-``--release``, and every own check passed again (`revision 2.3`_).
+``--release``, and every own check passed again. A clean ``make -j2
+signoff`` of commit ``412a9e4`` rebuilt both databases byte for byte and
+passed (`revision 2.3`_).
 
 Release 2.0 (tag ``release-2.0``, commit ``00b3c20``) is signed off by
 channel-route-13 and top-route-11. Its comparison with release 1.1 is in `release 1.1 against release 2.0`_.

@@ -104,5 +104,21 @@ flat setup, kit's Liberty    +0.002 ns              +0.002 ns
 one-tone four-state run      res_valid unknown      11 of 11 pass
 ===========================  =====================  =====================
 
-Not run: a clean checkout's ``make signoff`` of commit c470735. The
-databases are the working checkout's, as in revision 2.2.
+Clean rebuild
+-------------
+
+One ``make -j2 signoff NUM_THREADS=8`` on a fresh clone of commit 412a9e4
+(whose flow inputs and RTL are those of c470735) with an empty build
+folder took 189 minutes and ended ``make signoff: pass``::
+
+   SIGNOFF PASS rdo_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rdo_top: 31 passed; not applicable: frozen, rebuilt, faults
+   flat_timing: 28 passed, 0 failed
+
+Without ``--record`` sign-off compared its figures with runs/signoff.csv
+(the record check, 17 of 17 at each level). Every database of both levels,
+from synthesis to 6_final.odb, is byte for byte the working checkout's. The
+SPEF files differ only in their date line, and the GDS files only in the
+dates of their library and structure records (260 and 321 records, by a
+record-by-record comparison). So revision 2.2's layout, top-route-15 with
+it, is what a clean make of the committed files builds.

@@ -88,7 +88,12 @@ and top-route-15) therefore stands for revision 2.3, with no ECO, and
 every stage record of both levels is up to date at commit `c470735`. At
 that commit both levels were signed off again on those databases, with
 `--release`, and every own check was run again, with the figures below
-unchanged to the last digit (record Revision 2.3).
+unchanged to the last digit (record Revision 2.3). One `make -j2 signoff
+NUM_THREADS=8` on a fresh clone of commit `412a9e4` with an empty build
+folder (189 minutes) then rebuilt both levels, every database from
+synthesis to 6_final.odb byte for byte the working checkout's (the GDS and
+SPEF files differ only in their dates), passed sign-off at both levels and
+every own check, and ended `make signoff: pass`.
 
 Revision 2.2's layout was made as follows. One `make -j2 signoff NUM_THREADS=8
 SIGNOFF_ARGS=--record` in the working checkout at commit `8e5b49d` built
@@ -136,7 +141,8 @@ Closed:
   floorplan rule's ceiling;
 - revision 2.2 laid out and signed off at both levels, with `--release`,
   and every own check passing on its final databases; signed off again,
-  with every own check, at revision 2.3's commit `c470735`;
+  with every own check, at revision 2.3's commit `c470735`, and rebuilt
+  byte for byte by a clean `make -j2 signoff` of commit `412a9e4`;
 - the one-tone build's shot scheduler, whose out-of-range read left a
   four-state simulation's results unknown (`c470735`, `xcheck-one-tone`);
 - the lane capture spread: the channel's capture flops are fixed by the
@@ -189,10 +195,6 @@ Open:
   the run fails on an offset it cannot reach rather than passing;
 - weak: the channel of revision 2.2 has 9% more wire than release 2.0's
   (3.74 against 3.44 m);
-- weak: revision 2.2's layout, which stands for revision 2.3, was made in
-  the working checkout, not from a clean checkout of the final commit, and
-  its top is top-route-14's routed database with the finish stage of commit
-  `5b2007a` run again on it.
 
 ## Building and testing
 
