@@ -123,7 +123,8 @@ runs at commit `c470735`:
   the kit's Liberty), TopMetal2 spacing, and the floorplan rules of both
   levels (channel 54.0%, top region 51.8% at the start);
 - CI passed on commit `6c7864f` (38 steps in 870 s), on a clean clone
-  with an empty HOME; the commits after it change only the README.
+  with an empty HOME; the commits after it change only the README and
+  runs/.
 
 Release 2.0 is signed off at both levels (channel-route-13 and top-route-11)
 and tagged `release-2.0` at commit `00b3c20`; it has the five RTL faults
@@ -194,7 +195,7 @@ Open:
   its set-up, so its tone 5 keeps a whole table written; with another set-up
   the run fails on an offset it cannot reach rather than passing;
 - weak: the channel of revision 2.2 has 9% more wire than release 2.0's
-  (3.74 against 3.44 m);
+  (3.74 against 3.44 m).
 
 ## Building and testing
 
